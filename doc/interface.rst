@@ -1,0 +1,168 @@
+Hoist-SYNC interface
+====================
+
+This document gives what you see at the ports and registers of
+``hoist_sync``, fully enough to verify the block from. Formats and
+algorithms are in *Hoist-SYNC specification*. Every input is sampled and
+every output is driven at the rising edge of its clock.
+
+Ports
+-----
+
+========================  ===  =====  ==========  ==========================================
+Port                      Dir  Width  Clock       Function
+========================  ===  =====  ==========  ==========================================
+``clk``                   in   1                  core clock, 133.3 MHz
+``rst_n``                 in   1      async       core reset, active low
+``smp_i``                 in   10     ``clk``     sample I, signed
+``smp_q``                 in   10     ``clk``     sample Q, signed
+``smp_valid``             in   1      ``clk``     sample valid, at most 3 in any 8 cycles
+``period_strobe``         in   1      ``clk``     period start, one cycle
+``prof_valid``            out  1      ``clk``     profile word valid
+``prof_ready``            in   1      ``clk``     profile word taken
+``prof_bin``              out  8      ``clk``     bin of the profile word
+``prof_data``             out  48     ``clk``     ``{AI[23:0], AQ[23:0]}``
+``sync_valid``            out  1      ``clk``     sync word valid, one cycle per swept period
+``sync_word``             out  64     ``clk``     sync word
+``ring_clk``              in   1                  register ring clock, 20 MHz
+``ring_rst_n``            in   1      async       ring reset, active low
+``ring_si``               in   1      ``ring_clk`` ring serial in
+``ring_shift``            in   1      ``ring_clk`` shift enable
+``ring_update``           in   1      ``ring_clk`` update strobe, one cycle
+``ring_so``               out  1      ``ring_clk`` ring serial out
+``scan_en``               in   1      ``clk``     scan shift enable, 0 in functional use
+``test_mode``             in   1      static      test mode, 0 in functional use
+``scan_in``               in   9                  scan chain inputs, chain 8 on ``ring_clk``
+``scan_out``              out  9                  scan chain outputs
+========================  ===  =====  ==========  ==========================================
+
+Register ring
+-------------
+
+The ring is a 41-bit shift register on ``ring_clk``, daisy-chained with the
+other blocks of the node chip.
+
+Shifting. At each rising edge of ``ring_clk`` with ``ring_shift`` 1 the
+register moves one place toward its most significant bit and takes
+``ring_si`` into bit 0. ``ring_so`` is bit 40. A frame is shifted in most
+significant bit first, and the previous content comes out on ``ring_so``
+in the same 41 cycles.
+
+Update. ``ring_update`` must be 1 for exactly one cycle, with ``ring_shift``
+0, immediately after the last shift cycle of a frame. At that edge the frame
+is taken as a command. At every edge with ``ring_shift`` 0, including the
+update edge, the shift register loads the response. You must wait at least
+four ``ring_clk`` cycles after an update before the next shift. The next
+frame you shift then brings out the response.
+
+Command frame:
+
+======  ==========  ==================================
+Bits    Field       Meaning
+======  ==========  ==================================
+40      write       1 write, 0 read
+39..32  address     register address
+31..0   data        write data (ignored for a read)
+======  ==========  ==================================
+
+Response frame:
+
+======  ==========  ==================================================
+Bits    Field       Meaning
+======  ==========  ==================================================
+40      done        the last taken command has been performed
+39      taken       the last update's command was taken
+38      refused     the last performed command was refused
+37      core_reset  the core is in reset
+36..32              0
+31..0   data        read data of the last performed read, else 0
+======  ==========  ==================================================
+
+An update is taken when no earlier command is still in flight and the core
+is not in reset. Otherwise it performs no access and ``taken`` reads 0: send
+the frame again. Register accesses are made within the four-cycle wait, so
+the next response shows ``done = 1``. A code store access during a sweep
+waits for a free cycle of the code store, and its response can show
+``done = 0``. The next command is then not taken until it is done.
+
+Registers
+---------
+
+Addresses are 8 bits and data 32 bits. An unused address reads 0 and ignores
+writes. Fields not listed read 0.
+
+=======  ===============  ====  =======================================================  ============
+Address  Name             Type  Fields                                                   Reset
+=======  ===============  ====  =======================================================  ============
+0x00     ID               RO    ``0x48530100``                                           0x48530100
+0x01     CTRL             RW    [0] capture_enable, [1] est_enable, [3:2] code,          0
+                                [4] page, [10:5] int_len (integration N - 1)
+0x02     STATUS           RO/C  [0] page 0 idle, [1] page 1 idle, [2] tracking,          0x3
+                                [3] lock (last sync word), [4] overrun (sticky; a
+                                write with bit 4 set clears it), [12:8] misses,
+                                [23:16] bin
+0x03     THRESHOLD        RW    [17:0] prompt magnitude threshold                        0x00400
+0x04     LOOP             RW    [3:0] kp_shift, [7:4] ki_shift, [12:8] miss_limit        0x00000486
+0x05     NCO_FREQ         RW    [23:0] NCO frequency shadow word                         0
+0x06     DELAY            RW    [24:0] delay shadow word                                 0
+0x07     KF_Q0            RW    process noise of u, 2^-30 sample^2                       0x00000400
+0x08     KF_Q1            RW    process noise of rho, 2^-30 sample^2                     0x00000010
+0x09     KF_R             RW    measurement noise, 2^-30 sample^2                        0x01000000
+0x0A     KF_P0            RW    initial P00, 2^-30 sample^2                              0x10000000
+0x0B     KF_P1            RW    initial P11, 2^-30 sample^2                              0x00010000
+0x0C     UPDATE_CYCLES    RO    [15:0] last, [31:16] largest since reset                 0
+0x0D     SWEEP_CYCLES     RO    [15:0] last, [31:16] largest since reset                 0
+0x0E     COUNTS           RO    [7:0] short, [15:8] long, [23:16] overrun,               0
+                                [31:24] swept, each modulo 256
+0x0F     GEOMETRY         RO    [7:0] lag groups G, [15:8] lag parallelism P             G, P
+0x10     CODE_PTR         RW    [7:0] code store address ``{page, code, index}``         0
+0x11     CODE_DATA        RW    [15:0] code word at CODE_PTR; each performed access      -
+                                increments CODE_PTR by 1, modulo 256
+=======  ===============  ====  =======================================================  ============
+
+A write to CODE_DATA at a busy page is refused: nothing is written, CODE_PTR
+does not move and the response shows ``refused = 1``. Register writes take
+effect in the cycle in which the core performs them. A change of CTRL.code
+or CTRL.page takes effect at the next period start.
+
+Where requests meet
+-------------------
+
+=============================================  ======================================================
+Case                                           Outcome
+=============================================  ======================================================
+Ring write to the code store during a sweep    waits for a free code store cycle; ``done`` stays 0
+                                               until it is made; refused if its page is busy
+Ring write to NCO_FREQ or DELAY in the cycle   the ring's value wins; the estimator's state is kept
+that the estimator loads it
+Strobe before 512 samples                      the period is short and discarded (specification,
+                                               Periods)
+More than 512 samples before a strobe          samples after the 512th are dropped, counted as long
+Profile bank still read out when the next      the new integration is discarded, ``overrun`` set and
+integration ends                               counted, the read-out goes on
+Estimator finishing after the strobe of p+2    its words apply from the next period that starts after
+                                               the load
+Tracked bin at the edge of the 256 bins        a peak at bin 0 or 255 never starts tracking; a
+                                               tracked bin is always within 1 to 254
+Ring access while the core is in reset         not taken; ``core_reset`` = 1 in the response
+Sample valid in the strobe's cycle             first sample of the new period
+Strobe and ring write to CTRL in one cycle     the strobe latches the CTRL value from before the write
+Profile read-out and a new integration         free of each other: the read-out uses the other bank
+=============================================  ======================================================
+
+Resets
+------
+
+=============  ==============  ==========================================================
+Reset          Minimum length  Effect
+=============  ==============  ==========================================================
+``rst_n``      200 ns          the ``clk`` domain and both ends of the ring crossing; the
+                               block acts on its inputs from the third rising ``clk``
+                               edge after release
+``ring_rst_n`` 200 ns          the ring shift register and both ends of the ring
+                               crossing; the core's registers keep their values
+=============  ==============  ==========================================================
+
+While ``rst_n`` is low and until its release acts, samples, strobes,
+``prof_ready`` and ring updates are ignored, and ``prof_valid`` and
+``sync_valid`` are 0. While ``ring_rst_n`` is low ``ring_so`` is 0.
