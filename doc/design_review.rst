@@ -1,0 +1,161 @@
+Hoist-SYNC design review
+========================
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it: area and pins against the floorplan,
+timing budgets across corners and clock domains, the clock and power plans,
+and the design's own hazards. A second review of the plan added cases R1 to
+R3. Each row gives the failing case as found, its severity, the fix now in
+the specification, and the test or run that covers it. Run names are those
+of the top-level testbench (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 10 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The holding bank drained one result per cycle, but each result needs
+       a read and a write of the single-port profile bank. At P = 8 a group
+       asks for 16 port cycles in 10, so reads and writes collide.
+     - Breaks function
+     - One result drains every two cycles, reads and writes alternating,
+       2P cycles a group (at most 24 of 32).
+     - ``workload`` and ``integrate64``: every profile word against the
+       model over integrations of several periods
+   * - 2
+     - A row-write stall leaves the bank output holding the previous row.
+       The read registers capture it again and the row is added twice.
+     - Breaks function
+     - A row-valid bit travels with each read. Lags accumulate and the code
+       window advances only on valid rows.
+     - ``workload`` at the full input rate, about 25 stalls a sweep
+   * - 3
+     - The correlator's clock gate closed at the end of the sweep while the
+       last group still drained, and the shadow NCO and delay words sat
+       behind the front end's sample-valid gate.
+     - Breaks function
+     - The correlator's enable covers sweep and drain. The shadow words load
+       on their own enable.
+     - ``workload`` and ``track`` in gate-level simulation of the
+       synthesized and final netlists (clock gates present)
+   * - 4
+     - A ring read's data reaches the ring domain two or three ring cycles
+       after the update, after the next frame has begun to shift out.
+     - Breaks function
+     - The host waits four ring cycles after an update. The next frame
+       carries the data, a ``done`` and a ``taken`` bit, and a code store
+       access during a sweep shows ``done = 0`` until it is made.
+     - ``ring``: back-to-back frames and code store reads during a sweep
+   * - 5
+     - The 250-cycle sync window was counted from the end of the drain
+       instead of the last accumulator update.
+     - Degrades margin, wrong check
+     - ``UPDATE_CYCLES`` counts from the last accumulator update to the edge
+       that raises ``sync_valid``.
+     - ``FIGURE sync_update_cycles`` of ``workload``, goal at most 250
+   * - 6
+     - A reset of one domain alone left the other side's toggle, so the
+       released side replayed the last ring access or ran one with a reset
+       frame.
+     - Breaks function
+     - Either reset clears both ends of the crossing, each synchronized into
+       the other domain. Held frame and read data have no reset. Minimum
+       reset length 200 ns. Updates during core reset report it and are not
+       taken.
+     - ``reset_core``, ``reset_ring`` and ``reset_xfer``: each reset alone
+       in mid-traffic and in each cycle of a ring transfer, then an access
+       right after release
+   * - 7
+     - A page switch at a strobe either re-correlates the period in its sweep
+       against the new page, or lets the ring overwrite a page that the
+       sweep still reads.
+     - Breaks function
+     - Code and page are latched with the buffer half at the strobe that
+       starts capture and hold until the sweep ends. A write to a busy page
+       is refused.
+     - ``ring``: loads the idle page, switches pages around a strobe, and
+       expects a refusal at a busy page
+   * - 8
+     - With silent input every lag sum is 0, the discriminator divides 0 by 0
+       and CORDIC takes the phase of (0, 0), so the loop drives the words to
+       their limits.
+     - Breaks function
+     - The update runs only when the prompt magnitude exceeds the threshold
+       and the divisor is not 0. The divider defines a zero divisor. Tracked
+       bins stay within 1 to 254.
+     - ``zero`` (zero and sub-threshold input), ``edge``
+   * - 9
+     - The read pipeline was tabled as 4 cycles, but the SRAM latches the
+       address one edge after the address register, so it is 5, with one
+       spare cycle against the limit of 6.
+     - Degrades margin
+     - Table restated as 5 edges with one spare repeater register.
+     - Formal latency property (``make prove``)
+   * - 10
+     - The 24-bit profile saturation can never fire: 64 periods at 8 bits
+       reach only 2^22, so its branch and mutants cannot be covered.
+     - Blocks coverage and mutants
+     - The clamp stays. The specification derives the bound, and the
+       coverage exclusion and any surviving clamp mutant cite it.
+     - Coverage report with the cited exclusion
+   * - 11
+     - The 3% IR-drop limit is the chip's budget, and the block's drop adds
+       to the chip grid's own.
+     - Degrades margin
+     - The block's grid is designed for 1.5%. The integration notes give the
+       chip the other half and state the feed points.
+     - Sign-off ``ir`` and the project's drop report against 1.5%
+   * - 12
+     - The throughput target was fixed at 1,056 cycles, the bound for
+       P = 8, while P may rise to 12.
+     - Blocks a target undetected
+     - A second goal holds the sweep to 32G + 32 with G printed by the
+       workload run.
+     - Goals ``bench_sweep_cycles`` and ``sweep_margin_cycles``
+   * - 13
+     - The size ceiling of 64,000 cells is twice the estimate, so the size
+       check allows 96,000.
+     - Degrades margin
+     - Not changed, because synthesis settings alone move the count by half.
+       Area is held by the frozen outline and the utilization check.
+     - Size check, outline, floorplan check
+   * - 14
+     - The 6-cycle latency and the 250-cycle sync window were in no check.
+     - Degrades margin
+     - Sync window as a goal from the workload's figure, latency by the
+       formal property.
+     - As rows 5 and 9
+   * - R1
+     - The discriminator (E - L)/(E + L) gives only the sign of the error at
+       one-chip spacing. At 0.1 and 0.4 chip both give -1, and at alignment
+       E + L is 0, so the Kalman filter gets no measurement proportional to
+       the offset.
+     - Breaks function
+     - The discriminator is (L - E)/(E + M + L) on magnitudes, which gives
+       the offset itself for a triangular peak. The guard is the prompt
+       threshold with a nonzero divisor.
+     - ``track``: lock from an offset, and ``model/test_model.py``
+       (discriminator linearity)
+   * - R2
+     - Nothing handled the delay word passing a whole sample. Clamping stops
+       tracking, and wrapping moves the peak one bin for one period, so the
+       estimator loses it and integrations split targets over two bins.
+     - Breaks function
+     - The delay word has a 9-bit integer part, latched with each period and
+       applied as a circular code offset in its sweep, so peak and bins stay
+       in place.
+     - ``track``: a drift that carries the delay word across a whole sample
+   * - R3
+     - The plan did not say which period owns a sample that arrives with the
+       strobe, so periods could hold 511 or 513 samples depending on the
+       reading.
+     - Breaks function
+     - A sample valid in the strobe's cycle is the first of the new period.
+       The mark travels with the sample through the front end.
+     - ``workload`` (strobe coincident with a sample every period) and
+       ``periods``

@@ -1,0 +1,75 @@
+Hoist-SYNC integration notes
+============================
+
+You place Hoist-SYNC as one hard macro in the notch of the node chip's
+floorplan, beside the decimation block. This page lists what the chip must
+provide and what it can rely on. Ports and registers are in *Hoist-SYNC
+interface*, the outline and grid in *Hoist-SYNC physical plan*.
+
+Views
+-----
+
+``make views`` writes the hand-off views into ``build/views/``.
+
+==============================  ==============================================
+View                            Use
+==============================  ==============================================
+``hoist_sync.gds``              layout, merged with the kit cells and SRAMs
+``hoist_sync.lef``              abstract for placement and routing
+``hoist_sync_<corner>.lib``     timing view, one per corner, each written in a
+                                session with that corner alone
+``hoist_sync.v``                final netlist
+``hoist_sync_<corner>.spef``    parasitics of the final layout
+``hoist_sync_func.sdc``,        constraints of both modes
+``hoist_sync_shift.sdc``
+==============================  ==============================================
+
+Placement
+---------
+
+The block's die is the L's bounding box. Its notch is empty, and the
+decimation block goes there. The sample pins lie on the notch's inner
+vertical edge so that the two blocks abut. Keep TopMetal2 for the chip's own
+grid and routing: the block uses nothing above TopMetal1.
+
+Power
+-----
+
+The supply pins are the block's TopMetal1 straps. Feed them from the chip's
+horizontal TopMetal2 straps at a pitch of 200 um or less. The block's own
+grid is designed for 1.5% static drop, half of the 3% budget, and the chip's
+grid must keep its own drop to the block's pins within the other 1.5%.
+
+Clocks and resets
+-----------------
+
+``clk`` is 133.3 MHz and drives every SRAM. ``ring_clk`` is 20 MHz and
+asynchronous to it. Both reset ports are asserted asynchronously and must
+stay low for at least 200 ns. Either can be asserted alone. The ring's own
+reset leaves the core's registers as they are.
+
+Timing budgets
+--------------
+
+==================  =========  ==========================================
+Interface           Budget     Reference
+==================  =========  ==========================================
+Samples in          2.7 ns     input delay on ``clk``
+Period strobe       3.4 ns     input delay on ``clk``
+Profile out         3.4 ns     input and output delay on ``clk``
+Sync word           3.75 ns    output delay on ``clk``
+Register ring       20 ns      input and output delay on ``ring_clk``
+Test, shift mode    10 ns      every port, 50 ns clocks
+==================  =========  ==========================================
+
+Budgets count from the mean clock arrival at the block's registers.
+
+Register ring
+-------------
+
+Shift a 41-bit command frame, pulse ``ring_update`` in the next cycle, and
+wait at least four ``ring_clk`` cycles. The next frame you shift brings out
+the response, with ``done`` and ``taken`` bits. Re-send a frame whose
+response shows ``taken = 0``. Load codes into the page that ``STATUS`` shows
+idle, then switch ``CTRL.page``: the switch takes effect at the next period
+start.
