@@ -102,7 +102,7 @@ Address  Name             Type  Fields                                          
                                 write with bit 4 set clears it), [12:8] misses,
                                 [23:16] bin
 0x03     THRESHOLD        RW    [17:0] prompt magnitude threshold                        0x00400
-0x04     LOOP             RW    [3:0] kp_shift, [7:4] ki_shift, [12:8] miss_limit        0x00000486
+0x04     LOOP             RW    [3:0] kp_shift, [7:4] ki_shift, [12:8] miss_limit        0x000004FB
 0x05     NCO_FREQ         RW    [23:0] NCO frequency shadow word                         0
 0x06     DELAY            RW    [24:0] delay shadow word                                 0
 0x07     KF_Q0            RW    process noise of u, 2^-30 sample^2                       0x00000400
@@ -140,8 +140,8 @@ Strobe before 512 samples                      the period is short and discarded
 More than 512 samples before a strobe          samples after the 512th are dropped, counted as long
 Profile bank still read out when the next      the new integration is discarded, ``overrun`` set and
 integration ends                               counted, the read-out goes on
-Estimator finishing after the strobe of p+2    its words apply from the next period that starts after
-                                               the load
+Estimator finishing after the strobe of p+2    its words apply from the first period whose first
+                                               sample comes after the load
 Tracked bin at the edge of the 256 bins        a peak at bin 0 or 255 never starts tracking; a
                                                tracked bin is always within 1 to 254
 Ring access while the core is in reset         not taken; ``core_reset`` = 1 in the response

@@ -315,8 +315,8 @@ load. The target is at most 250 cycles. The update has a fixed schedule,
 independent of the data, of about 150 cycles at P = 8.
 
 If the estimator finishes after the strobe of period p+2, its words take
-effect from the first sample of the next period that starts after the load,
-and that period's ``tau_p`` records what was applied.
+effect at the first period whose first sample comes after the load, and that
+period's ``tau_p`` records what was applied.
 
 Ring accesses to the words
 --------------------------

@@ -2,7 +2,6 @@
 
 import argparse
 import filecmp
-import math
 import os
 import shutil
 import sys
@@ -205,184 +204,184 @@ def ready_pattern(builder, start, end, pattern):
 # Runs
 
 def case_workload():
-    b = Builder("workload", "Full input rate with a transmitter that has a frequency offset "
+    run = Builder("workload", "Full input rate with a transmitter that has a frequency offset "
                 "and a timing drift. The estimator acquires, tracks and locks, and the profile "
                 "integrates over 4 periods.")
     chips = make_code(101)
-    start = preamble(b, [(0, 0, chips)], [
+    start = preamble(run, [(0, 0, chips)], [
         ("LOOP", hm.loop_word(miss_limit=4, **LOOP_TRACK)),
         ("KF_P1", 0x00100000),
         ("CTRL", hm.ctrl_word(capture_enable=1, est_enable=1, code=0, page=0, int_len=3)),
     ])
-    b.idle_until(start)
+    run.idle_until(start)
     tx = Transmitter(chips, amplitude=200, freq=2.0e-5, phase=0.13, delay=40.3, drift=0.02,
                      noise=8, seed=11)
-    b.periods(tx, 10)
-    b.idle(1500)
-    b.read("STATUS")
-    b.read("COUNTS")
-    b.read("NCO_FREQ")
-    b.read("DELAY")
-    return b
+    run.periods(tx, 10)
+    run.idle(1500)
+    run.read("STATUS")
+    run.read("COUNTS")
+    run.read("NCO_FREQ")
+    run.read("DELAY")
+    return run
 
 
 def case_integrate64():
-    b = Builder("integrate64", "Coherent integration over 64 periods while the estimator "
+    run = Builder("integrate64", "Coherent integration over 64 periods while the estimator "
                 "tracks a slow transmitter. Code 2 of page 1 is used.")
     chips = make_code(202)
-    start = preamble(b, [(1, 2, chips)], [
+    start = preamble(run, [(1, 2, chips)], [
         ("LOOP", hm.loop_word(miss_limit=4, **LOOP_TRACK)),
         ("CTRL", hm.ctrl_word(capture_enable=1, est_enable=1, code=2, page=1, int_len=63)),
     ])
-    b.idle_until(start)
+    run.idle_until(start)
     tx = Transmitter(chips, amplitude=150, freq=-1.2e-5, phase=0.71, delay=130.6, drift=-0.004,
                      noise=10, seed=22)
-    b.periods(tx, 64)
-    b.idle(1500)
-    b.read("COUNTS")
-    return b
+    run.periods(tx, 64)
+    run.idle(1500)
+    run.read("COUNTS")
+    return run
 
 
 def case_track():
-    b = Builder("track", "Frequency offset and a fast timing drift until lock. The delay "
+    run = Builder("track", "Frequency offset and a fast timing drift until lock. The delay "
                 "word crosses a whole sample while locked. Then the signal is removed, the "
                 "estimator misses three times and returns to acquisition.")
     chips = make_code(303)
-    start = preamble(b, [(0, 1, chips)], [
+    start = preamble(run, [(0, 1, chips)], [
         ("LOOP", hm.loop_word(miss_limit=3, **LOOP_TRACK)),
         ("KF_P1", 0x01000000),
         ("DELAY", 3 << 16),
         ("CTRL", hm.ctrl_word(capture_enable=1, est_enable=1, code=1, page=0, int_len=0)),
     ])
-    b.idle_until(start)
+    run.idle_until(start)
     tx = Transmitter(chips, amplitude=180, freq=5.0e-5, phase=0.42, delay=100.6, drift=0.12,
                      noise=8, seed=33)
-    b.periods(tx, 10)
-    b.periods(Silence(noise=8, seed=34), 4)
-    b.idle(1500)
-    b.read("STATUS")
-    return b
+    run.periods(tx, 10)
+    run.periods(Silence(noise=8, seed=34), 4)
+    run.idle(1500)
+    run.read("STATUS")
+    return run
 
 
 def case_zero():
-    b = Builder("zero", "Zero input, then a signal below the threshold. The estimator never "
+    run = Builder("zero", "Zero input, then a signal below the threshold. The estimator never "
                 "locks and the NCO and delay words hold their programmed values.")
     chips = make_code(404)
-    start = preamble(b, [(0, 3, chips)], [
+    start = preamble(run, [(0, 3, chips)], [
         ("NCO_FREQ", 0x000123),
         ("DELAY", 0x0012345),
         ("CTRL", hm.ctrl_word(capture_enable=1, est_enable=1, code=3, page=0, int_len=1)),
     ])
-    b.idle_until(start)
-    b.periods(Silence(), 2)
+    run.idle_until(start)
+    run.periods(Silence(), 2)
     tx = Transmitter(chips, amplitude=6, freq=0.0, phase=0.3, delay=77.0, drift=0.0,
                      noise=1.0, seed=44)
-    b.periods(tx, 3)
-    b.idle(1500)
-    b.read("STATUS")
-    b.read("NCO_FREQ")
-    b.read("DELAY")
-    return b
+    run.periods(tx, 3)
+    run.idle(1500)
+    run.read("STATUS")
+    run.read("NCO_FREQ")
+    run.read("DELAY")
+    return run
 
 
 def case_edge():
-    b = Builder("edge", "Strong peaks at bins 0 and 255 start no tracking. Peaks at bins 1 "
+    run = Builder("edge", "Strong peaks at bins 0 and 255 start no tracking. Peaks at bins 1 "
                 "and 254 are acquired and tracked. A miss limit of 1 moves the estimator "
                 "from bin 1 to bin 254 in one period.")
     chips = make_code(505)
-    start = preamble(b, [(0, 0, chips)], [
+    start = preamble(run, [(0, 0, chips)], [
         ("LOOP", hm.loop_word(miss_limit=1, **LOOP_TRACK)),
         ("CTRL", hm.ctrl_word(capture_enable=1, est_enable=1, code=0, page=0, int_len=1)),
     ])
-    b.idle_until(start)
+    run.idle_until(start)
     for delay, count, seed in ((-0.2, 1, 51), (254.6, 1, 52), (1.3, 3, 53), (253.8, 3, 54)):
         tx = Transmitter(chips, amplitude=200, freq=0.0, phase=0.05, delay=delay, noise=8,
                          seed=seed)
-        b.periods(tx, count)
-    b.idle(1500)
-    b.read("STATUS")
-    return b
+        run.periods(tx, count)
+    run.idle(1500)
+    run.read("STATUS")
+    return run
 
 
 def case_periods():
-    b = Builder("periods", "Samples before the first strobe, short, long and missing strobes, "
+    run = Builder("periods", "Samples before the first strobe, short, long and missing strobes, "
                 "a strobe without a sample in its cycle, and strobes with capture disabled. "
                 "The profile integrates over 1 period, so every swept period is read out.")
     chips = make_code(606)
     on = hm.ctrl_word(capture_enable=1, est_enable=1, code=0, page=0, int_len=0)
     off = hm.ctrl_word(capture_enable=0, est_enable=1, code=0, page=0, int_len=0)
-    start = preamble(b, [(0, 0, chips)], [
+    start = preamble(run, [(0, 0, chips)], [
         ("THRESHOLD", 0x2000),
         ("LOOP", hm.loop_word(miss_limit=1, **LOOP_TRACK)),
         ("CTRL", on),
     ])
-    b.idle_until(start)
+    run.idle_until(start)
     tx = Transmitter(chips, amplitude=200, freq=3.0e-5, phase=0.6, delay=430.7, drift=0.01,
                      noise=8, seed=66)
-    b.stream(tx, 100, strobes=())
-    b.stream(tx, 1024, strobes=(0, 512))
-    b.stream(tx, 200, strobes=(0,))
-    b.stream(tx, 600, strobes=(0,))
-    b.pulse()
-    b.idle(5)
-    b.stream(tx, 1024, strobes=())
-    b.stream(tx, 512, strobes=(0,))
+    run.stream(tx, 100, strobes=())
+    run.stream(tx, 1024, strobes=(0, 512))
+    run.stream(tx, 200, strobes=(0,))
+    run.stream(tx, 600, strobes=(0,))
+    run.pulse()
+    run.idle(5)
+    run.stream(tx, 1024, strobes=())
+    run.stream(tx, 512, strobes=(0,))
 
     # Strobe with capture disabled after a complete period
-    begin = b.cycle
-    b.stream(tx, 512, strobes=(0,))
-    b.write("CTRL", off, cycle=begin + 400)
-    b.stream(tx, 512, strobes=(0,))
-    b.write("CTRL", on, cycle=b.cycle - 700)
-    b.stream(tx, 512, strobes=(0,))
+    begin = run.cycle
+    run.stream(tx, 512, strobes=(0,))
+    run.write("CTRL", off, cycle=begin + 400)
+    run.stream(tx, 512, strobes=(0,))
+    run.write("CTRL", on, cycle=run.cycle - 700)
+    run.stream(tx, 512, strobes=(0,))
 
     # Strobe with capture disabled during a period
-    begin = b.cycle
-    b.stream(tx, 200, strobes=(0,))
-    b.write("CTRL", off, cycle=begin + 50)
-    b.stream(tx, 300, strobes=(0,))
-    b.write("CTRL", on, cycle=b.cycle - 500)
-    b.stream(tx, 1024, strobes=(0, 512))
-    b.pulse()
-    b.idle(1500)
-    b.read("COUNTS")
-    b.read("STATUS")
-    return b
+    begin = run.cycle
+    run.stream(tx, 200, strobes=(0,))
+    run.write("CTRL", off, cycle=begin + 50)
+    run.stream(tx, 300, strobes=(0,))
+    run.write("CTRL", on, cycle=run.cycle - 500)
+    run.stream(tx, 1024, strobes=(0, 512))
+    run.pulse()
+    run.idle(1500)
+    run.read("COUNTS")
+    run.read("STATUS")
+    return run
 
 
 def case_overrun():
-    b = Builder("overrun", "prof_ready is held low from just before the first read-out "
+    run = Builder("overrun", "prof_ready is held low from just before the first read-out "
                 "until two further integrations have ended, and both are discarded as "
                 "overruns. STATUS.overrun is read, cleared and read again, and the "
                 "integrations after the stall are read out. Outside the stall prof_ready "
                 "repeats the pattern 1, 1, 0.")
     chips = make_code(707)
-    start = preamble(b, [(1, 0, chips)], [
+    start = preamble(run, [(1, 0, chips)], [
         ("LOOP", hm.loop_word(miss_limit=4, **LOOP_TRACK)),
         ("CTRL", hm.ctrl_word(capture_enable=1, est_enable=1, code=0, page=1, int_len=1)),
     ])
-    b.idle_until(start)
+    run.idle_until(start)
     tx = Transmitter(chips, amplitude=190, freq=-2.5e-5, phase=0.9, delay=200.2, drift=0.015,
                      noise=8, seed=77)
-    first = b.cycle
+    first = run.cycle
     period = 8 * hm.SAMPLES / 3
-    b.periods(tx, 12)
+    run.periods(tx, 12)
     stall = first + int(2 * period + 500), first + int(6 * period + 1600)
-    ready_pattern(b, 0, stall[0], (1, 1, 0))
-    ready_pattern(b, stall[0], stall[1], (0,))
-    ready_pattern(b, stall[1], b.cycle + 20000, (1, 1, 0))
-    clear = b.read("STATUS", cycle=first + int(6 * period + 1000))
-    b.write("STATUS", 0x10, cycle=clear)
-    b.read("STATUS", cycle=clear)
-    b.read("COUNTS", cycle=clear)
-    b.idle(1500)
-    b.read("STATUS")
-    b.read("COUNTS")
-    return b
+    ready_pattern(run, 0, stall[0], (1, 1, 0))
+    ready_pattern(run, stall[0], stall[1], (0,))
+    ready_pattern(run, stall[1], run.cycle + 20000, (1, 1, 0))
+    clear = run.read("STATUS", cycle=first + int(6 * period + 1000))
+    run.write("STATUS", 0x10, cycle=clear)
+    run.read("STATUS", cycle=clear)
+    run.read("COUNTS", cycle=clear)
+    run.idle(1500)
+    run.read("STATUS")
+    run.read("COUNTS")
+    return run
 
 
 def case_ring():
-    b = Builder("ring", "Register reads and writes, unused addresses, code loading into the "
+    run = Builder("ring", "Register reads and writes, unused addresses, code loading into the "
                 "idle page while a period on the other page waits for samples, a refused "
                 "write to the busy page, code store reads during a sweep, a page switch "
                 "shortly before a strobe, and CTRL.est_enable cleared while tracking.")
@@ -392,17 +391,17 @@ def case_ring():
     # Reset values and masks
     for name in ("CTRL", "STATUS", "THRESHOLD", "LOOP", "NCO_FREQ", "DELAY", "KF_R", "COUNTS",
                  "CODE_PTR"):
-        b.read(name)
-    b.write("THRESHOLD", 0xFFFFFFFF)
-    b.read("THRESHOLD")
-    start = preamble(b, [(0, 1, chips_a)], [
+        run.read(name)
+    run.write("THRESHOLD", 0xFFFFFFFF)
+    run.read("THRESHOLD")
+    start = preamble(run, [(0, 1, chips_a)], [
         ("CODE_PTR", hm.code_address(0, 1, 1)),
         ("CODE_DATA", None),
         ("THRESHOLD", 0x800),
         ("LOOP", hm.loop_word(miss_limit=2, **LOOP_TRACK)),
         ("CTRL", hm.ctrl_word(capture_enable=1, est_enable=1, code=1, page=0, int_len=1)),
     ])
-    b.idle_until(start)
+    run.idle_until(start)
 
     # Registers that do not feed the estimator, during traffic
     tx_a = Transmitter(chips_a, amplitude=170, freq=1.5e-5, phase=0.2, delay=90.4,
@@ -410,67 +409,67 @@ def case_ring():
     tx_b = Transmitter(chips_b, amplitude=170, freq=1.5e-5, phase=0.2, delay=90.4,
                        drift=0.01, noise=8, seed=89)
     for name in ("ID", "KF_Q0", "KF_Q1", "KF_P0", "KF_P1", 0x12, 0xFF):
-        b.read(name, cycle=b.cycle)
-    b.write(0x40, 0x12345678)
-    b.read(0x40)
-    b.write("ID", 0)
-    b.read("ID")
-    b.periods(tx_a, 4)
+        run.read(name, cycle=run.cycle)
+    run.write(0x40, 0x12345678)
+    run.read(0x40)
+    run.write("ID", 0)
+    run.read("ID")
+    run.periods(tx_a, 4)
 
     # Load page 1 while a period on page 0 waits for samples
-    quiet = b.cycle + 1400
-    b.stream(tx_a, 256, strobes=(0,))
-    b.write("CODE_PTR", hm.code_address(1, 1, 0), cycle=quiet)
+    quiet = run.cycle + 1400
+    run.stream(tx_a, 256, strobes=(0,))
+    run.write("CODE_PTR", hm.code_address(1, 1, 0), cycle=quiet)
     for word in hm.code_words(chips_b):
-        b.write("CODE_DATA", word)
-    b.read("CODE_PTR")
-    b.read("STATUS")
-    b.write("CODE_PTR", hm.code_address(0, 1, 5))
-    b.command(1, "CODE_DATA", 0xFFFF)
-    b.read("CODE_DATA")
-    b.write("CODE_PTR", hm.code_address(1, 1, 0))
-    b.idle_until(b.next_free() + SETTLE)
-    b.stream(tx_a, 256, strobes=())
+        run.write("CODE_DATA", word)
+    run.read("CODE_PTR")
+    run.read("STATUS")
+    run.write("CODE_PTR", hm.code_address(0, 1, 5))
+    run.command(1, "CODE_DATA", 0xFFFF)
+    run.read("CODE_DATA")
+    run.write("CODE_PTR", hm.code_address(1, 1, 0))
+    run.idle_until(run.next_free() + SETTLE)
+    run.stream(tx_a, 256, strobes=())
 
     # Read the code store during a sweep
-    b.read("CODE_DATA", cycle=b.cycle + 30)
-    b.read("CODE_DATA")
-    b.periods(tx_a, 2)
+    run.read("CODE_DATA", cycle=run.cycle + 30)
+    run.read("CODE_DATA")
+    run.periods(tx_a, 2)
 
     # Switch to page 1 shortly before a strobe
-    b.write("CTRL", hm.ctrl_word(capture_enable=1, est_enable=1, code=1, page=1, int_len=1),
-            cycle=b.cycle - 420)
-    b.periods(tx_b, 3)
-    b.read("STATUS", cycle=b.cycle - 700)
+    run.write("CTRL", hm.ctrl_word(capture_enable=1, est_enable=1, code=1, page=1, int_len=1),
+            cycle=run.cycle - 420)
+    run.periods(tx_b, 3)
+    run.read("STATUS", cycle=run.cycle - 700)
 
     # Clear est_enable in a gap between periods
-    b.idle(2000)
-    b.write("CTRL", hm.ctrl_word(capture_enable=1, est_enable=0, code=1, page=1, int_len=1),
-            cycle=b.cycle - 500)
-    b.periods(tx_b, 2)
-    b.idle(1500)
-    b.read("STATUS")
-    b.read("COUNTS")
-    b.read("CTRL")
-    b.read("NCO_FREQ")
-    b.read("DELAY")
-    return b
+    run.idle(2000)
+    run.write("CTRL", hm.ctrl_word(capture_enable=1, est_enable=0, code=1, page=1, int_len=1),
+            cycle=run.cycle - 500)
+    run.periods(tx_b, 2)
+    run.idle(1500)
+    run.read("STATUS")
+    run.read("COUNTS")
+    run.read("CTRL")
+    run.read("NCO_FREQ")
+    run.read("DELAY")
+    return run
 
 
 def case_short_traffic():
-    b = Builder("short_traffic", "Three periods of full-rate traffic with tracking, for the "
+    run = Builder("short_traffic", "Three periods of full-rate traffic with tracking, for the "
                 "reset runs.")
     chips = make_code(909)
-    start = preamble(b, [(0, 0, chips)], [
+    start = preamble(run, [(0, 0, chips)], [
         ("LOOP", hm.loop_word(miss_limit=4, **LOOP_TRACK)),
         ("CTRL", hm.ctrl_word(capture_enable=1, est_enable=1, code=0, page=0, int_len=0)),
     ])
-    b.idle_until(start)
+    run.idle_until(start)
     tx = Transmitter(chips, amplitude=200, freq=1.0e-5, phase=0.3, delay=20.5, drift=0.01,
                      noise=8, seed=99)
-    b.periods(tx, 3)
-    b.idle(1500)
-    return b
+    run.periods(tx, 3)
+    run.idle(1500)
+    return run
 
 
 # What each run must show
@@ -589,11 +588,11 @@ def outputs(block):
     return block.prof_words, block.sync_words, ring
 
 
-def first_difference(a, b):
-    for index, (x, y) in enumerate(zip(a, b)):
-        if x != y:
+def first_difference(mine, theirs):
+    for index, (left, right) in enumerate(zip(mine, theirs)):
+        if left != right:
             return index
-    return min(len(a), len(b))
+    return min(len(mine), len(theirs))
 
 
 def run_corners(builder, tail=9000):
@@ -634,7 +633,15 @@ def run_corners(builder, tail=9000):
         raise hm.ModelError(f"{builder.name}: trimming the drive would lose samples")
     for name in ("smp_i", "smp_q", "valid", "strobe", "ready"):
         setattr(drive, name, getattr(drive, name)[:length])
-    return drive, nominal
+
+    # Check that the trimmed drive gives the same words
+    try:
+        trimmed = hm.simulate(drive, builder.commands, hm.Timing("mid"))
+    except hm.ModelError as error:
+        raise hm.ModelError(f"{builder.name}, trimmed drive: {error}") from None
+    if outputs(trimmed) != reference:
+        raise hm.ModelError(f"{builder.name}: the trimmed drive changes the expected words")
+    return drive, trimmed
 
 
 # Output files
@@ -662,7 +669,8 @@ def ring_entries(block):
 def figures(builder, drive, block):
     lines = [f"Run {builder.name}", "", builder.description, ""]
     valid = int(np.sum(drive.valid))
-    lines.append(f"Cycles {len(drive)}, valid samples {valid}, strobes {int(np.sum(drive.strobe))}, "
+    strobes = int(np.sum(drive.strobe))
+    lines.append(f"Cycles {len(drive)}, valid samples {valid}, strobes {strobes}, "
                  f"ring commands {len(builder.commands)}, prof_ready low in "
                  f"{int(len(drive) - np.sum(drive.ready))} cycles.")
     counts = block.counts

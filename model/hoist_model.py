@@ -329,7 +329,7 @@ WRITE_MASK = dict(
     KF_P1=0xFFFFFFFF, CODE_PTR=0xFF)
 
 RESET_VALUE = dict(
-    CTRL=0, THRESHOLD=0x400, LOOP=0x486, NCO_FREQ=0, DELAY=0, KF_Q0=0x400,
+    CTRL=0, THRESHOLD=0x400, LOOP=0x4FB, NCO_FREQ=0, DELAY=0, KF_Q0=0x400,
     KF_Q1=0x10, KF_R=0x01000000, KF_P0=0x10000000, KF_P1=0x00010000, CODE_PTR=0)
 
 # Registers that the estimator reads, with the settings they feed
@@ -488,6 +488,7 @@ class Block:
         self.sweep_busy_until = -1
         self.readout_end = -1
         self.integration_first_strobe = None
+        self.integration_periods = []
 
         self.prof_words = []
         self.sync_words = []

@@ -216,15 +216,15 @@ def test_profile_saturation():
 
 def small_run(lengths):
     chips = gc.make_code(13)
-    b = gc.Builder("small", "")
-    b.write("CTRL", hm.ctrl_word(capture_enable=1, int_len=0), cycle=0)
-    b.idle(400)
+    builder = gc.Builder("small", "")
+    builder.write("CTRL", hm.ctrl_word(capture_enable=1, int_len=0), cycle=0)
+    builder.idle(400)
     source = gc.Transmitter(chips, amplitude=100, noise=0)
     for length in lengths:
-        b.stream(source, length, strobes=(0,))
-    b.pulse()
-    b.idle(3000)
-    block = hm.Block(b.drive(0), b.commands)
+        builder.stream(source, length, strobes=(0,))
+    builder.pulse()
+    builder.idle(3000)
+    block = hm.Block(builder.drive(0), builder.commands)
     block.code_store = [0] * 256
     return block.run()
 
@@ -238,16 +238,16 @@ def test_block_periods():
 
 
 def test_block_refused_code_write():
-    b = gc.Builder("refuse", "")
-    b.write("CTRL", hm.ctrl_word(capture_enable=1), cycle=0)
-    b.write("CODE_DATA", 0x1234)
-    b.write("CODE_PTR", 0x80)
-    b.write("CODE_DATA", 0x5678)
-    b.read("CODE_PTR")
-    b.idle(400)
-    b.pulse()
-    b.idle(2000)
-    block = hm.simulate(b.drive(0), b.commands)
+    builder = gc.Builder("refuse", "")
+    builder.write("CTRL", hm.ctrl_word(capture_enable=1), cycle=0)
+    builder.write("CODE_DATA", 0x1234)
+    builder.write("CODE_PTR", 0x80)
+    builder.write("CODE_DATA", 0x5678)
+    builder.read("CODE_PTR")
+    builder.idle(400)
+    builder.pulse()
+    builder.idle(2000)
+    block = hm.simulate(builder.drive(0), builder.commands)
     assert [r.refused for r in block.ring_results] == [0, 1, 0, 0, 0]
     assert block.code_store[0] is None and block.code_store[0x80] == 0x5678
     assert block.ring_results[4].value == 0x81
@@ -258,15 +258,15 @@ def test_block_refused_code_write():
 def test_boundary_case_is_refused():
     # A DELAY write whose performing window holds a period start must be rejected
     chips = gc.make_code(21)
-    b = gc.Builder("boundary", "")
-    start = gc.preamble(b, [(0, 0, chips)], [("CTRL", hm.ctrl_word(capture_enable=1))])
-    b.idle_until(start)
+    builder = gc.Builder("boundary", "")
+    start = gc.preamble(builder, [(0, 0, chips)], [("CTRL", hm.ctrl_word(capture_enable=1))])
+    builder.idle_until(start)
     tx = gc.Transmitter(chips, delay=10.0)
-    b.periods(tx, 2)
-    b.write("DELAY", 5 << 16, cycle=b.cycle - 300)
-    b.periods(tx, 2)
+    builder.periods(tx, 2)
+    builder.write("DELAY", 5 << 16, cycle=builder.cycle - 300)
+    builder.periods(tx, 2)
     try:
-        gc.run_corners(b)
+        gc.run_corners(builder)
     except hm.ModelError as error:
         assert "differs from the middle corner" in str(error), error
         print(f"     refused as expected: {error}", flush=True)

@@ -198,8 +198,8 @@ module hs_regs #(
 
   always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
-      cfg_kp <= 4'd6;
-      cfg_ki <= 4'd8;
+      cfg_kp <= 4'd11;
+      cfg_ki <= 4'd15;
       cfg_miss_limit <= 5'd4;
     end else if (write_loop) begin
       cfg_kp <= cmd_wdata[3:0];
