@@ -52,76 +52,57 @@ module hs_front_end (
     end
   end
 
-  // Port registers
-  logic              a_valid;
-  logic              a_strobe;
-  logic signed [9:0] a_i;
-  logic signed [9:0] a_q;
-  logic [3:0]        a_side;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      a_valid <= 1'b0;
-      a_strobe <= 1'b0;
-    end else begin
-      a_valid <= smp_valid;
-      a_strobe <= period_strobe;
-    end
-  end
-
-  // The strobe samples the configuration as it stood before any write in the same cycle
-  always_ff @(posedge clk) begin
-    a_i <= smp_i;
-    a_q <= smp_q;
-    a_side <= {cfg_capture_enable, cfg_code, cfg_page};
-  end
-
-  // First sample of a period
-  logic a_start;
-  logic a_first;
+  // First sample of a period, decided at the port
+  logic port_first;
   logic armed;
 
-  assign a_start = a_strobe & a_side[3];
-  assign a_first = a_valid & (a_start | (armed & ~a_strobe));
+  assign port_first = smp_valid & ((period_strobe & cfg_capture_enable) | (armed & ~period_strobe));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       armed <= 1'b0;
-    end else if (a_strobe) begin
-      armed <= a_side[3] & ~a_valid;
-    end else if (a_valid) begin
+    end else if (period_strobe) begin
+      armed <= cfg_capture_enable & ~smp_valid;
+    end else if (smp_valid) begin
       armed <= 1'b0;
     end
   end
 
   // Control pipeline
-  logic [3:0] valid_pipe;
-  logic [3:0] first_pipe;
-  logic [3:0] strobe_pipe;
+  logic       a_valid;
+  logic       a_first;
+  logic       a_strobe;
+  logic [4:0] valid_pipe;
+  logic [4:0] first_pipe;
+  logic [4:0] strobe_pipe;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      a_valid <= 1'b0;
+      a_first <= 1'b0;
+      a_strobe <= 1'b0;
       valid_pipe <= '0;
       first_pipe <= '0;
       strobe_pipe <= '0;
-      fe_valid <= 1'b0;
-      fe_first <= 1'b0;
-      fe_strobe <= 1'b0;
     end else begin
-      valid_pipe <= {valid_pipe[2:0], a_valid};
-      first_pipe <= {first_pipe[2:0], a_first};
-      strobe_pipe <= {strobe_pipe[2:0], a_strobe};
-      fe_valid <= valid_pipe[3];
-      fe_first <= first_pipe[3];
-      fe_strobe <= strobe_pipe[3];
+      a_valid <= smp_valid;
+      a_first <= port_first;
+      a_strobe <= period_strobe;
+      valid_pipe <= {valid_pipe[3:0], a_valid};
+      first_pipe <= {first_pipe[3:0], a_first};
+      strobe_pipe <= {strobe_pipe[3:0], a_strobe};
     end
   end
+
+  assign fe_valid = valid_pipe[4];
+  assign fe_first = first_pipe[4];
+  assign fe_strobe = strobe_pipe[4];
 
   // Pipeline clock gate
   logic pipe_enable;
   logic pipe_clk;
 
-  assign pipe_enable = a_valid | a_strobe | (|valid_pipe) | (|strobe_pipe);
+  assign pipe_enable = smp_valid | period_strobe | a_valid | a_strobe | (|valid_pipe[3:0]) | (|strobe_pipe[3:0]);
 
   hs_clock_gate u_pipe_gate (
     .clk     (clk),
@@ -130,25 +111,40 @@ module hs_front_end (
     .gclk    (pipe_clk)
   );
 
-  // Active words and phase accumulator
+  // Port registers
+  logic signed [9:0] a_i;
+  logic signed [9:0] a_q;
+  logic [3:0]        a_side;
+
+  // The strobe samples the configuration as it stood before any write in the same cycle
+  always_ff @(posedge pipe_clk) begin
+    a_i <= smp_i;
+    a_q <= smp_q;
+    a_side <= {cfg_capture_enable, cfg_code, cfg_page};
+  end
+
+  // Active words, loaded from the shadows with the first sample of a period
   logic [23:0] active_freq;
   logic [24:0] active_delay;
-  logic [23:0] theta;
-  logic [23:0] freq_used;
-  logic [24:0] delay_used;
-
-  assign freq_used = a_first ? shadow_freq : active_freq;
-  assign delay_used = a_first ? shadow_delay : active_delay;
 
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       active_freq <= '0;
       active_delay <= '0;
+    end else if (port_first) begin
+      active_freq <= shadow_freq;
+      active_delay <= shadow_delay;
+    end
+  end
+
+  // Phase accumulator
+  logic [23:0] theta;
+
+  always_ff @(posedge pipe_clk or negedge rst_n) begin
+    if (!rst_n) begin
       theta <= '0;
     end else if (a_valid) begin
-      active_freq <= freq_used;
-      active_delay <= delay_used;
-      theta <= theta + freq_used;
+      theta <= theta + active_freq;
     end
   end
 
@@ -174,24 +170,30 @@ module hs_front_end (
     b_q <= a_q;
     b_cos <= rom_cos;
     b_sin <= rom_sin;
-    b_tau <= delay_used;
+    b_tau <= active_delay;
     b_side <= a_side;
   end
 
-  // Rotation
-  logic signed [20:0] c_ri;
-  logic signed [20:0] c_rq;
+  // Rotation products
+  logic signed [18:0] c_i_cos;
+  logic signed [18:0] c_q_sin;
+  logic signed [18:0] c_q_cos;
+  logic signed [18:0] c_i_sin;
   logic [24:0]        c_tau;
   logic [3:0]         c_side;
 
   always_ff @(posedge pipe_clk) begin
-    c_ri <= b_i * b_cos + b_q * b_sin;
-    c_rq <= b_q * b_cos - b_i * b_sin;
+    c_i_cos <= b_i * b_cos;
+    c_q_sin <= b_q * b_sin;
+    c_q_cos <= b_q * b_cos;
+    c_i_sin <= b_i * b_sin;
     c_tau <= b_tau;
     c_side <= b_side;
   end
 
-  // Difference to the previous sample
+  // Rotated sample and its difference to the previous one
+  logic signed [20:0] rotated_i;
+  logic signed [20:0] rotated_q;
   logic signed [20:0] previous_i;
   logic signed [20:0] previous_q;
   logic signed [21:0] d_di;
@@ -201,45 +203,60 @@ module hs_front_end (
   logic [24:0]        d_tau;
   logic [3:0]         d_side;
 
+  assign rotated_i = 21'(c_i_cos) + 21'(c_q_sin);
+  assign rotated_q = 21'(c_q_cos) - 21'(c_i_sin);
+
   always_ff @(posedge pipe_clk or negedge rst_n) begin
     if (!rst_n) begin
       previous_i <= '0;
       previous_q <= '0;
     end else if (valid_pipe[1]) begin
-      previous_i <= c_ri;
-      previous_q <= c_rq;
+      previous_i <= rotated_i;
+      previous_q <= rotated_q;
     end
   end
 
   always_ff @(posedge pipe_clk) begin
-    d_di <= previous_i - c_ri;
-    d_dq <= previous_q - c_rq;
-    d_ri <= c_ri;
-    d_rq <= c_rq;
+    d_di <= 22'(previous_i) - 22'(c_i_cos) - 22'(c_q_sin);
+    d_dq <= 22'(previous_q) - 22'(c_q_cos) + 22'(c_i_sin);
+    d_ri <= rotated_i;
+    d_rq <= rotated_q;
     d_tau <= c_tau;
     d_side <= c_side;
   end
 
-  // Interpolation
-  logic signed [8:0]  mu;
-  logic signed [29:0] e_vi;
-  logic signed [29:0] e_vq;
+  // Interpolation products, one for each half of mu
+  logic signed [4:0]  mu_low;
+  logic signed [4:0]  mu_high;
+  logic signed [25:0] e_pi_low;
+  logic signed [25:0] e_pi_high;
+  logic signed [25:0] e_pq_low;
+  logic signed [25:0] e_pq_high;
+  logic signed [20:0] e_ri;
+  logic signed [20:0] e_rq;
   logic [24:0]        e_tau;
   logic [3:0]         e_side;
 
-  assign mu = $signed({1'b0, d_tau[15:8]});
+  assign mu_low = $signed({1'b0, d_tau[11:8]});
+  assign mu_high = $signed({1'b0, d_tau[15:12]});
 
   always_ff @(posedge pipe_clk) begin
-    e_vi <= (30'(d_ri) <<< 8) + mu * d_di;
-    e_vq <= (30'(d_rq) <<< 8) + mu * d_dq;
+    e_pi_low <= mu_low * d_di;
+    e_pi_high <= mu_high * d_di;
+    e_pq_low <= mu_low * d_dq;
+    e_pq_high <= mu_high * d_dq;
+    e_ri <= d_ri;
+    e_rq <= d_rq;
     e_tau <= d_tau;
     e_side <= d_side;
   end
 
-  // Rounding half up and saturation
-  function automatic logic [7:0] round_sat8(input logic signed [29:0] value);
+  // Sum, rounding half up and saturation
+  function automatic logic [7:0] round_sat8(input logic signed [20:0] rotated,
+                                            input logic signed [25:0] product_low,
+                                            input logic signed [25:0] product_high);
     logic signed [29:0] rounded;
-    rounded = (value + 30'sd262144) >>> 19;
+    rounded = ((30'(rotated) <<< 8) + (30'(product_high) <<< 4) + 30'(product_low) + 30'sd262144) >>> 19;
     if (rounded > 30'sd127) begin
       return 8'h7f;
     end
@@ -250,7 +267,7 @@ module hs_front_end (
   endfunction
 
   always_ff @(posedge pipe_clk) begin
-    fe_sample <= {round_sat8(e_vi), round_sat8(e_vq)};
+    fe_sample <= {round_sat8(e_ri, e_pi_low, e_pi_high), round_sat8(e_rq, e_pq_low, e_pq_high)};
     fe_tau <= e_tau;
     fe_strobe_en <= e_side[3];
     fe_code <= e_side[2:1];

@@ -252,7 +252,14 @@ module hs_profile_acc (
   always_ff @(posedge readout_clk) begin
     s1_bin <= issue_bin[7:0];
     s2_bin <= s1_bin;
-    if (accept) begin
+  end
+
+  // Clear the port words so that no output is unknown after reset
+  always_ff @(posedge readout_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prof_bin <= '0;
+      prof_data <= '0;
+    end else if (accept) begin
       prof_bin <= s2_bin;
       prof_data <= read_word[~integrate_bank];
     end

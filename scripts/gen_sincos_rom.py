@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Sine and cosine table generator for the front-end rotator."""
+"""Sine and cosine table generator"""
 
 import argparse
 import math
