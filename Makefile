@@ -1,0 +1,168 @@
+# Hoist-SYNC build
+
+SHELL := bash
+.SHELLFLAGS := -euo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := help
+
+PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
+
+BUILD := build
+TOP := hoist_sync
+LAGS ?= 8
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+FUNC_SDC := constraints/hoist_sync_func.sdc
+SDC_FILES := constraints/hoist_sync_func_case.sdc $(FUNC_SDC) constraints/hoist_sync_shift.sdc
+SIGNOFF_CONFIG := signoff/hoist_sync.toml
+STAMP := scripts/stamp.sh
+
+# Slow corner Liberty, macros last
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+SRAM_KINDS := 64x64 256x16 256x48
+SLOW_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach kind,$(SRAM_KINDS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(kind)_c2_bm_bist_slow_1p08V_125C.lib)
+
+# Synthesis outputs
+SYNTH_DIR ?= $(BUILD)/synth
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+include tools/tools.mk
+include tools/synth.mk
+include tools/equiv.mk
+include tools/views.mk
+include tools/sim.mk
+
+# Layout stages
+-include tools/pnr.mk
+-include flow/pnr.mk
+
+# Checks that need only the sources; mutants join once the bench passes
+CHECK_GROUPS ?= lock,design,bench
+
+.PHONY: help tools-check synth equiv-synth sim sim-4state prove check signoff views FORCE
+FORCE:
+
+help:
+	@echo "Targets:"
+	@echo "  synth        synthesize $(TOP) (LAGS=$(LAGS)) into $(NETLIST) and count its cells"
+	@echo "  equiv-synth  prove the synthesized netlist equal to the RTL"
+	@echo "  sim          run the testbench"
+	@echo "  sim-4state   run every testbench run in the four-state simulator"
+	@echo "  prove        run the formal proof of the read pipeline"
+	@echo "  check        the test command: sources, flow through global placement, equivalence, early sign-off"
+	@echo "  signoff      rebuild to GDS, run the whole sign-off and the project's own checks"
+	@echo "  views        collect the hand-off views in $(BUILD)/views"
+
+# Tools on the path
+tools-check:
+	@for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL) $(OPENROAD) $(KLAYOUT) $(SIGNOFF_TOOL) verilator; do \
+		command -v $$tool > /dev/null || { echo "missing tool: $$tool" >&2; exit 1; }; \
+	done
+	@echo "tools: all present"
+
+# Synthesis
+$(SYNTH_DIR)/synth.stamp: FORCE
+	@$(STAMP) $@ $(RTL_FILES) $(FUNC_SDC) $(SYNTH_INPUTS) -- LAGS=$(LAGS) $(RTL_FILES)
+
+$(NETLIST): $(SYNTH_DIR)/synth.stamp
+	@echo "== synthesis: $(TOP), LAGS=$(LAGS), $(SYNTH_THREADS) threads, into $(SYNTH_DIR)"
+	@mkdir -p $(SYNTH_DIR)
+	@$(SYNTH_COMMAND)
+	@echo "== cell count of $@"
+	@scripts/cell_count.py $@ $(addprefix --lib ,$(SLOW_LIBS)) --summary $(SYNTH_DIR)/cells.summary > /dev/null
+
+synth: $(NETLIST)
+	@echo "== $(NETLIST) (LAGS=$(LAGS))"
+	@awk '{ printf "%-24s %s\n", $$1, $$2 }' $(SYNTH_DIR)/cells.summary
+
+# Equivalence of the synthesized netlist
+$(SYNTH_DIR)/equiv.pass: $(NETLIST) $(EQUIV_INPUTS)
+	@echo "== equivalence: $(NETLIST) against the RTL"
+	@rm -f $@
+	@$(call equiv_command,$(SYNTH_DIR)/equiv,$(NETLIST),0)
+	@touch $@
+
+equiv-synth: $(SYNTH_DIR)/equiv.pass
+
+# Simulation and proof
+sim:
+	@echo "== testbench"
+	tb/run.sh
+
+sim-4state:
+	@mkdir -p $(BUILD)/sim4
+	@passed=0; failed=0; \
+	for run in $(BENCH_RUNS); do \
+		name=$${run#+test=}; \
+		if $(call sim4_command,$$run) > $(BUILD)/sim4/$$name.log 2>&1 && tail -n 1 $(BUILD)/sim4/$$name.log | grep -q '^BENCH PASS'; then \
+			echo "pass $$name"; passed=$$((passed + 1)); \
+		else \
+			echo "FAIL $$name, see $(BUILD)/sim4/$$name.log"; failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+ifneq ($(wildcard formal/formal.mk),)
+include formal/formal.mk
+else
+prove:
+	@echo "== formal proof"
+	formal/run.sh
+endif
+
+# Test command
+check:
+	@echo "== check 1/5: $(CHECK_GROUPS)"
+	$(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG) --only $(CHECK_GROUPS)
+	@echo "== check 2/5: flow through global placement"
+	$(MAKE) --no-print-directory place
+	@echo "== check 3/5: equivalence of the placed netlist with the RTL"
+	$(call equiv_command,$(BUILD)/equiv/placed,$(PNR_PLACED_NETLIST),1)
+	@echo "== check 4/5: early sign-off of the placed design"
+	$(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG) --early $(PNR_PLACED_DEF)
+	@echo "== check 5/5: floorplan"
+	$(FLOORPLAN_CHECK)
+	@echo "check: 5 passed, 0 failed"
+
+# Whole sign-off
+signoff:
+	@echo "== layout to GDS"
+	$(MAKE) --no-print-directory gds
+	@echo "== sign-off"
+	$(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG)
+	@echo "== floorplan check"
+	$(FLOORPLAN_CHECK)
+	@echo "== read pipeline proof"
+	$(MAKE) --no-print-directory prove
+	@echo "== four-state testbench runs"
+	$(MAKE) --no-print-directory sim-4state
+
+# Hand-off views
+# The timing models are written from the functional constraints without the slow corner's
+# port drivers, so that the top level does not count them twice.
+VIEWS_DIR := $(BUILD)/views
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)
+
+views: gds
+	@echo "== hand-off views in $(VIEWS_DIR)"
+	@test $(SIGNOFF_DIR)/report.json -nt $(PNR_DIR)/final.def || \
+		{ echo "views: no sign-off run of the current layout, run make signoff first" >&2; exit 1; }
+	@rm -rf $(VIEWS_DIR)
+	@mkdir -p $(VIEWS_DIR)/logs
+	cp $(PNR_GDS) $(VIEWS_DIR)/$(TOP).gds
+	cp $(PNR_FINAL_NETLIST) $(VIEWS_DIR)/$(TOP).v
+	cp $(SDC_FILES) $(VIEWS_DIR)/
+	cat constraints/hoist_sync_func_case.sdc > $(VIEWS_DIR)/hoist_sync_model.sdc
+	grep -v '^set_driving_cell' $(FUNC_SDC) >> $(VIEWS_DIR)/hoist_sync_model.sdc
+	@for corner in $(VIEW_CORNERS); do \
+		cp $(SIGNOFF_DIR)/parasitics/$$corner.spef $(VIEWS_DIR)/$(TOP)_$$corner.spef; \
+		$(call views_command,$$corner,$(PNR_DIR)/final.def,$(VIEWS_DIR)/$(TOP)_$$corner.spef); \
+	done
+	@ls -l $(VIEWS_DIR)
