@@ -433,7 +433,6 @@ def case_ring():
 
     # Read the code store during a sweep
     run.read("CODE_DATA", cycle=run.cycle + 30)
-    run.read("CODE_DATA")
     run.periods(tx_a, 2)
 
     # Switch to page 1 shortly before a strobe
