@@ -1,0 +1,51 @@
+# Stage databases and timing set-up
+
+proc read_corners {} {
+  define_corners {*}$::corners
+  foreach corner $::corners {
+    foreach lib $::liberty($corner) {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc read_constraints {} {
+  read_sdc $::sdc_file
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  source $::rc_file
+  set_dont_use $::dont_use
+}
+
+proc open_stage {name} {
+  read_corners
+  read_db $::results_dir/$name.odb
+  read_constraints
+}
+
+proc save_stage {name {with_def 0}} {
+  write_db $::results_dir/$name.odb
+  if {$with_def} {
+    write_def $::results_dir/$name.def
+  }
+  puts "stage $name saved"
+}
+
+proc report_timing {name} {
+  set report $::reports_dir/$name.timing.rpt
+  file delete -force $report
+  foreach path {max min} {
+    report_worst_slack -$path -digits 3 >> $report
+    report_tns -$path -digits 3 >> $report
+    report_worst_slack -$path -digits 3
+    report_tns -$path -digits 3
+  }
+  report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
+    -sort_by_slack -format end >> $report
+  report_checks -path_delay max -corner slow -path_group clk -group_path_count 5 \
+    -fields {slew cap fanout} -format full_clock_expanded >> $report
+  report_checks -path_delay min -corner fast -group_path_count 5 \
+    -fields {slew cap fanout} -format full_clock_expanded >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+}
