@@ -396,10 +396,10 @@ module hs_estimator (
 `ifndef SYNTHESIS
   // Check the fixed schedule against the unit latencies
   always_ff @(posedge gclk) begin
-    if (busy && step == STEP_INTEGRATE) begin
+    if (rst_n && busy && step == STEP_INTEGRATE) begin
       assert (!cordic_busy);
     end
-    if (busy && (step == STEP_GAIN0 || step == STEP_GAIN1 || step == STEP_LOAD_K1)) begin
+    if (rst_n && busy && (step == STEP_GAIN0 || step == STEP_GAIN1 || step == STEP_LOAD_K1)) begin
       assert (!div_busy);
     end
   end
