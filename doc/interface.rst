@@ -9,32 +9,32 @@ every output is driven at the rising edge of its clock.
 Ports
 -----
 
-========================  ===  =====  ==========  ==========================================
-Port                      Dir  Width  Clock       Function
-========================  ===  =====  ==========  ==========================================
-``clk``                   in   1                  core clock, 133.3 MHz
-``rst_n``                 in   1      async       core reset, active low
-``smp_i``                 in   10     ``clk``     sample I, signed
-``smp_q``                 in   10     ``clk``     sample Q, signed
-``smp_valid``             in   1      ``clk``     sample valid, at most 3 in any 8 cycles
-``period_strobe``         in   1      ``clk``     period start, one cycle
-``prof_valid``            out  1      ``clk``     profile word valid
-``prof_ready``            in   1      ``clk``     profile word taken
-``prof_bin``              out  8      ``clk``     bin of the profile word
-``prof_data``             out  48     ``clk``     ``{AI[23:0], AQ[23:0]}``
-``sync_valid``            out  1      ``clk``     sync word valid, one cycle per swept period
-``sync_word``             out  64     ``clk``     sync word
-``ring_clk``              in   1                  register ring clock, 20 MHz
-``ring_rst_n``            in   1      async       ring reset, active low
-``ring_si``               in   1      ``ring_clk`` ring serial in
-``ring_shift``            in   1      ``ring_clk`` shift enable
-``ring_update``           in   1      ``ring_clk`` update strobe, one cycle
-``ring_so``               out  1      ``ring_clk`` ring serial out
-``scan_en``               in   1      ``clk``     scan shift enable, 0 in functional use
-``test_mode``             in   1      static      test mode, 0 in functional use
-``scan_in``               in   9                  scan chain inputs, chain 8 on ``ring_clk``
-``scan_out``              out  9                  scan chain outputs
-========================  ===  =====  ==========  ==========================================
+========================  ===  =====  ============  ==========================================
+Port                      Dir  Width  Clock         Function
+========================  ===  =====  ============  ==========================================
+``clk``                   in   1                    core clock, 133.3 MHz
+``rst_n``                 in   1      async         core reset, active low
+``smp_i``                 in   10     ``clk``       sample I, signed
+``smp_q``                 in   10     ``clk``       sample Q, signed
+``smp_valid``             in   1      ``clk``       sample valid, at most 3 in any 8 cycles
+``period_strobe``         in   1      ``clk``       period start, one cycle
+``prof_valid``            out  1      ``clk``       profile word valid
+``prof_ready``            in   1      ``clk``       profile word taken
+``prof_bin``              out  8      ``clk``       bin of the profile word
+``prof_data``             out  48     ``clk``       ``{AI[23:0], AQ[23:0]}``
+``sync_valid``            out  1      ``clk``       sync word valid, one cycle per swept period
+``sync_word``             out  64     ``clk``       sync word
+``ring_clk``              in   1                    register ring clock, 20 MHz
+``ring_rst_n``            in   1      async         ring reset, active low
+``ring_si``               in   1      ``ring_clk``  ring serial in
+``ring_shift``            in   1      ``ring_clk``  shift enable
+``ring_update``           in   1      ``ring_clk``  update strobe, one cycle
+``ring_so``               out  1      ``ring_clk``  ring serial out
+``scan_en``               in   1      ``clk``       scan shift enable, 0 in functional use
+``test_mode``             in   1      static        test mode, 0 in functional use
+``scan_in``               in   9                    scan chain inputs, chain 8 on ``ring_clk``
+``scan_out``              out  9                    scan chain outputs
+========================  ===  =====  ============  ==========================================
 
 Register ring
 -------------
@@ -153,15 +153,15 @@ Profile read-out and a new integration         free of each other: the read-out 
 Resets
 ------
 
-=============  ==============  ==========================================================
-Reset          Minimum length  Effect
-=============  ==============  ==========================================================
-``rst_n``      200 ns          the ``clk`` domain and both ends of the ring crossing; the
-                               block acts on its inputs from the third rising ``clk``
-                               edge after release
-``ring_rst_n`` 200 ns          the ring shift register and both ends of the ring
-                               crossing; the core's registers keep their values
-=============  ==============  ==========================================================
+==============  ==============  =========================================================
+Reset           Minimum length  Effect
+==============  ==============  =========================================================
+``rst_n``       200 ns          the ``clk`` domain and both ends of the ring crossing; the
+                                block acts on its inputs from the third rising ``clk``
+                                edge after release
+``ring_rst_n``  200 ns          the ring shift register and both ends of the ring
+                                crossing; the core's registers keep their values
+==============  ==============  =========================================================
 
 While ``rst_n`` is low and until its release acts, samples, strobes,
 ``prof_ready`` and ring updates are ignored, and ``prof_valid`` and

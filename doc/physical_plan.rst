@@ -1,32 +1,47 @@
 Hoist-SYNC physical plan
 ========================
 
-Hoist-SYNC is placed in the notch of the node chip beside the decimation
-block. This document gives the outline, the placement of the memories and
-pins, the power grid, the clocks and the scan structure, and derives the
-main sizes. The figures in it name the run that produced them. Run records
-are in ``runs/``.
+Hoist-SYNC is laid out as one flat block, ``hoist_sync``, in IHP SG13G2.
+Its outline is an L: the die is the bounding box, and its upper-right
+corner is a notch that holds a neighbouring block. The notch is 0.45 W wide
+and 0.5 H tall, and it holds no shape of this block: no rows, cells, wires,
+pins or supply straps. The core clock ``clk`` runs at 7.5 ns at the slow
+corner (1.08 V, 125 C), and hold is also met at the fast corner.
+
+You build the layout with ``make place`` (through placement, scan and
+repair) or ``make gds`` (to the merged GDS). Every step reads
+``flow/settings.tcl``, where the settings are grouped by stage. Each stage
+keeps its database in ``build/pnr`` and reruns only when its script, its
+own settings or an earlier stage change.
 
 Outline
 -------
 
-The block is an L. Its bounding box has W:H = 1.6:1, and the upper-right
-notch of 0.45W by 0.5H holds the decimation block, which sits next to the
-ADCs. The notch is free of every shape of this block, including rows, grid
-and wires.
+The outline is sized from the synthesized netlist at a utilization of 46%,
+counted as standard-cell area plus macro area over the L-shaped core. Rows
+stop one core margin short of the die edges and of both notch edges, so the
+notch takes exactly 0.45 W by 0.5 H out of the core rectangle. With
+W = 1.6 H, core margins m\ :sub:`x` = 10.08 um and m\ :sub:`y` = 11.34 um,
+the core area of the L is::
 
-Utilization is standard-cell plus macro area over the L-shaped core, with
-the notch taken out. The L has an area of ``W*H*(1 - 0.45*0.5) = 0.775*W*H``.
-With a starting utilization of 46%, the core must hold
-``(A_cells + A_macros) / 0.46``, so::
+    A(H) = (1.6 H - 2 mx) (H - 2 my) - 0.225 * 1.6 H^2
 
-    0.775 * 1.6 * H^2 = (A_cells + A_macros) / 0.46
-    H = sqrt((A_cells + A_macros) / (0.46 * 1.24))
-    W = 1.6 * H
+and H is the positive root of A(H) = (cells + macros) / 0.46. Both sides
+are then rounded up to the site grid (0.48 um by 3.78 um), and the notch
+corner to the nearest grid point. The floorplan stage prints the cell area
+that it measures. When that differs from ``synth_cell_area`` in the
+settings by more than 5%, you update that one line, and the outline follows.
 
-The seven macros take 372,000 um2. The bank stack of the sample buffer
-needs a height of at least 1,155 um in the upper arm (below). The outline
-is computed from the measured area at RTL freeze and fixed there.
+===============================  ==============
+Quantity                         Value
+===============================  ==============
+Standard-cell area (synthesis)   594,657 um2
+SRAM area (seven macros)         371,783 um2
+Die (W x H)                      2119.20 x 1326.78 um
+Notch corner (x, y)              1165.44, 665.28 um
+Core area of the L               2,106,446 um2
+Utilization                      45.9%
+===============================  ==============
 
 Memories
 --------
@@ -44,69 +59,76 @@ Every macro has its signal pins on one long edge and its supply pins
 at the slow corner is about 5.3 ns, so every read lands in a register placed
 at the macro's pins with no logic between.
 
-Regions
--------
+Regions and macros
+------------------
 
-The regions follow the data flow.
+The floorplan follows the data flow. Samples enter on the notch's inner
+edge, are assembled into rows in the upper arm's east column, and are
+written into the four sample banks in the upper arm's west part. The read
+bus turns down at the inner corner into the lower arm, where the lag trees,
+accumulators and code window sit in the centre. The profile banks sit on
+the south edge, the register file, ring and code store in the west, and
+the estimator with the sync word register in the east under the notch.
 
-==============================  ==================================================
-Region                          Contents
-==============================  ==================================================
-Upper arm, west                 The four sample banks stacked, each R0 with its
-                                pins facing down into a channel of about 80 um
-                                that holds its read, write-data and address
-                                registers
-Upper arm, east by the notch    Sample pins, front end, row assembly, write
-                                holding register, sweep control
-Inner corner                    The read bus turning down into the lower arm
-Lower arm, centre               The lag trees in lag order along the bus,
-                                accumulators, holding bank, code window
-Lower arm, south edge           Both profile banks, MX with pins facing up to
-                                the read-modify-write logic, profile port pins in
-                                the gap between them
-Lower arm, west                 Register file, ring domain, code store, ring and
-                                test pins
-Lower arm, east under notch     Drift estimator and the sync word register at the
-                                east pins
-==============================  ==================================================
+All SRAM pins lie on one edge, so each macro faces its logic.
 
-Four banks of 64.36 um with 80 um channels make a stack of 577 um, so the
-upper arm, which is 0.5H tall, needs H of at least 1,155 um. If the measured
-area gives a lower outline, the banks pair face to face, R0 over MX, around
-two shared channels, which saves about 80 um.
+==============  =====  ==========================  ============
+Use             Count  Place                       Orientation
+==============  =====  ==========================  ============
+Sample banks    4      upper arm, west, stacked    R0
+Profile banks   2      south edge, centre          MX
+Code store      1      south-west corner           MX
+==============  =====  ==========================  ============
+
+The sample banks are stacked at a pitch of 39 rows (147.42 um). Each bank
+(64.36 um tall) faces down into a channel of about 80 um, which holds its
+read, write-data and address registers. The stack needs 577 um, so H must
+be at least 1155 um. With a lower outline, the banks are paired face to
+face (R0 over MX) around two shared channels instead. The profile banks
+leave an 80 um gap between them for the profile port pins. Rows are cut
+8 um beside and 2 um above and below each macro, which keeps the core
+grid's via stacks clear of the SRAM straps.
 
 The read bus is 256 bits wide and runs from the channels to the farthest lag
 tree, about 2.1 mm. Each tree compresses the broadcast bits in the cycle in
 which they arrive, so no tree registers the raw row, and one spare pipeline
-edge is kept for a repeater register on the broadcast.
+edge is kept for a repeater register on the broadcast. The routed length
+and slack of every broadcast net are in *Hoist-SYNC broadcast record*.
 
 Pins
 ----
 
-==================  ================================================
-Interface           Edge
-==================  ================================================
-Samples in          Inner vertical edge of the notch (x = 0.55W)
-Period strobe       South
-Profile out         South, between the profile banks
-Sync word           East edge of the lower arm
-Register ring       West
-Test                West
-``clk``, ``rst_n``  South, middle
-==================  ================================================
+Signal pins are on Metal3 on vertical edges and on Metal4 on horizontal
+edges, two tracks apart.
+
+==============================================  =================================================
+Pins                                            Edge
+==============================================  =================================================
+``smp_i``, ``smp_q``, ``smp_valid``             notch inner edge (x = 0.55 W), centred on the upper arm
+``clk``, ``rst_n``, ``period_strobe``,          south, in the gap between the profile banks
+``prof_*``
+``sync_valid``, ``sync_word``                   east edge of the lower arm
+``ring_*``, ``scan_en``, ``test_mode``,         west edge of the lower arm
+``scan_in``, ``scan_out``
+``VDD``, ``VSS``                                TopMetal1 straps
+==============================================  =================================================
 
 Power grid
 ----------
 
-Standard-cell rows have Metal1 rails. Metal5 carries horizontal straps that
-also cross the macros' Metal4 supply pins, and TopMetal1 carries vertical
-straps that are the block's supply pins. TopMetal2 belongs to the chip, and
-signals route on Metal1 to Metal5.
+The standard cells take their supply from Metal1 rails, which join the
+TopMetal1 straps through via stacks. The TopMetal1 straps are 6 um wide and
+run vertically at a pitch of 100 um for each net. They are the block's
+supply pins, and the chip feeds them where its TopMetal2 straps
+(horizontal, 200 um pitch) cross them. Each SRAM has its supply pins
+(``VDD!``, ``VDDARRAY!``, ``VSS!``) upright on Metal4. Metal5 straps, 2 um
+wide at a 16 um pitch, cross them and join the TopMetal1 straps above.
+TopMetal2 belongs to the chip and carries nothing of this block.
 
-The static IR-drop limit is 3% per rail, and it is the chip's budget. The
-block's grid is designed for 1.5%, so the chip's grid above it keeps the
-other half. The chip feeds the block only where its horizontal TopMetal2
-straps, taken on a 200 um pitch, cross the block's TopMetal1 straps.
+Metal5 straps over the rows would cut the rail via stacks off, so Metal5
+carries supply only over the SRAMs. The static drop is checked in the last
+stage with the chip's feed points as the only sources. The grid is designed
+for 1.5% and must stay within 3%.
 
 Clocks
 ------
@@ -134,12 +156,39 @@ Clock gates are wrapped ``sg13g2_slgcp_1`` cells whose test enable is
 estimator while idle, the front-end pipeline on sample valid, and the
 register file and profile port when idle.
 
+Each clock has its own tree, built from its port with at most eight loads
+on a buffer and a skew bound of 150 ps. After the tree is built, the
+constraints are read again so that port budgets follow it, and setup and
+hold are repaired at both corners with a hold margin of 0.1 ns. Hold in
+shift mode is repaired in a stage of its own with the shift constraints
+alone, because ``clk`` and ``ring_clk`` run in step there while their trees
+differ by about 0.7 ns.
+
 Scan
 ----
 
-Every flop is a scan flop. There are eight chains on ``clk``, balanced
-within one flop and stitched in placement order, and chain 8 on
-``ring_clk``. No chain mixes clocks or ends on the first stage of a
-synchronizer. In ``test_mode`` the reset synchronizers are bypassed by the
-reset ports. The scan shift mode runs both clocks at 50 ns with a budget of
-10 ns on every port.
+Every flop is a scan flop. The flops are swapped after the floorplan, and
+the chains are stitched by location after the first global placement.
+There are nine chains:
+
+=======  ============  ==========================================
+Chain    Clock         Length
+=======  ============  ==========================================
+0 to 7   ``clk``       the core flops, balanced within one flop
+8        ``ring_clk``  the ring flops
+=======  ============  ==========================================
+
+No chain mixes clocks. A synchronizer's first stage (in ``hs_sync_2ff``
+and ``hs_reset_sync``) is always followed in its chain by its own second
+stage, so no chain ends on it and its output reaches no other flop. Each
+``scan_out`` is driven by a buffer from the last flop of its chain, and
+``scan_en`` gets a buffer tree in placement repair.
+
+Checks
+------
+
+``scripts/check_floorplan.py`` holds a placed or routed DEF to this plan:
+the utilization of the outline, the empty notch, pin edges, macro
+orientations, the chains (count, balance, coverage, clocks and ends) and
+the routing layers. It exits with 1 on any failure or on a missing input.
+Signals are routed on Metal1 to Metal5 only.

@@ -250,10 +250,10 @@ Update, in this order:
        den = E + M + L
        et = sign(num) * DIV(|num| * 2^16, den)
 
-   For a triangular peak that lies delta samples after bin b (|delta| < 1),
-   ``et`` is delta times 2^16, so the measurement stays proportional to the
-   offset across the whole chip. The divisor contains M, so the update keeps running
-   at perfect alignment, where E and L are both near 0.
+   For a triangular peak that lies d samples after bin b, with d below 1 in
+   magnitude, ``et`` is d times 2^16. The measurement stays proportional to
+   the offset across the whole chip, and because the divisor contains M the
+   update keeps running at perfect alignment, where E and L are both near 0.
 
 4. Kalman prediction over one period. Covariances are unsigned 32-bit in
    units of 2^-30 sample^2 (P01 signed); ``u`` is a 25-bit delay word;
@@ -294,18 +294,18 @@ One sync word is sent for each swept period, after its estimator work,
 with ``sync_valid`` high for exactly one cycle. ``sync_word`` holds its value
 until the next one.
 
-=========  =====  ==========================================================
-Bits       Name   Meaning
-=========  =====  ==========================================================
-63         lock   1 when this period's update ran
-62         track  1 when the estimator is in tracking after this period
-61..54     bin    b in tracking, else kpk
-53..38     phase  phi when lock is 1, else 0
-37..30     seq    count of sync words sent since reset, modulo 256, this
-                  one included minus one (the first word has seq 0)
-29..25     misses the miss count after this period
-24..0      delay  the delay shadow word after this period
-=========  =====  ==========================================================
+=========  ======  ==========================================================
+Bits       Name    Meaning
+=========  ======  ==========================================================
+63         lock    1 when this period's update ran
+62         track   1 when the estimator is in tracking after this period
+61..54     bin     b in tracking, else kpk
+53..38     phase   phi when lock is 1, else 0
+37..30     seq     count of sync words sent since reset, modulo 256, this
+                   one included minus one (the first word has seq 0)
+29..25     misses  the miss count after this period
+24..0      delay   the delay shadow word after this period
+=========  ======  ==========================================================
 
 In a period where the update runs, the shadow words and the sync word load
 at the same clock edge, and ``sync_valid`` is high in the cycle after that
