@@ -41,6 +41,9 @@ include tools/sim.mk
 -include tools/pnr.mk
 -include flow/pnr.mk
 
+# Project checks beside the sign-off
+-include scripts/ownchecks.mk
+
 # Checks that need only the sources; mutants join once the bench passes
 CHECK_GROUPS ?= lock,design,bench
 
@@ -138,8 +141,8 @@ signoff:
 	$(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG)
 	@echo "== floorplan check"
 	$(FLOORPLAN_CHECK)
-	@echo "== read pipeline proof"
-	$(MAKE) --no-print-directory prove
+	@echo "== project checks"
+	$(MAKE) --no-print-directory ownchecks
 	@echo "== four-state testbench runs"
 	$(MAKE) --no-print-directory sim-4state
 

@@ -1,0 +1,82 @@
+# Project checks beside the sign-off
+
+-include tools/ownchecks.mk
+
+OWN_DIR := $(BUILD)/own
+OWN_THREADS ?= 3
+OWN_LAYOUT_DIR := $(or $(PNR_DIR),$(BUILD)/pnr)
+OWN_FINAL_DEF := $(OWN_LAYOUT_DIR)/final.def
+OWN_PLACED_DEF := $(or $(PNR_PLACED_DEF),$(OWN_LAYOUT_DIR)/place.def)
+OWN_FINAL_NETLIST := $(or $(PNR_FINAL_NETLIST),$(OWN_LAYOUT_DIR)/final.v)
+OWN_STEPS := own-scan own-xcheck-rtl own-xcheck-netlist own-clocks own-utilization-placed \
+	own-utilization-final own-broadcast own-latency
+OWN_SELFTESTS := scan_shift_bad xcheck_bad clock_slew_bad l_utilization_bad broadcast_bad
+
+.PHONY: ownchecks ownchecks-selftest $(OWN_STEPS)
+
+# Run every step, then list the last line of each; the layout must be built first
+ownchecks:
+	@mkdir -p $(OWN_DIR)
+	@rm -f $(addprefix $(OWN_DIR)/,$(addsuffix .log,$(OWN_STEPS)))
+	@status=0; $(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) $(OWN_STEPS) || status=$$?; \
+	echo "== own checks, logs in $(OWN_DIR)"; \
+	for step in $(OWN_STEPS); do \
+		printf '%-24s %s\n' $$step "$$(tail -n 1 $(OWN_DIR)/$$step.log 2>/dev/null || echo 'FAIL no log')"; \
+	done; \
+	exit $$status
+
+own-scan:
+	@echo "== scan shift through every chain of $(OWN_FINAL_NETLIST)"
+	@mkdir -p $(OWN_DIR)
+	@python3 scripts/scan_shift.py --netlist $(OWN_FINAL_NETLIST) --build $(OWN_DIR)/scan \
+		--threads $(OWN_THREADS) 2>&1 | tee $(OWN_DIR)/$@.log
+
+own-xcheck-rtl:
+	@echo "== unknown outputs after reset, RTL"
+	@mkdir -p $(OWN_DIR)
+	@python3 scripts/xcheck.py --sim '$(XCHECK_SIM)' --build $(OWN_DIR)/xcheck 2>&1 | tee $(OWN_DIR)/$@.log
+
+own-xcheck-netlist:
+	@echo "== unknown outputs after reset, $(NETLIST)"
+	@mkdir -p $(OWN_DIR)
+	@python3 scripts/xcheck.py --sim '$(XCHECK_SIM)' --netlist $(NETLIST) --build $(OWN_DIR)/xcheck \
+		2>&1 | tee $(OWN_DIR)/$@.log
+
+own-clocks:
+	@echo "== clock report of $(OWN_FINAL_DEF)"
+	@mkdir -p $(OWN_DIR)
+	@python3 scripts/clock_report.py --def $(OWN_FINAL_DEF) --out $(OWN_DIR)/clock --threads $(OWN_THREADS) \
+		--openroad $(OPENROAD) 2>&1 | tee $(OWN_DIR)/$@.log
+
+own-utilization-placed:
+	@echo "== L utilization of $(OWN_PLACED_DEF)"
+	@mkdir -p $(OWN_DIR)
+	@python3 scripts/l_utilization.py --def $(OWN_PLACED_DEF) --log $(OWN_DIR)/floorplan_placed.log \
+		2>&1 | tee $(OWN_DIR)/$@.log
+
+own-utilization-final:
+	@echo "== L utilization of $(OWN_FINAL_DEF)"
+	@mkdir -p $(OWN_DIR)
+	@python3 scripts/l_utilization.py --def $(OWN_FINAL_DEF) --log $(OWN_DIR)/floorplan_final.log \
+		2>&1 | tee $(OWN_DIR)/$@.log
+
+own-broadcast:
+	@echo "== broadcast record of $(OWN_FINAL_DEF) into doc/broadcast_record.rst"
+	@mkdir -p $(OWN_DIR)
+	@python3 scripts/broadcast_record.py --def $(OWN_FINAL_DEF) --threads $(OWN_THREADS) --openroad $(OPENROAD) \
+		--log $(OWN_DIR)/broadcast_session.log 2>&1 | tee $(OWN_DIR)/$@.log
+
+own-latency:
+	@echo "== read-latency proof and sync-update figure"
+	@mkdir -p $(OWN_DIR)
+	@python3 scripts/latency_and_update.py --build $(OWN_DIR) 2>&1 | tee $(OWN_DIR)/$@.log
+
+# Show that each check fails on a bad input
+ownchecks-selftest:
+	@mkdir -p $(OWN_DIR)
+	@failed=0; for test in $(OWN_SELFTESTS); do \
+		echo "== $$test"; \
+		XCHECK_SIM='$(XCHECK_SIM)' tests/scripts/$$test.sh || failed=$$((failed + 1)); \
+	done; \
+	echo "$$(( $(words $(OWN_SELFTESTS)) - failed )) passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
