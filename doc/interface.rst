@@ -33,7 +33,7 @@ Port                      Dir  Width  Clock         Function
 ``scan_en``               in   1      ``clk``       scan shift enable, 0 in functional use
 ``test_mode``             in   1      static        test mode, 0 in functional use
 ``scan_in``               in   9                    scan chain inputs, chain 8 on ``ring_clk``
-``scan_out``              out  9                    scan chain outputs
+``scan_out``              out  9                    scan chain outputs, meaningful only in shift
 ========================  ===  =====  ============  ==========================================
 
 Register ring

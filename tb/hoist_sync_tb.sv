@@ -374,13 +374,12 @@ module hoist_sync_tb;
 
   task automatic check_outputs(input bit ready);
     if (x_check_on) begin
-      if ($isunknown({prof_valid, sync_valid, prof_bin, sync_word, scan_out})) begin
-        fail($sformatf("unknown output: prof_valid %b sync_valid %b prof_bin %h sync_word %h scan_out %b",
-                       prof_valid, sync_valid, prof_bin, sync_word, scan_out));
+      if ($isunknown({prof_valid, sync_valid, prof_bin, sync_word})) begin
+        fail($sformatf("unknown output: prof_valid %b sync_valid %b prof_bin %h sync_word %h",
+                       prof_valid, sync_valid, prof_bin, sync_word));
       end else if (prof_valid && $isunknown(prof_data)) begin
         fail($sformatf("unknown prof_data %h with prof_valid", prof_data));
       end
-      if (scan_out !== 9'd0) fail($sformatf("scan_out is %b in functional use", scan_out));
     end
 
     if (quiet_check_on && (prof_valid !== 1'b0 || sync_valid !== 1'b0)) begin
