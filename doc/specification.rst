@@ -172,7 +172,8 @@ Two banks of 256 words of 48 bits. Word l holds bin l as
 ``{AI[23:0], AQ[23:0]}``. One bank integrates, the other is read out.
 
 An integration takes N swept periods, where N = ``CTRL.int_len + 1`` (1 to
-64) is latched at the first period of the integration. For the first period
+64) is latched when the first lag result of the integration's first period
+reaches the profile accumulator. For the first period
 of an integration ``A[l] = R[l]`` (sign-extended). For each later period
 ``A[l] = sat24(A[l] + R[l])``. With 8-bit samples
 ``|R[l]| <= 512*128 = 2^16`` and ``N*2^16 <= 2^22``, so in-range data never
@@ -386,6 +387,8 @@ after ``rst_n`` rises.
 Either reset clears both ends of the ring crossing, each reset being
 synchronized into the other domain, so a reset of one domain alone can
 neither replay nor invent an access. An access that the reset catches
-before it is made is lost. One that was made stays made.
+before the core has taken it is lost. One that the core has taken is
+completed, even when a ring reset arrives while it waits for the code
+store, and its response is lost with the ring's state.
 
 In ``test_mode`` the reset synchronizers are bypassed by the reset ports.

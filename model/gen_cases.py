@@ -227,7 +227,9 @@ def case_workload():
 
 def case_integrate64():
     run = Builder("integrate64", "Coherent integration over 64 periods while the estimator "
-                "tracks a slow transmitter. Code 2 of page 1 is used.")
+                "tracks a slow transmitter. Code 2 of page 1 is used. The gap before each "
+                "period grows by one cycle, so that in some period a row write falls on the "
+                "cycle in which the previous sweep reads its last row.")
     chips = make_code(202)
     start = preamble(run, [(1, 2, chips)], [
         ("LOOP", hm.loop_word(miss_limit=4, **LOOP_TRACK)),
@@ -236,7 +238,11 @@ def case_integrate64():
     run.idle_until(start)
     tx = Transmitter(chips, amplitude=150, freq=-1.2e-5, phase=0.71, delay=130.6, drift=-0.004,
                      noise=10, seed=22)
-    run.periods(tx, 64)
+
+    # Grow the gap before each period by one cycle
+    for index in range(64):
+        run.idle(index)
+        run.periods(tx, 1)
     run.idle(1500)
     run.read("COUNTS")
     return run
@@ -245,7 +251,9 @@ def case_integrate64():
 def case_track():
     run = Builder("track", "Frequency offset and a fast timing drift until lock. The delay "
                 "word crosses a whole sample while locked. Then the signal is removed, the "
-                "estimator misses three times and returns to acquisition.")
+                "estimator misses three times and returns to acquisition. Last, a transmitter "
+                "at half the sample rate is acquired with the NCO word one step above its "
+                "negative end, and a negative phase drives the integrator into its limit.")
     chips = make_code(303)
     start = preamble(run, [(0, 1, chips)], [
         ("LOOP", hm.loop_word(miss_limit=3, **LOOP_TRACK)),
@@ -258,8 +266,15 @@ def case_track():
                      noise=8, seed=33)
     run.periods(tx, 10)
     run.periods(Silence(noise=8, seed=34), 4)
+
+    # Acquire a transmitter at half the sample rate, one NCO step above the negative end
+    run.write("NCO_FREQ", 0x800001, cycle=run.cycle - 700)
+    nyquist = Transmitter(chips, amplitude=180, freq=-0.5, phase=0.75, delay=60.3, drift=0.0,
+                          noise=8, seed=35)
+    run.periods(nyquist, 5)
     run.idle(1500)
     run.read("STATUS")
+    run.read("NCO_FREQ")
     return run
 
 
@@ -303,10 +318,14 @@ def case_edge():
     return run
 
 
+SHORT_BURST = 64
+
+
 def case_periods():
     run = Builder("periods", "Samples before the first strobe, short, long and missing strobes, "
                 "a strobe without a sample in its cycle, and strobes with capture disabled. "
-                "The profile integrates over 1 period, so every swept period is read out.")
+                "The profile integrates over 1 period, so every swept period is read out. "
+                "A burst of 64 strobes without samples at the end carries COUNTS.short past 64.")
     chips = make_code(606)
     on = hm.ctrl_word(capture_enable=1, est_enable=1, code=0, page=0, int_len=0)
     off = hm.ctrl_word(capture_enable=0, est_enable=1, code=0, page=0, int_len=0)
@@ -343,6 +362,11 @@ def case_periods():
     run.write("CTRL", on, cycle=run.cycle - 500)
     run.stream(tx, 1024, strobes=(0, 512))
     run.pulse()
+
+    # End each of a burst of empty periods short with the next strobe
+    for _ in range(SHORT_BURST):
+        run.idle(7)
+        run.pulse()
     run.idle(1500)
     run.read("COUNTS")
     run.read("STATUS")
@@ -502,7 +526,10 @@ def expect_track(block):
         ("locked periods", len(locked) >= 8),
         ("delay crosses a whole sample while locked", len(set(locked)) >= 2),
         ("three misses before acquisition", any(r.misses == 3 and not r.track for r in results)),
-        ("ends in acquisition", not results[-1].track),
+        ("acquisition before the last transmitter", not results[-6].track),
+        ("integrator driven below its negative end", any(
+            r.lock and r.freq == -(1 << 23) and hm.swrap(r.phase, 16) < -256
+            for r in results[-5:])),
     ]
 
 
@@ -532,7 +559,7 @@ def expect_periods(block):
     results = syncs(block)
     late = [p for p in block.periods if p.first > p.strobe]
     return [
-        ("two short periods", block.counts["short"] == 2),
+        ("two short periods and the burst", block.counts["short"] == 2 + SHORT_BURST),
         ("two long periods", block.counts["long"] == 2),
         ("a first sample after its strobe", len(late) == 1),
         ("lock in some periods", any(r.lock for r in results)),

@@ -178,6 +178,8 @@ module hoist_sync_tb;
   logic [31:0] written_threshold = 32'h0000_0400;
   logic [31:0] written_loop = 32'h0000_04FB;
   logic [7:0] bench_code_ptr = '0;
+  logic [15:0] code_mirror [256];
+  bit code_known [256];
 
   // Reporting
 
@@ -533,7 +535,7 @@ module hoist_sync_tb;
     return $sformatf("read 0x%02h", entry[39:32]);
   endfunction
 
-  // Follow the registers that the bench reads back after a ring reset
+  // Follow the registers and code words that the bench reads back after a ring reset
   task automatic note_performed(input logic [79:0] entry, input bit refused);
     if (refused) return;
     if (entry[40]) begin
@@ -542,6 +544,10 @@ module hoist_sync_tb;
         ADDR_THRESHOLD: written_threshold = entry[31:0];
         ADDR_LOOP: written_loop = entry[31:0];
         ADDR_CODE_PTR: bench_code_ptr = entry[7:0];
+        ADDR_CODE_DATA: begin
+          code_mirror[bench_code_ptr] = entry[15:0];
+          code_known[bench_code_ptr] = 1'b1;
+        end
         default: ;
       endcase
     end
@@ -876,6 +882,15 @@ module hoist_sync_tb;
     if (sweep_word[15:0] > sweep_word[31:16] || update_word[15:0] > update_word[31:16]) begin
       fail($sformatf("last count above the largest: SWEEP_CYCLES %h UPDATE_CYCLES %h", sweep_word, update_word));
     end
+
+    // Every period counts its update, on a schedule that does not depend on the data
+    if (sweep_word[15:0] == 16'd0 || update_word[15:0] == 16'd0) begin
+      fail($sformatf("no last count after %0d sync words: SWEEP_CYCLES %h UPDATE_CYCLES %h", sync_next,
+                     sweep_word, update_word));
+    end else if (update_word[15:0] != update_word[31:16]) begin
+      fail($sformatf("last update %0d cycles differs from the largest %0d", update_word[15:0], update_word[31:16]));
+    end
+    progress($sformatf("last sweep %0d cycles, last update %0d cycles", sweep_word[15:0], update_word[15:0]));
   endtask
 
   // rst_n alone in mid-traffic, then the short case from its first cycle
@@ -904,31 +919,51 @@ module hoist_sync_tb;
     access_at_start = 1'b0;
   endtask
 
-  // ring_rst_n alone in mid-traffic, a frame right after its release, and the case to its end
+  // ring_rst_n alone in mid-traffic while a code store read waits for the sweep, frames right
+  // after its release, and the case to its end
   task automatic run_reset_ring();
-    int reset_cycle;
+    logic [7:0] address;
+    logic [40:0] response;
+    logic waiting_done;
 
     load_case("short_traffic");
     watchdog_ns = (real'(drive_count) + 20000.0) * clk_period + 100000.0;
     power_up();
     start_case();
 
-    // Reset in the second period, with the ring idle
-    reset_cycle = first_strobe_cycle() + 1500 + int'($urandom_range(300));
+    // Aim the code store pointer at a loaded word once the case's own commands are done
     park_gap = 1200;
     park_request = 1'b1;
-    wait (play_cycle >= reset_cycle && (parked || !ring_player_running));
-    @(negedge ring_clk);
+    wait (ring_player_running);
+    wait (parked || !ring_player_running);
+    address = 8'd4 + 8'($urandom_range(24));
+    if (!code_known[address + 8'd1]) $fatal(1, "bench error: code word %0d was not loaded", address + 1);
+    ring_list.delete();
+    ring_list.push_back(command(1'b1, ADDR_CODE_PTR, 32'(address), 1'b0));
+    run_commands();
+
+    // Send a code store read once the first sweep has started, and reset the ring while it waits
+    wait (complete_count >= 1);
+    ring_shift_frame(command(1'b0, ADDR_CODE_DATA, '0, 1'b0)[40:0], response);
+    ring_update_and_wait();
+    ring_step(1'b0, 1'b0, 1'b0, waiting_done);
     random_delay(RING_PERIOD);
-    progress($sformatf("ring_rst_n asserted at drive cycle %0d", play_cycle));
+    progress($sformatf("ring_rst_n asserted at drive cycle %0d, code store read at %0d done %b", play_cycle, address,
+                       waiting_done));
     pulse_resets(KIND_RING);
 
-    // Read at the third ring_clk edge after release
-    ring_read_check(ADDR_ID, ID_VALUE);
+    // The core keeps the read it has taken and finishes it, so the pointer moves once. Commands
+    // sent after the release must wait for it.
+    bench_code_ptr = address + 8'd1;
+    ring_list.delete();
+    ring_list.push_back(command(1'b0, ADDR_CODE_PTR, 32'(address + 8'd1), 1'b1));
+    ring_list.push_back(command(1'b0, ADDR_CODE_DATA, 32'(code_mirror[address + 8'd1]), 1'b1));
+    ring_list.push_back(command(1'b0, ADDR_ID, ID_VALUE, 1'b1));
+    run_commands();
     if (first_response[RESP_TAKEN] !== 1'b0) begin
       fail($sformatf("first response after ring_rst_n shows taken: %b", first_response));
     end
-    progress("ID read right after ring_rst_n");
+    progress("code store pointer, code word and ID read right after ring_rst_n");
 
     // The core kept its registers
     ring_read_check(ADDR_CODE_PTR, 32'(bench_code_ptr));
