@@ -44,8 +44,8 @@ include tools/sim.mk
 # Project checks beside the sign-off
 -include scripts/ownchecks.mk
 
-# Checks that need only the sources; mutants join once the bench passes
-CHECK_GROUPS ?= lock,design,bench
+# Checks that need only the sources, coverage from RTL freeze on
+CHECK_GROUPS ?= lock,design,bench,mutants,coverage
 
 .PHONY: help tools-check synth equiv-synth sim sim-4state prove check signoff views FORCE
 FORCE:
@@ -138,7 +138,7 @@ signoff:
 	@echo "== layout to GDS"
 	$(MAKE) --no-print-directory gds
 	@echo "== sign-off"
-	$(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG)
+	$(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	@echo "== floorplan check"
 	$(FLOORPLAN_CHECK)
 	@echo "== project checks"

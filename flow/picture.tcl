@@ -11,8 +11,9 @@ foreach lef $lef_files {
 }
 read_def $results_dir/$stage.def
 
-# Draw the whole die, 800 pixels wide
+# Draw the whole die, 800 pixels wide unless asked otherwise
+set width_px [env_or PICTURE_WIDTH 800]
 set block [ord::get_db_block]
 set width_um [expr {double([[$block getDieArea] dx]) / [$block getDbUnitsPerMicron]}]
-save_image -resolution [expr {$width_um / 800.0}] $image
+save_image -resolution [expr {$width_um / $width_px}] $image
 puts "picture $image"

@@ -62,7 +62,14 @@ $(PNR_DIR)/%.png: $(PNR_DIR)/%.done flow/picture.tcl
 		RESULTS_DIR=$(PNR_DIR) PICTURE_STAGE=$* $(OPENROAD) -no_init -exit flow/picture.tcl \
 		> $(PNR_DIR)/logs/picture_$*.log 2>&1 || { tail -20 $(PNR_DIR)/logs/picture_$*.log; exit 1; }
 
-.PHONY: place route gds pnr-pictures floorplan-check
+# Draw the small picture of the README from the final layout
+readme-picture: $(PNR_DIR)/final.done flow/picture.tcl
+	@echo "== README picture doc/layout.png"
+	@QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(PNR_DIR) PICTURE_STAGE=final PICTURE_WIDTH=480 \
+		PICTURE_FILE=doc/layout.png $(OPENROAD) -no_init -exit flow/picture.tcl \
+		> $(PNR_DIR)/logs/picture_readme.log 2>&1 || { tail -20 $(PNR_DIR)/logs/picture_readme.log; exit 1; }
+
+.PHONY: place route gds pnr-pictures floorplan-check readme-picture
 place: $(PNR_DIR)/place.done
 	@echo "== placed: $(PNR_PLACED_DEF)"
 	@cat $(PNR_DIR)/reports/floorplan.rpt
