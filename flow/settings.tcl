@@ -48,7 +48,7 @@ set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_decap_*}
 # The standard-cell area is the synthesized netlist's, before scan; the
 # floorplan stage prints the area that it measures so that this line can be
 # updated, and the outline below then stays frozen until it is.
-set synth_cell_area 594657.0
+set synth_cell_area 605200.6
 set macro_area [expr {4 * 784.48 * 64.36 + 236.8 * 118.78 + 2 * 596.48 * 118.78}]
 set target_utilization 0.46
 set aspect_ratio 1.6
@@ -79,7 +79,7 @@ set notch_x [snap_near [expr {(1.0 - $notch_width_fraction) * $die_width}] $site
 set notch_y [snap_near [expr {(1.0 - $notch_height_fraction) * $die_height}] $row_height]
 
 # Macros
-# Sample banks stack in the upper arm, each over a register channel; profile
+# Sample banks stack in the upper arm, each over a register channel. Profile
 # banks sit on the south edge with the profile port pins between them.
 set sample_channel 80.0
 set profile_gap 80.0

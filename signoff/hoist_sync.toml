@@ -1,4 +1,4 @@
-include = "signoff/hoist_sync.limits.toml"
+include = ["signoff/hoist_sync.limits.toml", "signoff/hoist_sync.feeds.toml"]
 design = "design.json"
 
 [files]

@@ -1,0 +1,23 @@
+Hoist-SYNC runs
+===============
+
+Each row is a run that decided something. Setup WNS is at the slow corner,
+hold at the fast corner, both in the functional mode unless noted. Overflow
+is the share of the die over capacity after global routing. Area is the
+standard-cell area, or the cell area after the layout. The record of each
+run is the file named in the last column.
+
+==========  =======  ===================  ========  ====  ========  ========  =====  ==============  ================================
+Date        Commit   Stage reached        WNS (ns)  TNS   Hold      Overflow  DRC    Area (um2)      Record
+==========  =======  ===================  ========  ====  ========  ========  =====  ==============  ================================
+2026-12-23  290cdd8  synthesis, LAGS 8    -         -     -         -         -      594,657         2026-12-23-sizing.rst
+2026-12-23  290cdd8  synthesis, LAGS 10   -         -     -         -         -      657,505         2026-12-23-sizing.rst
+2026-12-23  290cdd8  synthesis, LAGS 12   -         -     -         -         -      718,252         2026-12-23-sizing.rst
+2026-12-23  290cdd8  placement            +0.870    0     -         -         -      -               2026-12-23-first-layout.rst
+2026-12-23  290cdd8  GDS                  +0.243    0     +0.041    0.8%      0      750,779         2026-12-23-first-layout.rst
+2026-12-23  43a0828  whole sign-off       +0.243    0     +0.041    0.8%      0      750,779         2026-12-23-first-signoff.rst
+2026-12-23  92eb08a  mutants only         -         -     -         -         -      -               2026-12-23-mutants.rst
+==========  =======  ===================  ========  ====  ========  ========  =====  ==============  ================================
+
+The sign-off figures of the last whole run are kept in ``signoff.csv``,
+which ``signoff run --record`` writes.
