@@ -3,6 +3,7 @@
 
 import argparse
 import glob
+import math
 import os
 import re
 import sys
@@ -245,7 +246,8 @@ def overlaps(box, region):
 
 
 def snap(value, step):
-    return round(value / step) * step
+    # Round half away from zero, as the layout scripts' Tcl round() does
+    return math.floor(value / step + 0.5) * step
 
 
 class Check:
