@@ -28,20 +28,26 @@ the core area of the L is::
 
 and H is the positive root of A(H) = (cells + macros) / 0.46. Both sides
 are then rounded up to the site grid (0.48 um by 3.78 um), and the notch
-corner to the nearest grid point. The floorplan stage prints the cell area
-that it measures. When that differs from ``synth_cell_area`` in the
-settings by more than 5%, you update that one line, and the outline follows.
+corner to the nearest grid point. The outline was computed at RTL freeze
+from the synthesized netlist of commit 43a0828 and is frozen there
+(``synth_cell_area`` in the layout settings). The floorplan stage prints the
+cell area that it measures, so you can see how far a later netlist has
+moved from it.
 
-===============================  ==============
-Quantity                         Value
-===============================  ==============
-Standard-cell area (synthesis)   594,657 um2
-SRAM area (seven macros)         371,783 um2
-Die (W x H)                      2119.20 x 1326.78 um
-Notch corner (x, y)              1165.44, 665.28 um
-Core area of the L               2,106,446 um2
-Utilization                      45.9%
-===============================  ==============
+=================================  ======================
+Quantity                           Value
+=================================  ======================
+Standard-cell area (synthesis)     605,201 um2
+SRAM area (seven macros)           371,783 um2
+Die (W x H)                        2130.72 x 1334.34 um
+Die area                           2,843,105 um2
+Notch corner (x, y)                1171.68, 669.06 um
+Core area of the L                 2,130,307 um2
+Starting utilization               45.9%
+=================================  ======================
+
+The figures are those of the floorplan stage in the whole sign-off run of
+commit 049fbba.
 
 Memories
 --------
