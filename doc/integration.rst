@@ -28,7 +28,9 @@ Placement
 ---------
 
 The block's die is the L's bounding box. Its notch is empty, and the
-decimation block goes there. The sample pins lie on the notch's inner
+decimation block goes there. The abstract's obstructions cover the L alone,
+on Metal1 to TopMetal1, so the notch and all of TopMetal2 stay free for the
+chip. The sample pins lie on the notch's inner
 vertical edge so that the two blocks abut. Keep TopMetal2 for the chip's own
 grid and routing: the block uses nothing above TopMetal1.
 

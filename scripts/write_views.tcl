@@ -38,6 +38,46 @@ puts "views: wrote hoist_sync_$corner.lib"
 
 # Abstract, once
 if {$corner eq "typ_1p20V_25C"} {
-    write_abstract_lef -bloat_occupied_layers $views_dir/hoist_sync.lef
-    puts "views: wrote hoist_sync.lef"
+    set lef_file $views_dir/hoist_sync.lef
+    write_abstract_lef -bloat_occupied_layers $lef_file
+
+    # Find the notch from its TopMetal1 routing obstruction
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set notch {}
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getName] eq "TopMetal1"} {
+            set notch [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+        }
+    }
+    if {$notch eq {}} {
+        error "views: no TopMetal1 obstruction marks the notch"
+    }
+    lassign $notch notch_x notch_y
+    set width [expr {[$die xMax] / double($dbu)}]
+    set height [expr {[$die yMax] / double($dbu)}]
+
+    # Rewrite the obstructions as the L. The bloated abstract covers the whole
+    # bounding box on every layer, which would shut the notch's neighbour out
+    # and take TopMetal2, which belongs to the chip.
+    set obstructions "  OBS\n"
+    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+        append obstructions "    LAYER $layer ;\n"
+        append obstructions [format "     RECT  0 0 %.2f %.2f ;\n" $width $notch_y]
+        append obstructions [format "     RECT  0 %.2f %.2f %.2f ;\n" $notch_y $notch_x $height]
+    }
+    append obstructions "  END\n"
+    set handle [open $lef_file]
+    set text [read $handle]
+    close $handle
+    if {![regsub {  OBS\n.*?  END\n} $text $obstructions text]} {
+        error "views: the abstract has no obstruction section to rewrite"
+    }
+    set handle [open $lef_file w]
+    puts -nonewline $handle $text
+    close $handle
+    puts [format "views: wrote hoist_sync.lef, notch from (%.2f, %.2f) kept free" $notch_x $notch_y]
 }
