@@ -81,8 +81,9 @@ Bits    Field       Meaning
 An update is taken when no earlier command is still in flight and the core
 is not in reset. Otherwise it performs no access and ``taken`` reads 0: send
 the frame again. Register accesses are made within the four-cycle wait, so
-the next response shows ``done = 1``. A code store access during a sweep
-waits for a free cycle of the code store, and its response can show
+the next response shows ``done = 1``. A code store write during a sweep
+waits for a free cycle of the code store, and a code store read waits for
+the end of the sweep's row reads, up to about 8 us, so the response can show
 ``done = 0``. The next command is then not taken until it is done.
 
 Registers
@@ -133,6 +134,7 @@ Case                                           Outcome
 =============================================  ======================================================
 Ring write to the code store during a sweep    waits for a free code store cycle; ``done`` stays 0
                                                until it is made; refused if its page is busy
+Ring read of the code store during a sweep     waits until the sweep has issued its last row read
 Ring write to NCO_FREQ or DELAY in the cycle   the ring's value wins; the estimator's state is kept
 that the estimator loads it
 Strobe before 512 samples                      the period is short and discarded (specification,

@@ -49,8 +49,10 @@ as the strobe is the first sample of the new period. Otherwise the first
 valid sample after the strobe is. Before the first such strobe after reset,
 samples are discarded.
 
-Each period is captured into one half of the sample buffer. Halves
-alternate at every period start, starting with half 0 after reset. At the
+Each period is captured into one half of the sample buffer, starting with
+half 0 after reset. A new period takes the half that no complete period
+still holds for its sweep, and otherwise the half that the previous period
+did not take. A discarded period's half is free again at once. At the
 strobe that starts a period, the period latches:
 
 - its half,
@@ -148,8 +150,10 @@ period's code and page.
 A page is idle when neither the period being captured nor a period waiting
 for or in its sweep has latched it. ``STATUS.page_idle`` shows both pages. A
 ring write to the code store at a busy page is refused and reported in the
-ring response. Ring reads and writes to the code store wait for a cycle in
-which the sweep does not read it.
+ring response. A ring write to the code store waits for a cycle in which the
+sweep does not read it. A ring read waits until the running sweep has
+issued its last row read, up to a whole sweep (about 8 us), because it would
+replace the prefetched code word.
 
 Correlation
 -----------
