@@ -27,20 +27,23 @@ View                            Use
 Placement
 ---------
 
-The block's die is the L's bounding box. Its notch is empty, and the
-decimation block goes there. The abstract's obstructions cover the L alone,
-on Metal1 to TopMetal1, so the notch and all of TopMetal2 stay free for the
-chip. The sample pins lie on the notch's inner
-vertical edge so that the two blocks abut. Keep TopMetal2 for the chip's own
-grid and routing: the block uses nothing above TopMetal1.
+The block's die is the L's bounding box, 2130.72 by 1334.34 um. Its notch
+is empty, and the decimation block goes there. The sample pins lie on the
+notch's inner vertical edge so that the two blocks abut. The abstract's
+obstructions cover the L alone, on Metal1 to TopMetal1, so the notch and all
+of TopMetal2 stay free for the chip's own grid and routing.
 
 Power
 -----
 
-The supply pins are the block's TopMetal1 straps. Feed them from the chip's
-horizontal TopMetal2 straps at a pitch of 200 um or less. The block's own
-grid is designed for 1.5% static drop, half of the 3% budget, and the chip's
-grid must keep its own drop to the block's pins within the other 1.5%.
+The supply pins are the block's TopMetal1 straps, 6 um wide at a pitch of
+100 um for each net. Feed them from the chip's horizontal TopMetal2 straps at
+a pitch of 200 um or less. The block's own grid is designed for 1.5% static
+drop, half of the 3% budget, and the chip's grid must keep its own drop to
+the block's pins within the other 1.5%. With the feed points at a 200 um
+pitch, the sign-off measured 0.05% on the workload (32.6 mW, typical
+corner), and the layout flow's own estimate, with every net toggling at 0.2
+at the slow corner, is 0.46% (whole sign-off run of commit df5964e).
 
 Clocks and resets
 -----------------
