@@ -108,3 +108,10 @@ min = 0
 [[goal]]
 figure = "bench_sync_update_cycles"
 max = 250
+
+# Outline, fixed at RTL freeze: the L's bounding box at 46% starting
+# utilization, counting the scan-inserted netlist and the seven SRAMs
+[[goal]]
+figure = "die_area_um2"
+min = 3050000
+max = 3130000
