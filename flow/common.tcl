@@ -49,3 +49,28 @@ proc report_timing {name} {
     -fields {slew cap fanout} -format full_clock_expanded >> $report
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 }
+
+# Outline on the site and row grid
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+proc snap_near {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
+proc notch_corner {width height} {
+  return [list \
+    [snap_near [expr {(1.0 - $::notch_width_fraction) * $width}] $::site_width] \
+    [snap_near [expr {(1.0 - $::notch_height_fraction) * $height}] $::row_height]]
+}
+
+# Take the outline of a stage's database into die_width, die_height, notch_x and notch_y
+proc read_outline {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set ::die_width [expr {double([$die xMax] - [$die xMin]) / $dbu}]
+  set ::die_height [expr {double([$die yMax] - [$die yMin]) / $dbu}]
+  lassign [notch_corner $::die_width $::die_height] ::notch_x ::notch_y
+}

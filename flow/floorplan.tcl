@@ -3,38 +3,46 @@
 source flow/settings.tcl
 source flow/common.tcl
 
-# Read the views and the synthesized netlist
-read_lef $tech_lef
-foreach lef $lef_files {
-  read_lef $lef
-}
-read_corners
-read_verilog $netlist
-link_design $design
-read_constraints
+open_stage scan_swap
 
-# Measure the netlist against the area that sized the outline
+# Measure the netlist that placement starts from
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
-set netlist_macro_area 0.0
+set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock]} {
-    set netlist_macro_area [expr {$netlist_macro_area + $area}]
+    set macro_area [expr {$macro_area + $area}]
   } else {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-puts [format "netlist: standard cells %.0f um2, macros %.0f um2" $cell_area $netlist_macro_area]
-puts [format "settings: standard cells %.0f um2, macros %.0f um2" $synth_cell_area $macro_area]
-if {abs($netlist_macro_area - $macro_area) > 1.0} {
-  error "the netlist's SRAMs do not match the macro area of the settings"
+puts [format "scan-swapped netlist: standard cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
+
+# Solve the L-shaped core area for the die height, with W = aspect * H.
+# The notch takes fw * W by fh * H out of the core rectangle, since rows stop
+# one margin short of both its edges as they do at the die edge.
+set core_area_goal [expr {($cell_area + $macro_area) / $target_utilization}]
+set k2 [expr {$aspect_ratio * (1.0 - $notch_width_fraction * $notch_height_fraction)}]
+set k1 [expr {-($aspect_ratio * 2 * $core_margin_y + 2 * $core_margin_x)}]
+set k0 [expr {4 * $core_margin_x * $core_margin_y - $core_area_goal}]
+set raw_height [expr {(-$k1 + sqrt($k1 * $k1 - 4 * $k2 * $k0)) / (2 * $k2)}]
+set die_height [snap_up $raw_height $row_height]
+set die_width [snap_up [expr {$aspect_ratio * $raw_height}] $site_width]
+puts [format "solved outline: %.2f x %.2f um, frozen outline: %.2f x %.2f um" \
+  $die_width $die_height $frozen_die_width $frozen_die_height]
+
+# Hold the outline frozen. A netlist that solves to another outline has
+# changed since RTL freeze, and the outline must not follow it silently.
+if {abs($die_width - $frozen_die_width) > 0.5 * $site_width
+    || abs($die_height - $frozen_die_height) > 0.5 * $row_height} {
+  error "the netlist solves to a die of [format %.2f $die_width] x [format %.2f $die_height] um, not the frozen outline"
 }
-if {abs($cell_area - $synth_cell_area) > 0.05 * $synth_cell_area} {
-  puts "warning: the netlist's cell area is more than 5% off the settings; the outline was sized for [format %.0f $synth_cell_area] um2"
-}
+set die_width $frozen_die_width
+set die_height $frozen_die_height
+lassign [notch_corner $die_width $die_height] notch_x notch_y
 
 # Build the L-shaped core inside a rectangular die
 set die [list 0 0 $die_width 0 $die_width $die_height 0 $die_height]
@@ -78,11 +86,11 @@ foreach {label value} [list \
   "die width (um)" [format %.2f $die_width] "die height (um)" [format %.2f $die_height] \
   "notch corner x (um)" [format %.2f $notch_x] "notch corner y (um)" [format %.2f $notch_y] \
   "core area of the L (um2)" [format %.0f $core_area] \
-  "standard cells (um2)" [format %.0f $cell_area] "macros (um2)" [format %.0f $netlist_macro_area] \
-  "utilization" [format %.4f [expr {($cell_area + $netlist_macro_area) / $core_area}]]] {
+  "standard cells (um2)" [format %.0f $cell_area] "macros (um2)" [format %.0f $macro_area] \
+  "starting utilization" [format %.4f [expr {($cell_area + $macro_area) / $core_area}]]] {
   puts $report [format "%-28s %s" $label $value]
   puts [format "%-28s %s" $label $value]
 }
 close $report
 
-save_stage floorplan
+save_stage floorplan 1

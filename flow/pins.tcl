@@ -3,6 +3,7 @@
 source flow/settings.tcl
 source flow/common.tcl
 open_stage macros
+read_outline
 
 set block [ord::get_db_block]
 

@@ -1,7 +1,7 @@
 # Layout stages
 
 PNR_DIR ?= $(BUILD)/pnr
-PNR_STAGES := floorplan macros pins scan_swap power_grid global_place scan_stitch place \
+PNR_STAGES := scan_swap floorplan macros pins power_grid global_place scan_stitch place \
 	cts shift_hold global_route detailed_route antennas fill final
 PNR_PLACED_DEF := $(PNR_DIR)/place.def
 PNR_PLACED_NETLIST := $(PNR_DIR)/place.v
@@ -10,7 +10,7 @@ PNR_GDS := $(PNR_DIR)/final.gds
 PNR_SHIFT_SDC := constraints/hoist_sync_shift.sdc
 PNR_COMMON := flow/common.tcl $(FUNC_SDC) $(PNR_INPUTS)
 PNR_SECTIONS := Run:Kit:Floorplan:Macros:Pins:Scan:Power grid:Placement:Clock tree:Routing:Final
-FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --def $(PNR_PLACED_DEF) --settings flow/settings.tcl --self-test
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --start-def $(PNR_DIR)/floorplan.def --def $(PNR_PLACED_DEF) --settings flow/settings.tcl --self-test
 
 # Print the settings of the named sections, for the stamps
 settings_of = awk -v sections='$(PNR_SECTIONS)' -v wanted='$(1)' \
@@ -29,11 +29,11 @@ $(PNR_DIR)/$(1).done: $(PNR_DIR)/$(1).stamp
 	@cp $$< $$@
 endef
 
-$(eval $(call pnr_stage,floorplan,$(NETLIST),Run:Kit:Floorplan:Pins))
-$(eval $(call pnr_stage,macros,$(PNR_DIR)/floorplan.done,Macros))
-$(eval $(call pnr_stage,pins,$(PNR_DIR)/macros.done,Pins))
-$(eval $(call pnr_stage,scan_swap,$(PNR_DIR)/pins.done,Scan))
-$(eval $(call pnr_stage,power_grid,$(PNR_DIR)/scan_swap.done,Power grid))
+$(eval $(call pnr_stage,scan_swap,$(NETLIST),Run:Kit:Scan))
+$(eval $(call pnr_stage,floorplan,$(PNR_DIR)/scan_swap.done,Floorplan:Pins))
+$(eval $(call pnr_stage,macros,$(PNR_DIR)/floorplan.done,Floorplan:Macros))
+$(eval $(call pnr_stage,pins,$(PNR_DIR)/macros.done,Floorplan:Pins))
+$(eval $(call pnr_stage,power_grid,$(PNR_DIR)/pins.done,Power grid))
 $(eval $(call pnr_stage,global_place,$(PNR_DIR)/power_grid.done,Placement))
 $(eval $(call pnr_stage,scan_stitch,$(PNR_DIR)/global_place.done,Scan))
 $(eval $(call pnr_stage,place,$(PNR_DIR)/scan_stitch.done,Placement))

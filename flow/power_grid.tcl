@@ -2,7 +2,7 @@
 
 source flow/settings.tcl
 source flow/common.tcl
-open_stage scan_swap
+open_stage pins
 
 # Tie every supply pin to its net
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -194,26 +194,39 @@ foreach members $chains {
     incr position
   }
 
-  # Replace the tie on the scan output with a buffer from the last flop
-  set out_net [port_net "scan_out\[$index\]"]
-  foreach iterm [$out_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set tie [$iterm getInst]
-      $iterm disconnect
-      set used 0
-      foreach other [$tie getITerms] {
-        if {[$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "SIGNAL"} {
-          set used 1
-        }
-      }
-      if {!$used} {
-        odb::dbInst_destroy $tie
+  # Feed the scan-out buffer from the last flop and drop its tie
+  set buffer [$block findInst "scan_out_buffer_$index"]
+  if {$buffer eq "NULL"} {
+    error "scan_out_buffer_$index is missing"
+  }
+  set input [$buffer findITerm A]
+  set tie_net [$input getNet]
+  $input disconnect
+  $input connect $previous
+  if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
+    set loads 0
+    foreach iterm [$tie_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
       }
     }
+    if {$loads == 0} {
+      foreach iterm [$tie_net getITerms] {
+        set tie [$iterm getInst]
+        $iterm disconnect
+        set used 0
+        foreach other [$tie getITerms] {
+          if {[$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "SIGNAL"} {
+            set used 1
+          }
+        }
+        if {!$used} {
+          odb::dbInst_destroy $tie
+        }
+      }
+      odb::dbNet_destroy $tie_net
+    }
   }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_buffer] "scan_out_buffer_$index"]
-  [$buffer findITerm A] connect $previous
-  [$buffer findITerm X] connect $out_net
   if {[llength $members] > 0} {
     lassign [[lindex $members end] getLocation] x y
     $buffer setLocation $x $y

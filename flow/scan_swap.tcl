@@ -2,7 +2,16 @@
 
 source flow/settings.tcl
 source flow/common.tcl
-open_stage pins
+
+# Read the views and the synthesized netlist
+read_lef $tech_lef
+foreach lef $lef_files {
+  read_lef $lef
+}
+read_corners
+read_verilog $netlist
+link_design $design
+read_constraints
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -49,5 +58,24 @@ foreach inst [$block getInsts] {
 if {[llength $plain] > 0} {
   error "[llength $plain] flops have no scan twin: [lrange $plain 0 9]"
 }
+
+# Put a buffer ahead of each scan output, fed by its tie until the chains are stitched
+set buffer_master [$db findMaster $scan_out_buffer]
+for {set index 0} {$index <= $scan_chains_core} {incr index} {
+  set bterm [$block findBTerm "scan_out\[$index\]"]
+  if {$bterm eq "NULL"} {
+    error "port scan_out\[$index\] is missing"
+  }
+  set tie_net [$bterm getNet]
+  $bterm disconnect
+  set out_net [odb::dbNet_create $block "scan_out_${index}_net"]
+  $bterm connect $out_net
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+  if {$tie_net ne "NULL"} {
+    [$buffer findITerm A] connect $tie_net
+  }
+  [$buffer findITerm X] connect $out_net
+}
+puts "inserted [expr {$scan_chains_core + 1}] scan-out buffers"
 
 save_stage scan_swap

@@ -45,38 +45,18 @@ set track_pitch_y 0.42
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_decap_*}
 
 # Floorplan
-# The standard-cell area is the synthesized netlist's, before scan; the
-# floorplan stage prints the area that it measures so that this line can be
-# updated, and the outline below then stays frozen until it is.
-set synth_cell_area 605200.6
-set macro_area [expr {4 * 784.48 * 64.36 + 236.8 * 118.78 + 2 * 596.48 * 118.78}]
+# The outline is solved from the area of the netlist that placement starts
+# from, measured in the scan_swap database: every flop already a scan flop,
+# the scan-out buffers in, nothing buffered or repaired yet. It was frozen at
+# RTL freeze, and the floorplan stage fails if the netlist solves to another.
 set target_utilization 0.46
 set aspect_ratio 1.6
 set notch_width_fraction 0.45
 set notch_height_fraction 0.5
 set core_margin_x [expr {21 * $site_width}]
 set core_margin_y [expr {3 * $row_height}]
-
-# Solve the L-shaped core area for the die height, with W = aspect * H.
-# The notch takes fw * W by fh * H out of the core rectangle, since rows stop
-# one margin short of both its edges as they do at the die edge.
-set core_area_goal [expr {($synth_cell_area + $macro_area) / $target_utilization}]
-set k2 [expr {$aspect_ratio * (1.0 - $notch_width_fraction * $notch_height_fraction)}]
-set k1 [expr {-($aspect_ratio * 2 * $core_margin_y + 2 * $core_margin_x)}]
-set k0 [expr {4 * $core_margin_x * $core_margin_y - $core_area_goal}]
-set raw_height [expr {(-$k1 + sqrt($k1 * $k1 - 4 * $k2 * $k0)) / (2 * $k2)}]
-
-# Snap the outline and the notch corner to the site and row grid
-proc snap_up {value step} {
-  return [expr {ceil($value / $step - 1e-9) * $step}]
-}
-proc snap_near {value step} {
-  return [expr {round($value / $step) * $step}]
-}
-set die_height [snap_up $raw_height $row_height]
-set die_width [snap_up [expr {$aspect_ratio * $raw_height}] $site_width]
-set notch_x [snap_near [expr {(1.0 - $notch_width_fraction) * $die_width}] $site_width]
-set notch_y [snap_near [expr {(1.0 - $notch_height_fraction) * $die_height}] $row_height]
+set frozen_die_width 2211.84
+set frozen_die_height 1383.48
 
 # Macros
 # Sample banks stack in the upper arm, each over a register channel. Profile

@@ -281,12 +281,14 @@ def broken_copy(def_file, target):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--start-def", required=True,
+                        help="DEF of the floorplan stage, whose netlist is the one placement starts from")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--tolerance", type=float, default=0.01, help="allowed utilization error of the outline")
     parser.add_argument("--self-test", action="store_true", help="also check a broken copy, which must fail")
     args = parser.parse_args()
-    check = run_checks(args.def_file, args.settings, args.lef, args.tolerance)
+    check = run_checks(args.def_file, args.start_def, args.settings, args.lef, args.tolerance)
     if check is None or check.failures:
         print(f"{check.failures if check else 'input'} failed")
         return 1
@@ -297,7 +299,7 @@ def main():
             broken = os.path.join(folder, "broken.def")
             broken_copy(args.def_file, broken)
             print(f"self-test on {broken}, a copy with a turned SRAM and a cell in the notch")
-            check = run_checks(broken, args.settings, args.lef, args.tolerance)
+            check = run_checks(broken, args.start_def, args.settings, args.lef, args.tolerance)
         if check is None or not {"notch", "macros"} <= set(check.failed):
             print("self-test failed: the check passed a broken DEF")
             return 1
@@ -305,9 +307,20 @@ def main():
     return 0
 
 
-def run_checks(def_file, settings_file, lef_args, tolerance):
+def l_core_area(design, notch_x, notch_y, row_height):
+    """Core area of the L: the rows' bounding box less the notch."""
+    units = design["units"]
+    die = [value / units for value in design["die"]]
+    row_boxes = [(x / units, y / units, (x + count * step) / units, y / units + row_height)
+                 for x, y, count, step in design["rows"]]
+    core = (min(box[0] for box in row_boxes), min(box[1] for box in row_boxes),
+            max(box[2] for box in row_boxes), max(box[3] for box in row_boxes))
+    return (core[2] - core[0]) * (core[3] - core[1]) - (die[2] - notch_x) * (die[3] - notch_y)
 
-    for path in (def_file, settings_file):
+
+def run_checks(def_file, start_def_file, settings_file, lef_args, tolerance):
+
+    for path in (def_file, start_def_file, settings_file):
         if not os.path.isfile(path):
             print(f"FAIL input: {path} is missing")
             return None
@@ -361,11 +374,30 @@ def run_checks(def_file, settings_file, lef_args, tolerance):
     aspect = float(settings["aspect_ratio"])
     check.result("aspect", abs(width / height - aspect) < 0.01 * aspect,
                  f"die {width:.2f} x {height:.2f} um, W:H = {width / height:.3f} (target {aspect})")
+    # Starting utilization, from the netlist that placement starts from
+    print(f"reading {start_def_file}")
+    start = read_def(start_def_file)
+    start_die = [value / start["units"] for value in start["die"]]
+    check.result("start outline", start_die == die and bool(start["rows"]),
+                 f"floorplan DEF die {start_die[2] - start_die[0]:.2f} x {start_die[3] - start_die[1]:.2f} um "
+                 f"against {width:.2f} x {height:.2f} um, {len(start['rows'])} rows")
+    start_cells = 0.0
+    start_macros = 0.0
+    for component in start["components"].values():
+        master = masters.get(component["master"])
+        if master is None:
+            missing.add(component["master"])
+        elif master["class"].startswith("BLOCK"):
+            start_macros += master["size"][0] * master["size"][1]
+        else:
+            start_cells += master["size"][0] * master["size"][1]
     target = float(settings["target_utilization"])
-    outline_utilization = (float(settings["synth_cell_area"]) + macro_area) / core_area
-    check.result("utilization", abs(outline_utilization - target) <= tolerance,
-                 f"synthesized cells and macros over the L core of {core_area:.0f} um2: "
-                 f"{outline_utilization:.4f} (target {target})")
+    start_core = l_core_area(start, notch_x, notch_y, row_height) if start["rows"] else 0.0
+    start_utilization = (start_cells + start_macros) / start_core if start_core > 0 else 0.0
+    check.result("utilization", start_core > 0 and abs(start_utilization - target) <= tolerance,
+                 f"starting netlist of {len(start['components'])} instances, cells {start_cells:.0f} um2 and "
+                 f"macros {start_macros:.0f} um2 over the L core of {start_core:.0f} um2: "
+                 f"{start_utilization:.4f} (target {target} within {tolerance})")
     placed_utilization = (cell_area + macro_area) / core_area
     limit = float(settings["max_placed_utilization"])
     check.result("placed utilization", placed_utilization <= limit,

@@ -14,6 +14,7 @@ LINE = re.compile(r"^(PASS|FAIL) placed utilization: placed cells (\d+) um2 and 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--start-def", required=True, help="DEF of the floorplan stage")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--log", help="where the floorplan check's own output goes")
     args = parser.parse_args()
@@ -22,7 +23,7 @@ def main():
     # Run the floorplan check, which owns the L's geometry
     print(f"running the floorplan check on {args.def_file}")
     result = subprocess.run([sys.executable, "scripts/check_floorplan.py", "--def", args.def_file,
-                             "--settings", args.settings], capture_output=True, text=True)
+                             "--start-def", args.start_def, "--settings", args.settings], capture_output=True, text=True)
     output = result.stdout + result.stderr
     if args.log:
         os.makedirs(os.path.dirname(args.log) or ".", exist_ok=True)

@@ -6,6 +6,7 @@ OWN_DIR := $(BUILD)/own
 OWN_THREADS ?= 3
 OWN_LAYOUT_DIR := $(or $(PNR_DIR),$(BUILD)/pnr)
 OWN_FINAL_DEF := $(OWN_LAYOUT_DIR)/final.def
+OWN_START_DEF := $(OWN_LAYOUT_DIR)/floorplan.def
 OWN_PLACED_DEF := $(or $(PNR_PLACED_DEF),$(OWN_LAYOUT_DIR)/place.def)
 OWN_FINAL_NETLIST := $(or $(PNR_FINAL_NETLIST),$(OWN_LAYOUT_DIR)/final.v)
 OWN_STEPS := own-scan own-xcheck-rtl own-xcheck-netlist own-clocks own-utilization-placed \
@@ -51,13 +52,13 @@ own-clocks:
 own-utilization-placed:
 	@echo "== L utilization of $(OWN_PLACED_DEF)"
 	@mkdir -p $(OWN_DIR)
-	@python3 scripts/l_utilization.py --def $(OWN_PLACED_DEF) --log $(OWN_DIR)/floorplan_placed.log \
+	@python3 scripts/l_utilization.py --def $(OWN_PLACED_DEF) --start-def $(OWN_START_DEF) --log $(OWN_DIR)/floorplan_placed.log \
 		2>&1 | tee $(OWN_DIR)/$@.log
 
 own-utilization-final:
 	@echo "== L utilization of $(OWN_FINAL_DEF)"
 	@mkdir -p $(OWN_DIR)
-	@python3 scripts/l_utilization.py --def $(OWN_FINAL_DEF) --log $(OWN_DIR)/floorplan_final.log \
+	@python3 scripts/l_utilization.py --def $(OWN_FINAL_DEF) --start-def $(OWN_START_DEF) --log $(OWN_DIR)/floorplan_final.log \
 		2>&1 | tee $(OWN_DIR)/$@.log
 
 own-broadcast:

@@ -5,6 +5,7 @@ set -u
 cd "$(dirname "$0")/../.."
 
 layout=${1:-build/pnr/final.def}
+start=${2:-build/pnr/floorplan.def}
 work=build/own/bad_utilization
 mkdir -p "$work"
 
@@ -14,7 +15,7 @@ sed 's/^set max_placed_utilization .*/set max_placed_utilization 0.30/' flow/set
 grep -q '^set max_placed_utilization 0.30$' "$work/settings.tcl" || { echo "FAIL L utilization on a low limit: no limit to lower"; exit 1; }
 
 # The check must fail on it
-python3 scripts/l_utilization.py --def "$layout" --settings "$work/settings.tcl" > "$work/run.log" 2>&1
+python3 scripts/l_utilization.py --def "$layout" --start-def "$start" --settings "$work/settings.tcl" > "$work/run.log" 2>&1
 status=$?
 tail -n 2 "$work/run.log"
 if [ $status -ne 0 ] && tail -n 1 "$work/run.log" | grep -q '^FAIL'; then
