@@ -59,11 +59,11 @@ help:
 	@echo "  prove        run the formal proof of the read pipeline"
 	@echo "  check        the test command: sources, flow through global placement, equivalence, early sign-off"
 	@echo "  signoff      rebuild to GDS, run the whole sign-off and the project's own checks"
-	@echo "  views        collect the hand-off views in $(BUILD)/views"
+	@echo "  views        write and check the hand-off views in $(VIEWS_DIR)"
 
 # Tools on the path
 tools-check:
-	@for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL) $(OPENROAD) $(KLAYOUT) $(SIGNOFF_TOOL) verilator; do \
+	@for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(SIM_TOOL) $(EQUIV_TOOL) $(OPENROAD) $(KLAYOUT) $(STA) $(SIGNOFF_TOOL) verilator; do \
 		command -v $$tool > /dev/null || { echo "missing tool: $$tool" >&2; exit 1; }; \
 	done
 	@echo "tools: all present"
@@ -147,25 +147,60 @@ signoff:
 	$(MAKE) --no-print-directory sim-4state
 
 # Hand-off views
-# The timing models are written from the functional constraints without the slow corner's
-# port drivers, so that the top level does not count them twice.
-VIEWS_DIR := $(BUILD)/views
+# The views are taken from the routed layout in PNR_DIR and the sign-off run in SIGNOFF_DIR,
+# which must be newer than the layout. The timing models are written from the functional
+# constraints without the port drivers, so that the top level does not count them twice.
+PNR_DIR ?= $(BUILD)/pnr
+SIGNOFF_DIR ?= $(BUILD)/signoff/$(TOP)
+VIEWS_DIR ?= $(BUILD)/views
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)
+VIEW_MODES := func shift
+LAYER_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+STA ?= sta
+PYTHON_EXE ?= python3
 
-views: gds
-	@echo "== hand-off views in $(VIEWS_DIR)"
+# The constraint files of one mode, as the sign-off configuration lists them
+mode_sdc = $(shell python3 -c 'import tomllib; modes = tomllib.load(open("$(SIGNOFF_CONFIG)", "rb"))["mode"]; \
+	print(*[mode["sdc"] for mode in modes if mode["name"] == "$(1)"][0])')
+
+views:
+	@echo "== hand-off views of $(PNR_DIR) in $(VIEWS_DIR)"
 	@test $(SIGNOFF_DIR)/report.json -nt $(PNR_DIR)/final.def || \
 		{ echo "views: no sign-off run of the current layout, run make signoff first" >&2; exit 1; }
 	@rm -rf $(VIEWS_DIR)
 	@mkdir -p $(VIEWS_DIR)/logs
-	cp $(PNR_GDS) $(VIEWS_DIR)/$(TOP).gds
-	cp $(PNR_FINAL_NETLIST) $(VIEWS_DIR)/$(TOP).v
-	cp $(SDC_FILES) $(VIEWS_DIR)/
-	cat constraints/hoist_sync_func_case.sdc > $(VIEWS_DIR)/hoist_sync_model.sdc
-	grep -v '^set_driving_cell' $(FUNC_SDC) >> $(VIEWS_DIR)/hoist_sync_model.sdc
+	@echo "== views: GDS with the L outline"
+	@$(PYTHON_EXE) scripts/views_gds.py --gds $(PNR_DIR)/final.gds --def $(PNR_DIR)/final.def \
+		--settings flow/settings.tcl --map $(LAYER_MAP) --out $(VIEWS_DIR)/$(TOP).gds \
+		> $(VIEWS_DIR)/logs/gds.log 2>&1 || { cat $(VIEWS_DIR)/logs/gds.log; exit 1; }
+	@cat $(VIEWS_DIR)/logs/gds.log
+	@echo "== views: netlist and parasitics"
+	cp $(PNR_DIR)/final.v $(VIEWS_DIR)/$(TOP).v
 	@for corner in $(VIEW_CORNERS); do \
 		cp $(SIGNOFF_DIR)/parasitics/$$corner.spef $(VIEWS_DIR)/$(TOP)_$$corner.spef; \
-		$(call views_command,$$corner,$(PNR_DIR)/final.def,$(VIEWS_DIR)/$(TOP)_$$corner.spef); \
 	done
+	@echo "== views: constraints of each mode"
+	@$(foreach mode,$(VIEW_MODES),$(call views_sdc_command,$(mode),$(call mode_sdc,$(mode)));)
+	@echo "== views: timing model of each corner"
+	@grep -v '^set_driving_cell' $(VIEWS_DIR)/$(TOP)_func.sdc > $(VIEWS_DIR)/logs/$(TOP)_model.sdc
+	@$(foreach corner,$(VIEW_CORNERS),$(call views_model_command,$(corner),$(VIEWS_DIR)/logs/$(TOP)_model.sdc);)
+	@echo "== views: abstract"
+	@$(views_abstract_command)
+	@$(PYTHON_EXE) scripts/views_lef.py --lef $(VIEWS_DIR)/$(TOP).lef --def $(PNR_DIR)/final.def \
+		--settings flow/settings.tcl > $(VIEWS_DIR)/logs/lef.log 2>&1 || { cat $(VIEWS_DIR)/logs/lef.log; exit 1; }
+	@cat $(VIEWS_DIR)/logs/lef.log
+	@echo "== views: fresh timing sessions on the views alone"
+	@for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+		log=$(VIEWS_DIR)/logs/read_$${mode}_$$corner.log; \
+		VIEWS_DIR=$(VIEWS_DIR) VIEWS_MODE=$$mode VIEWS_CORNER=$$corner \
+			$(STA) -no_init -no_splash -threads $(VIEWS_THREADS) -exit scripts/views_read.tcl > $$log 2>&1 \
+			|| { tail -20 $$log; exit 1; }; \
+		if grep -E '^(Warning|Error)' $$log; then echo "views: warnings or errors in $$log" >&2; exit 1; fi; \
+		grep -q "^read: $$mode $$corner done" $$log || { tail -20 $$log; exit 1; }; \
+		grep '^read:' $$log | head -1; \
+	done; done
+	@echo "== views: Liberty arcs against the budgets"
+	@python3 scripts/views_liberty.py --views $(VIEWS_DIR) > $(VIEWS_DIR)/logs/liberty.log 2>&1 \
+		|| { cat $(VIEWS_DIR)/logs/liberty.log; exit 1; }
+	@grep '^liberty:' $(VIEWS_DIR)/logs/liberty.log
 	@ls -l $(VIEWS_DIR)

@@ -9,20 +9,42 @@ interface*, the outline and grid in *Hoist-SYNC physical plan*.
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/views/``.
+``make views`` writes the hand-off views of the signed-off layout into
+``build/views/``, and the log of each check into ``build/views/logs/``. It
+stops unless the sign-off report is newer than the layout.
 
 ==============================  ==============================================
 View                            Use
 ==============================  ==============================================
-``hoist_sync.gds``              layout, merged with the kit cells and SRAMs
+``hoist_sync.gds``              layout, merged with the kit cells and SRAMs,
+                                with the L drawn on the kit's boundary layer
+                                (prBoundary, 189/4)
 ``hoist_sync.lef``              abstract for placement and routing
-``hoist_sync_<corner>.lib``     timing view, one per corner, each written in a
-                                session with that corner alone
+``hoist_sync_<corner>.lib``     timing model of the functional mode, one per
+                                corner, each written in a session with that
+                                corner alone
 ``hoist_sync.v``                final netlist
-``hoist_sync_<corner>.spef``    parasitics of the final layout
-``hoist_sync_func.sdc``,        constraints of both modes
-``hoist_sync_shift.sdc``
+``hoist_sync_<corner>.spef``    parasitics of the final layout, as sign-off
+                                extracted them
+``hoist_sync_func.sdc``,        constraints of both modes, written after the
+``hoist_sync_shift.sdc``        clock tree
 ==============================  ==============================================
+
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C``. The SRAMs are timed with the kit's fast view at -55 C
+in the fast corner, because the kit has none at -40 C.
+
+The constraints stand alone. Clocks are propagated, and each port budget is
+a plain value on the clock pin of one register (``-reference_pin``), the
+register nearest the mean clock arrival, so the budget follows the block's
+tree in your timing. The views were read without a warning or error in a
+timing session with the netlist, the SPEF of one corner, the constraints and
+the kit's Liberty of that corner alone.
+
+The timing models leave out the port drivers of the constraints, so that
+your own drivers are counted once. They have no arcs for ``scan_en`` and
+``test_mode``, which the functional mode holds at 0. Time the shift mode
+with the netlist, the SPEF and ``hoist_sync_shift.sdc``.
 
 Placement
 ---------
@@ -31,7 +53,10 @@ The block's die is the L's bounding box, 2130.72 by 1334.34 um. Its notch
 is empty, and the decimation block goes there. The sample pins lie on the
 notch's inner vertical edge so that the two blocks abut. The abstract's
 obstructions cover the L alone, on Metal1 to TopMetal1, so the notch and all
-of TopMetal2 stay free for the chip's own grid and routing.
+of TopMetal2 stay free for the chip's own grid and routing. The L is also
+given as a polygon on the technology LEF's OVERLAP layer, so a placer that
+keeps blocks from overlapping can still put the decimation block in the
+notch.
 
 Power
 -----

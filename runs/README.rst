@@ -19,6 +19,7 @@ Date        Commit   Stage reached        WNS (ns)  TNS   Hold      Overflow  DR
 2026-12-23  92eb08a  mutants only         -         -     -         -         -      -               2026-12-23-mutants.rst
 2026-12-23  049fbba  sign-off PASS        +0.263    0     +0.072    -         0      757,744         2026-12-23-frozen-signoff.rst
 2026-12-24  6b6e8c4  sign-off PASS, all   +0.263    0     +0.072    -         0      757,744         2026-12-24-release-signoff.rst
+2026-12-24  -        views, prior layout  +0.263    0     +0.072    -         -      -               2026-12-24-views.rst
 ==========  =======  ===================  ========  ====  ========  ========  =====  ==============  ================================
 
 The sign-off figures of the last whole run are kept in ``signoff.csv``,
