@@ -3,7 +3,7 @@
 source flow/settings.tcl
 source flow/common.tcl
 set ::clock_tree_built 1
-open_stage detailed_route
+open_stage eco
 
 # Add diodes where the check finds long wires, and route them in
 set round 0

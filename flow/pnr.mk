@@ -2,7 +2,7 @@
 
 PNR_DIR ?= $(BUILD)/pnr
 PNR_STAGES := scan_swap floorplan macros pins power_grid global_place scan_stitch place \
-	cts shift_hold global_route detailed_route antennas fill final
+	cts shift_hold global_route detailed_route eco antennas fill final
 PNR_PLACED_DEF := $(PNR_DIR)/place.def
 PNR_PLACED_NETLIST := $(PNR_DIR)/place.v
 PNR_FINAL_NETLIST := $(PNR_DIR)/final.v
@@ -41,7 +41,8 @@ $(eval $(call pnr_stage,cts,$(PNR_DIR)/place.done,Clock tree))
 $(eval $(call pnr_stage,shift_hold,$(PNR_DIR)/cts.done $(PNR_SHIFT_SDC),Clock tree))
 $(eval $(call pnr_stage,global_route,$(PNR_DIR)/shift_hold.done,Routing))
 $(eval $(call pnr_stage,detailed_route,$(PNR_DIR)/global_route.done,Routing))
-$(eval $(call pnr_stage,antennas,$(PNR_DIR)/detailed_route.done,Routing))
+$(eval $(call pnr_stage,eco,$(PNR_DIR)/detailed_route.done,Clock tree:Routing:Final))
+$(eval $(call pnr_stage,antennas,$(PNR_DIR)/eco.done,Routing))
 $(eval $(call pnr_stage,fill,$(PNR_DIR)/antennas.done,Routing))
 $(eval $(call pnr_stage,final,$(PNR_DIR)/fill.done,Final))
 

@@ -120,7 +120,11 @@ set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_cluster_diameter 60
-set cts_max_skew 0.15
+# The bound is derived in the physical plan and judged by the clock report on
+# the routed layout. The builder stops near its aim, and routing then adds
+# 45 to 60 ps, so it aims 70 ps below the bound.
+set clock_skew_bound 0.15
+set cts_max_skew 0.08
 set hold_margin 0.1
 set setup_margin 0.0
 

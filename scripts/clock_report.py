@@ -22,7 +22,8 @@ def fail(message):
 
 
 def parse(lines, label):
-    result = {"latency": {}, "sinks": {}, "limits": {}, "slew": {}, "over": [], "unclocked": [], "done": False}
+    result = {"latency": {}, "sinks": {}, "limits": {}, "slew": {}, "over": [], "unclocked": [], "done": False,
+              "branches": [], "ends": []}
     for line in lines:
         words = line.split()
         if not words:
@@ -45,6 +46,10 @@ def parse(lines, label):
                 result["slew"][words[1]] = (int(words[2]), float(words[3]), words[4])
             elif words[0] == "over":
                 result["over"].append((words[1], words[2], float(words[3]), float(words[4])))
+            elif words[0] == "branch":
+                result["branches"].append((words[1], words[2], int(words[3]), *(float(word) for word in words[4:7])))
+            elif words[0] in ("early", "late"):
+                result["ends"].append((words[0], words[1], float(words[2]), words[3], words[4]))
             elif words[0] == "unclocked":
                 result["unclocked"].append((words[1], words[2]))
             elif line.strip() == "clock report done":
@@ -64,7 +69,18 @@ def main():
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--out", default="build/own/clock")
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--settings", default="flow/settings.tcl", help="layout settings holding clock_skew_bound")
     args = parser.parse_args()
+
+    # Skew bound of the physical plan, judged at the slow corner
+    bound = None
+    if os.path.isfile(args.settings):
+        for line in open(args.settings):
+            words = line.split()
+            if len(words) == 3 and words[:2] == ["set", "clock_skew_bound"]:
+                bound = float(words[2])
+    if bound is None:
+        fail(f"no clock_skew_bound in {args.settings}")
 
     # Inputs
     modes = MODES
@@ -142,6 +158,28 @@ def main():
     print(header)
     print("\n".join(rows))
 
+    # Branches and the earliest and latest sinks, functional mode at the slow corner
+    detail = results.get(("func", "slow"))
+    if detail:
+        print("latency of each branch, func at the slow corner (tree: no clock gate; :sram: SRAM clock pins)")
+        print(f"{'clock':9} {'branch':52} {'sinks':>6} {'min ns':>8} {'mean ns':>8} {'max ns':>8}")
+        for clock, branch, count, low, mean, high in detail["branches"]:
+            print(f"{clock:9} {branch:52} {count:6d} {low:8.3f} {mean:8.3f} {high:8.3f}")
+        for end, clock, value, pin, branch in detail["ends"]:
+            print(f"{end:5} {clock:9} {value:8.3f} {pin} ({branch})")
+        if not detail["branches"]:
+            problems.append("func slow: no branch latency was reported")
+
+    # Skew against the bound at the slow corner
+    for (mode, corner), result in results.items():
+        if corner != "slow":
+            continue
+        for clock in result["sinks"]:
+            figures = result["latency"].get((clock, "tree"))
+            if figures and figures["skew"] > bound:
+                problems.append(f"{mode} {corner}: {clock} skew {figures['skew']:.3f} ns over the bound of {bound} ns")
+    print(f"skew bound {bound} ns at the slow corner, from the layout settings")
+
     # Slew along the clock paths, where a limit is set
     limited = False
     for (mode, corner), result in results.items():
@@ -172,7 +210,7 @@ def main():
             print(f"  {problem}")
         print(f"FAIL clock report: {len(problems)} faults; {figure}")
         return 1
-    print(f"PASS clock report: {figure} at the slow corner; "
+    print(f"PASS clock report: {figure} at the slow corner, within {bound} ns; "
           f"{'clock-path slew within its limits' if limited else 'no clock-path slew limit set'}")
     return 0
 

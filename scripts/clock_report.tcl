@@ -133,6 +133,95 @@ foreach clock [all_clocks] {
   summary $name ports $ports
 }
 
+# Clock gate above a sink, or the port for a sink on the ungated tree
+proc branch_of {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return tree
+    }
+    set inst [$driver getInst]
+    if {[string match *lgcp* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set input ""
+    foreach candidate [$inst getITerms] {
+      if {[$candidate isInputSignal] && [$candidate getNet] ne "NULL"} {
+        set input $candidate
+      }
+    }
+    if {$input eq ""} {
+      return tree
+    }
+    set net [$input getNet]
+  }
+  return tree
+}
+
+# Latency of each branch, and the earliest and latest sinks
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set branches [dict create]
+  set sinks {}
+  foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
+    set inst [$pin instance]
+    set gate 0
+    foreach out [get_pins -of_objects $inst -filter "direction == output"] {
+      if {[sta::is_clock $out]} {
+        set gate 1
+      }
+    }
+    if {$gate} {
+      continue
+    }
+    set branch [branch_of $pin]
+    if {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
+      set branch "${branch}:sram"
+    }
+    dict lappend branches $branch $pin
+    set value [latency_of $pin]
+    if {$value ne ""} {
+      lappend sinks [list $value [get_full_name $pin] $branch]
+    }
+  }
+  dict for {branch pins} $branches {
+    set values {}
+    foreach pin $pins {
+      set value [latency_of $pin]
+      if {$value ne ""} {
+        lappend values $value
+      }
+    }
+    if {[llength $values] == 0} {
+      continue
+    }
+    set values [lsort -real $values]
+    puts [format "branch %s %s %d %.4f %.4f %.4f" $name [string map {" " _} $branch] [llength $values] \
+      [lindex $values 0] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [lindex $values end]]
+  }
+  set sinks [lsort -real -index 0 $sinks]
+  if {[env_or CLOCK_SINKS ""] ne ""} {
+    set handle [open [env_or CLOCK_SINKS ""]_$name.txt w]
+    foreach entry $sinks {
+      puts $handle $entry
+    }
+    close $handle
+  }
+  foreach entry [lrange $sinks 0 4] {
+    puts [format "early %s %.4f %s %s" $name {*}$entry]
+  }
+  foreach entry [lrange $sinks end-4 end] {
+    puts [format "late %s %.4f %s %s" $name {*}$entry]
+  }
+}
+
 # Slew along the clock paths where the constraints limit it
 set limits [dict create]
 foreach call $::clock_path_limits {
