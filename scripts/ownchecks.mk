@@ -11,7 +11,7 @@ OWN_PLACED_DEF := $(or $(PNR_PLACED_DEF),$(OWN_LAYOUT_DIR)/place.def)
 OWN_FINAL_NETLIST := $(or $(PNR_FINAL_NETLIST),$(OWN_LAYOUT_DIR)/final.v)
 OWN_STEPS := own-scan own-xcheck-rtl own-xcheck-netlist own-clocks own-utilization-placed \
 	own-utilization-final own-broadcast own-latency
-OWN_SELFTESTS := scan_shift_bad xcheck_bad clock_slew_bad l_utilization_bad broadcast_bad
+OWN_SELFTESTS := scan_shift_bad xcheck_bad clock_slew_bad clock_skew_bad l_utilization_bad broadcast_bad
 
 .PHONY: ownchecks ownchecks-selftest $(OWN_STEPS)
 
