@@ -47,7 +47,7 @@ include tools/sim.mk
 # Checks that need only the sources, coverage from RTL freeze on
 CHECK_GROUPS ?= lock,design,bench,mutants,coverage
 
-.PHONY: help tools-check synth equiv-synth sim sim-4state prove check signoff views FORCE
+.PHONY: help tools-check synth equiv-synth sim sim-4state prove check signoff views pin-table FORCE
 FORCE:
 
 help:
@@ -60,6 +60,7 @@ help:
 	@echo "  check        the test command: sources, flow through global placement, equivalence, early sign-off"
 	@echo "  signoff      rebuild to GDS, run the whole sign-off and the project's own checks"
 	@echo "  views        write and check the hand-off views in $(VIEWS_DIR)"
+	@echo "  pin-table    write the pin table of the integration notes from the final layout"
 
 # Tools on the path
 tools-check:
@@ -137,6 +138,8 @@ check:
 signoff:
 	@echo "== layout to GDS"
 	$(MAKE) --no-print-directory gds
+	@echo "== supply feed points of the layout against the committed ones"
+	python3 scripts/write_feeds.py --results $(PNR_DIR) --check
 	@echo "== sign-off"
 	$(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	@echo "== floorplan check"
@@ -145,6 +148,10 @@ signoff:
 	$(MAKE) --no-print-directory ownchecks
 	@echo "== four-state testbench runs"
 	$(MAKE) --no-print-directory sim-4state
+
+# Pin table of the integration notes, from the final layout
+pin-table: $(PNR_DIR)/final.done
+	python3 scripts/pin_table.py --def $(PNR_DIR)/final.def --out doc/pin_table.rst
 
 # Hand-off views
 # The views are taken from the routed layout in PNR_DIR and the sign-off run in SIGNOFF_DIR,
