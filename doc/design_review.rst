@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work, by
 working concrete cases through it: area and pins against the floorplan,
 timing budgets across corners and clock domains, the clock and power plans,
 and the design's own hazards. A second review of the plan added cases R1 to
-R3. Each row gives the failing case as found, its severity, the fix now in
+R3, and a review of the signed-off layout as a hand-off added L1 to L4. Each row gives the failing case as found, its severity, the fix now in
 the specification, and the test or run that covers it. Run names are those
 of the top-level testbench (``+test=NAME``).
 
@@ -159,3 +159,31 @@ of the top-level testbench (``+test=NAME``).
        The mark travels with the sample through the front end.
      - ``workload`` (strobe coincident with a sample every period) and
        ``periods``
+   * - L1
+     - The outline was solved for 46% from the synthesized netlist, but the
+       next stage swapped all 5,280 flops for scan flops, so placement
+       started from 682,057 um2 at 49.5% of the L. The floorplan check
+       compared the settings' area with itself.
+     - Degrades margin
+     - The outline is solved from the scan-swapped database, frozen at
+       2211.84 by 1383.48 um, and the floorplan check reads the starting
+       utilization from the floorplan stage's DEF.
+     - Floorplan check (45.95%, and 49.5% failing on the old outline),
+       outline goal, *Hoist-SYNC runs*: outline record
+   * - L2
+     - The tree was built to 150 ps but sign-off recorded 0.293 ns of skew.
+       Its clusters joined registers of neighbouring sample bank channels,
+       whose wires ran round the bank between them.
+     - Degrades margin
+     - Each channel gets its own clock buffer at its east end, the builder
+       aims at 80 ps, and the clock report fails above the 150 ps bound
+       that the physical plan derives.
+     - Clock report in ``make signoff`` (0.135 ns), clock tree record
+   * - L3
+     - The placer pulled the sample banks' read registers up to 450 um from
+       the SRAM pins, which left the 5.3 ns read 0.14 ns of setup slack on
+       the larger outline.
+     - Degrades margin
+     - The 368 read registers are put at their SRAM's pins before global
+       placement, as the plan places them.
+     - Sign-off setup slack (+0.778 ns), clock tree record

@@ -49,34 +49,111 @@ with the netlist, the SPEF and ``hoist_sync_shift.sdc``.
 Placement
 ---------
 
-The block's die is the L's bounding box, 2130.72 by 1334.34 um. Its notch
-is empty, and the decimation block goes there. The sample pins lie on the
-notch's inner vertical edge so that the two blocks abut. The abstract's
-obstructions cover the L alone, on Metal1 to TopMetal1, so the notch and all
-of TopMetal2 stay free for the chip's own grid and routing. The L is also
-given as a polygon on the technology LEF's OVERLAP layer, so a placer that
-keeps blocks from overlapping can still put the decimation block in the
-notch.
+The block's die is the L's bounding box, 2211.84 by 1383.48 um. Its notch
+is the upper-right 995.52 by 691.74 um, from the corner (1216.32, 691.74)
+to the die's upper-right corner, and it is empty, so the decimation block
+goes there. Place the block unrotated (R0), so that its sample pins face
+the decimation block across the notch's inner vertical edge and the two
+blocks abut there. The abstract's obstructions cover the L alone, on
+Metal1 to TopMetal1, so the notch and all of TopMetal2 stay free for the
+chip's own grid and routing. The L is also given as a polygon on the
+technology LEF's OVERLAP layer, so a placer that keeps blocks from
+overlapping can still put the decimation block in the notch.
+
+Pins
+----
+
+Signal pins are 2 um deep, on Metal3 on the vertical edges and on Metal4 on
+the horizontal edges, two tracks apart. The position runs along the edge
+from the die's lower-left corner (x on the south edge, y on the others);
+the notch edge is the vertical line x = 1216.32 um.
+
+.. include:: pin_table.rst
+
+The table is written from the final layout by ``make pin-table``.
 
 Power
 -----
 
-The supply pins are the block's TopMetal1 straps, 6 um wide at a pitch of
-100 um for each net. Feed them from the chip's horizontal TopMetal2 straps at
-a pitch of 200 um or less. The block's own grid is designed for 1.5% static
-drop, half of the 3% budget, and the chip's grid must keep its own drop to
-the block's pins within the other 1.5%. With the feed points at a 200 um
-pitch, the sign-off measured 0.05% on the workload (32.6 mW, typical
-corner), and the layout flow's own estimate, with every net toggling at 0.2
-at the slow corner, is 0.46% (whole sign-off run of commit df5964e).
+The supply pins are the block's TopMetal1 straps, 6 um wide, vertical, at a
+pitch of 100 um for each net, over the whole height of the L. Feed them
+from the chip's horizontal TopMetal2 straps at a pitch of 200 um or less.
+The block has no pin on TopMetal2 and no ring.
+
+The static drop budget is 3% of 1.08 V on each rail, shared between the
+levels because their drops add. The block's own grid is designed for 1.5%,
+from the crossing points of the chip's TopMetal2 straps down to every cell,
+and the chip's grid must keep its drop up to those crossings within the
+other 1.5%. With the feed points at a 200 um pitch, sign-off measured
+0.05% on the workload's activity (32.2 mW, typical corner), and
+the layout flow's own estimate, with every net toggling at 0.2 at the slow
+corner, is 0.51% on VDD and 0.44% on VSS (whole sign-off run in *Hoist-SYNC runs*).
 
 Clocks and resets
 -----------------
 
-``clk`` is 133.3 MHz and drives every SRAM. ``ring_clk`` is 20 MHz and
-asynchronous to it. Both reset ports are asserted asynchronously and must
-stay low for at least 200 ns. Either can be asserted alone. The ring's own
-reset leaves the core's registers as they are.
+==============  ==========  =============  ===================================
+Port            Frequency   Insertion      Notes
+==============  ==========  =============  ===================================
+``clk``         133.3 MHz   1.29 ns        drives every SRAM, south pin
+``ring_clk``    20 MHz      0.49 ns        asynchronous to ``clk``, west pin
+==============  ==========  =============  ===================================
+
+Insertion delay is the mean arrival at the registers at the slow corner,
+and the skew of ``clk`` is within 150 ps. The constraints in the views give
+each port budget against the register nearest that mean, so your timing
+follows the block's tree without an insertion figure of its own.
+
+Both resets are active low, asserted asynchronously and released through a
+two-flop synchronizer on their own clock. Each must stay low for at least
+200 ns, four ``ring_clk`` cycles, alone or together, and either can be
+asserted alone at any time.
+
+- ``rst_n`` resets the core. While it is low and until its release is
+  synchronized, samples, strobes and ``prof_ready`` are ignored,
+  ``prof_valid`` and ``sync_valid`` are 0, and a ring update performs no
+  access but reports the core in reset. The block acts on its inputs from
+  the third rising edge of ``clk`` after ``rst_n`` rises. SRAM contents are
+  kept, and every register returns to its reset value.
+- ``ring_rst_n`` resets the ring's shift register and flags, and the core's
+  end of the ring crossing. Nothing else in the core changes, so sampling,
+  correlation and the sync word go on.
+- Either reset clears both ends of the ring crossing, so a reset of one
+  domain alone can neither repeat nor invent a ring access. An access that
+  the core has taken is completed, and its response is lost with the ring's
+  state.
+
+Test
+----
+
+Every flop is a scan flop. Shift runs at 20 MHz
+on both clocks (50 ns), with ``scan_en`` at 1 and ``test_mode`` at 1.
+``scan_en`` is the test enable of every clock gate, so the gated branches
+clock during shift. ``test_mode`` makes ``rst_n`` and ``ring_rst_n`` drive
+the flops' resets directly, bypassing the reset synchronizers, so hold both
+resets high while you shift. In functional use tie ``scan_en`` and
+``test_mode`` to 0.
+
+=========  ============  ======  ============================
+Chain      Clock         Flops   Ports
+=========  ============  ======  ============================
+0 to 4     ``clk``       649     ``scan_in[N]``, ``scan_out[N]``
+5 to 7     ``clk``       648     ``scan_in[N]``, ``scan_out[N]``
+8          ``ring_clk``  91      ``scan_in[8]``, ``scan_out[8]``
+=========  ============  ======  ============================
+
+Each chain is stitched by location, never mixes clocks, and never ends on a
+synchronizer's first stage. A shift through every chain of the final
+netlist is simulated in ``make signoff``. Shift mode is timed with
+``hoist_sync_shift.sdc``, whose budgets are 10 ns on every scan and test
+port.
+
+The seven SRAMs have BIST inputs (``A_BIST_*``), which are tied inactive
+inside the block: ``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``,
+``A_BIST_WEN`` and ``A_BIST_REN`` to 0 and the BIST address, data and mask
+to 0. ``A_DLY`` is tied to 1 as the kit's datasheet asks. No SRAM test is
+reachable from the block's ports, so memory test must come from a later
+revision or from functional patterns through the ring and the sample port.
 
 Timing budgets
 --------------
@@ -89,10 +166,17 @@ Period strobe       3.4 ns     input delay on ``clk``
 Profile out         3.4 ns     input and output delay on ``clk``
 Sync word           3.75 ns    output delay on ``clk``
 Register ring       20 ns      input and output delay on ``ring_clk``
-Test, shift mode    10 ns      every port, 50 ns clocks
+Test, shift mode    10 ns      every scan and test port, 50 ns clocks
 ==================  =========  ==========================================
 
-Budgets count from the mean clock arrival at the block's registers.
+A budget is the time that the neighbour takes outside the block, counted
+from the clock edge at the mean arrival of the block's registers, with the
+225 ps setup and 50 ps hold uncertainty on top. An input budget of 2.7 ns
+therefore leaves the block 7.5 - 2.7 - 0.225 = 4.575 ns from its pin to the
+first register at the slow corner, and an output budget of 3.75 ns leaves
+3.525 ns from the register's clock to the pin. The timing models in the
+views give the block's side of each arc at each corner (*Hoist-SYNC runs*,
+views record).
 
 Register ring
 -------------
@@ -103,3 +187,18 @@ the response, with ``done`` and ``taken`` bits. Re-send a frame whose
 response shows ``taken = 0``. Load codes into the page that ``STATUS`` shows
 idle, then switch ``CTRL.page``: the switch takes effect at the next period
 start.
+
+What was not checked
+--------------------
+
+- Dynamic voltage drop and electromigration were not analysed. Only static
+  drop was, with one activity figure for the whole block.
+- Signal integrity (crosstalk on the broadcast and the sync word) was not
+  analysed beyond the 5% variation in timing.
+- The abstract has not been read by the chip's placer, so the OVERLAP
+  polygon is checked only by the view script.
+- The SRAM timing at the fast corner uses the kit's -55 C view against the
+  cells' -40 C view.
+- DRC and LVS were run on the block's own GDS, not on the view GDS, which
+  differs from it only by the boundary polygon and the removed library top
+  cells.

@@ -17,37 +17,48 @@ own settings or an earlier stage change.
 Outline
 -------
 
-The outline is sized from the synthesized netlist at a utilization of 46%,
-counted as standard-cell area plus macro area over the L-shaped core. Rows
-stop one core margin short of the die edges and of both notch edges, so the
-notch takes exactly 0.45 W by 0.5 H out of the core rectangle. With
-W = 1.6 H, core margins m\ :sub:`x` = 10.08 um and m\ :sub:`y` = 11.34 um,
-the core area of the L is::
+The outline is sized from the netlist that placement starts from: the
+synthesized netlist with every flop already swapped for its scan twin and
+the nine scan-out buffers in, before any buffering or repair. The scan flops
+are 14.5 to 16.3 um2 larger than the plain ones, so with 5,280 flops the
+scan swap adds about 77,000 um2 to the synthesized 605,201 um2.
+
+Utilization is standard-cell area plus macro area over the L-shaped core,
+and it starts at 46%. Rows stop one core margin short of the die edges and
+of both notch edges, so the notch takes exactly 0.45 W by 0.5 H out of the
+core rectangle. With W = 1.6 H, core margins m\ :sub:`x` = 10.08 um and
+m\ :sub:`y` = 11.34 um, the core area of the L is::
 
     A(H) = (1.6 H - 2 mx) (H - 2 my) - 0.225 * 1.6 H^2
 
 and H is the positive root of A(H) = (cells + macros) / 0.46. Both sides
 are then rounded up to the site grid (0.48 um by 3.78 um), and the notch
-corner to the nearest grid point. The outline was computed at RTL freeze
-from the synthesized netlist of commit 43a0828 and is frozen there
-(``synth_cell_area`` in the layout settings). The floorplan stage prints the
-cell area that it measures, so you can see how far a later netlist has
-moved from it.
+corner to the nearest grid point.
+
+The scan swap runs as the first layout stage, and the floorplan stage
+measures its database and solves the outline from it, so no area is typed
+into the settings. The outline was frozen at RTL freeze (commit 43a0828) as
+``frozen_die_width`` and ``frozen_die_height``, and the floorplan stage fails
+if the netlist solves to another outline. The floorplan check then holds
+the starting utilization of the floorplan stage's DEF to 46% within one
+point. On the earlier outline of 2130.72 by 1334.34 um, which was sized
+from the synthesized netlist before scan, the same check reads 49.5% and
+fails.
 
 =================================  ======================
 Quantity                           Value
 =================================  ======================
-Standard-cell area (synthesis)     605,201 um2
+Standard-cell area, scan-swapped   682,138 um2
 SRAM area (seven macros)           371,783 um2
-Die (W x H)                        2130.72 x 1334.34 um
-Die area                           2,843,105 um2
-Notch corner (x, y)                1171.68, 669.06 um
-Core area of the L                 2,130,307 um2
-Starting utilization               45.9%
+Die (W x H)                        2211.84 x 1383.48 um
+Die area                           3,060,036 um2
+Notch corner (x, y)                1216.32, 691.74 um
+Core area of the L                 2,293,797 um2
+Starting utilization               45.95%
 =================================  ======================
 
-The figures are those of the floorplan stage in the whole sign-off run of
-commit 049fbba.
+The figures are those of the floorplan stage (``build/pnr/reports/floorplan.rpt``)
+in the whole sign-off run recorded in *Hoist-SYNC runs*.
 
 Memories
 --------
@@ -88,7 +99,15 @@ Code store      1      south-west corner           MX
 
 The sample banks are stacked at a pitch of 39 rows (147.42 um). Each bank
 (64.36 um tall) faces down into a channel of about 80 um, which holds its
-read, write-data and address registers. The stack needs 577 um, so H must
+read, write-data and address registers.
+
+The placer would pull the read registers towards the lag trees, which read
+them, and leave the SRAM's 5.3 ns read to cross the channel and the bank
+below (0.14 ns of setup slack was left on the first run of this outline).
+Before global placement the layout therefore puts the register of every
+``A_DOUT`` pin, 368 in all, in the two rows beside the pin edge of its SRAM,
+under its pin, and holds it there while the rest is placed. The broadcast
+from those registers is then repeated instead. The stack needs 577 um, so H must
 be at least 1155 um. With a lower outline, the banks are paired face to
 face (R0 over MX) around two shared channels instead. The profile banks
 leave an 80 um gap between them for the profile port pins. Rows are cut
@@ -163,18 +182,62 @@ estimator while idle, the front-end pipeline on sample valid, and the
 register file and profile port when idle.
 
 Each clock has its own tree, built from its port with at most eight loads
-on a buffer and a skew bound of 150 ps. After the tree is built, the
-constraints are read again so that port budgets follow it, and setup and
-hold are repaired at both corners with a hold margin of 0.1 ns. Hold in
-shift mode is repaired in a stage of its own with the shift constraints
-alone, because ``clk`` and ``ring_clk`` run in step there while their trees
-differ by about 0.7 ns.
+on a buffer. After the tree is built, the constraints are read again so
+that port budgets follow it, and setup and hold are repaired at both
+corners with a hold margin of 0.1 ns. Hold in shift mode is repaired in a
+stage of its own with the shift constraints alone, because ``clk`` and
+``ring_clk`` run in step there while their trees differ by about 0.7 ns.
+After detailed routing, a repair stage times the extracted wires at both
+corners, repairs what misses with the same margins and routes the changes.
+
+Skew bound
+~~~~~~~~~~
+
+Skew is taken from the setup budget of a path whose capture clock comes
+early, and from the hold budget of one whose capture clock comes late.
+
+- Hold. At the fast corner a scan flop's clock-to-output is at least
+  0.135 ns and its hold time is -0.09 to -0.10 ns. A direct link between
+  two flops (a scan chain link) therefore meets the 50 ps hold uncertainty
+  and 5% variation on both clock paths (about 30 ps each at 0.6 ns of
+  latency) up to about 120 ps of skew without a delay cell. The fast
+  corner's tree has 45% of the slow corner's latency, and its skew follows,
+  so that is about 270 ps at the slow corner.
+- Setup. The period is shared between the 225 ps of uncertainty, the skew
+  and the path. The SRAM read (5.47 ns clock-to-output with variation, and
+  0.47 ns of setup at the read register on the slow ``A_DOUT`` edge) leaves
+  1.3 ns, but the logic paths were synthesized against the whole period
+  less the uncertainty, so every ps of skew comes out of their slack. The
+  sign-off holds the port registers within 2% of the period of the mean
+  arrival, and the same share is given to the whole tree.
+
+The bound is therefore 150 ps at the slow corner (2% of 7.5 ns), set by
+setup and well inside the hold side's 270 ps. It is measured midway between
+early and late arrival, over every flop and SRAM clock pin, and the clock
+report of ``make signoff`` fails above it (``clock_skew_bound`` in the
+layout settings).
+
+The SRAM clock pins are balanced with their registers. An SRAM whose clock
+came late would add to the 0.36 to 0.39 ns of hold that its inputs ask for
+at the fast corner, and take time from its 5.3 ns read.
+
+The first tree on this outline had 195 ps of skew. Its clusters joined
+registers of neighbouring sample bank channels, and the wires between them
+had to run round the bank in between, 3 to 5 times their placed length,
+because an SRAM blocks Metal1 to Metal4 and Metal5 runs only horizontally.
+Each channel's registers and its bank's clock pin are therefore put on a
+clock buffer of their own at the channel's east end before the tree is
+built, so no tree net crosses a bank. The tree builder stops near its own
+aim and routing adds about 50 ps, so it aims at 80 ps. The routed tree then
+has 134.5 ps of skew, with 1.29 ns of mean insertion delay at the slow
+corner (*Hoist-SYNC runs*, clock tree record).
 
 Scan
 ----
 
-Every flop is a scan flop. The flops are swapped after the floorplan, and
-the chains are stitched by location after the first global placement.
+Every flop is a scan flop. The flops are swapped in the first layout stage,
+ahead of the floorplan, and the chains are stitched by location after the
+first global placement.
 There are nine chains:
 
 =======  ============  ==========================================
@@ -194,7 +257,7 @@ Checks
 ------
 
 ``scripts/check_floorplan.py`` holds a placed or routed DEF to this plan:
-the utilization of the outline, the empty notch, pin edges, macro
-orientations, the chains (count, balance, coverage, clocks and ends) and
-the routing layers. It exits with 1 on any failure or on a missing input.
+the starting utilization, read from the floorplan stage's DEF, the placed
+utilization, the empty notch, pin edges, macro orientations, the chains
+(count, balance, coverage, clocks and ends) and the routing layers. It exits with 1 on any failure or on a missing input.
 Signals are routed on Metal1 to Metal5 only.
