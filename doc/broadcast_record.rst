@@ -6,8 +6,8 @@ from the repository root::
 
     python3 scripts/broadcast_record.py --def build/pnr/final.def --spef build/pnr/final.spef
 
-It was produced from ``build/pnr/final.def``, written 2026-12-24 01:32 UTC, with the
-repository at commit ``6b6e8c4``.
+It was produced from ``build/pnr/final.def``, written 2026-12-24 03:41 UTC, with the
+repository at commit ``17a5908`` with uncommitted changes.
 
 The sample buffer's 256 read registers (``u_sample_buffer.row_data``) capture the
 bank output and drive the row to the lag trees of the correlator, which compress
@@ -20,19 +20,19 @@ slack is the worst setup slack at the read register's output at the slow corner.
 Summary
 -------
 
-======================================  =================
+======================================  ==================
 Figure                                  Value
-======================================  =================
+======================================  ==================
 Layout                                  routed
 Broadcast nets                          256
-Longest routed length                   2188 um (bit 119)
-Median routed length                    999 um
-Total routed length                     264471 um
-Largest span                            933 um
-Buffers and inverters on the broadcast  683
-Worst slack                             0.582 ns (bit 43)
+Longest routed length                   2519 um (bit 85)
+Median routed length                    1305 um
+Total routed length                     332819 um
+Largest span                            1239 um
+Buffers and inverters on the broadcast  738
+Worst slack                             1.108 ns (bit 128)
 Nets with negative slack                0
-======================================  =================
+======================================  ==================
 
 Worst nets
 ----------
@@ -43,26 +43,26 @@ the gate inputs that a net reaches past its repeaters, scan inputs aside.
 ===  =====================================  =========  =======  =========  =====  ========
 Bit  Register                               Length um  Span um  Repeaters  Sinks  Slack ns
 ===  =====================================  =========  =======  =========  =====  ========
-43   u_sample_buffer.row_data[43]$_DFF_P_   1493       810      4          16     0.582
-12   u_sample_buffer.row_data[12]$_DFF_P_   1698       584      4          13     0.764
-81   u_sample_buffer.row_data[81]$_DFF_P_   1551       453      2          14     0.828
-27   u_sample_buffer.row_data[27]$_DFF_P_   1728       613      3          14     0.884
-177  u_sample_buffer.row_data[177]$_DFF_P_  2026       611      3          16     0.890
-9    u_sample_buffer.row_data[9]$_DFF_P_    1201       317      2          16     0.894
-170  u_sample_buffer.row_data[170]$_DFF_P_  1359       450      4          16     0.896
-59   u_sample_buffer.row_data[59]$_DFF_P_   836        260      2          14     0.900
-42   u_sample_buffer.row_data[42]$_DFF_P_   1112       327      3          16     0.906
-82   u_sample_buffer.row_data[82]$_DFF_P_   1564       461      3          14     0.911
-10   u_sample_buffer.row_data[10]$_DFF_P_   1199       289      3          14     0.932
-145  u_sample_buffer.row_data[145]$_DFF_P_  1830       470      3          16     0.937
-85   u_sample_buffer.row_data[85]$_DFF_P_   1447       274      2          13     0.946
-74   u_sample_buffer.row_data[74]$_DFF_P_   942        538      2          15     0.949
-11   u_sample_buffer.row_data[11]$_DFF_P_   1531       427      4          14     0.962
-136  u_sample_buffer.row_data[136]$_DFF_P_  1773       707      2          15     0.976
-58   u_sample_buffer.row_data[58]$_DFF_P_   1058       265      4          14     0.999
-56   u_sample_buffer.row_data[56]$_DFF_P_   1550       851      4          16     1.012
-152  u_sample_buffer.row_data[152]$_DFF_P_  1327       393      2          16     1.013
-75   u_sample_buffer.row_data[75]$_DFF_P_   905        490      2          16     1.013
+128  u_sample_buffer.row_data[128]$_DFF_P_  2300       737      3          13     1.108
+146  u_sample_buffer.row_data[146]$_DFF_P_  1740       433      4          15     1.140
+2    u_sample_buffer.row_data[2]$_DFF_P_    2006       869      3          16     1.143
+9    u_sample_buffer.row_data[9]$_DFF_P_    1840       859      2          16     1.155
+27   u_sample_buffer.row_data[27]$_DFF_P_   1560       700      3          14     1.219
+81   u_sample_buffer.row_data[81]$_DFF_P_   1895       663      2          14     1.219
+153  u_sample_buffer.row_data[153]$_DFF_P_  2072       849      4          16     1.222
+3    u_sample_buffer.row_data[3]$_DFF_P_    2215       784      3          15     1.252
+137  u_sample_buffer.row_data[137]$_DFF_P_  1816       781      3          16     1.254
+129  u_sample_buffer.row_data[129]$_DFF_P_  1867       660      2          14     1.257
+43   u_sample_buffer.row_data[43]$_DFF_P_   1426       842      3          16     1.257
+11   u_sample_buffer.row_data[11]$_DFF_P_   1853       885      4          14     1.266
+65   u_sample_buffer.row_data[65]$_DFF_P_   1974       855      3          15     1.266
+17   u_sample_buffer.row_data[17]$_DFF_P_   2402       900      3          16     1.271
+6    u_sample_buffer.row_data[6]$_DFF_P_    1982       666      3          15     1.287
+147  u_sample_buffer.row_data[147]$_DFF_P_  1741       425      4          14     1.288
+0    u_sample_buffer.row_data[0]$_DFF_P_    2040       930      3          16     1.292
+1    u_sample_buffer.row_data[1]$_DFF_P_    2045       867      2          15     1.300
+217  u_sample_buffer.row_data[217]$_DFF_P_  768        633      2          16     1.307
+169  u_sample_buffer.row_data[169]$_DFF_P_  1246       442      3          16     1.307
 ===  =====================================  =========  =======  =========  =====  ========
 
 Lengths
@@ -71,12 +71,14 @@ Lengths
 Broadcast nets by routed length, in steps of 250 um, one mark for up to four nets::
 
     Length um       Nets
-        0 to   250     2  #
-      250 to   500    55  ##############
-      500 to   750    30  ########
-      750 to  1000    41  ###########
-     1000 to  1250    33  #########
-     1250 to  1500    42  ###########
-     1500 to  1750    33  #########
-     1750 to  2000    12  ###
-     2000 to  2250     8  ##
+        0 to   250     0
+      250 to   500     7  ##
+      500 to   750    28  #######
+      750 to  1000    46  ############
+     1000 to  1250    35  #########
+     1250 to  1500    51  #############
+     1500 to  1750    43  ###########
+     1750 to  2000    29  ########
+     2000 to  2250    10  ###
+     2250 to  2500     6  ##
+     2500 to  2750     1  #

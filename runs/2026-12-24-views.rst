@@ -2,21 +2,13 @@ Hand-off views
 ==============
 
 ``make views`` now writes every view that the chip team asked for and
-checks each one before it finishes. The figures below come from a copy of
-the previous layout, the last one that was complete, because the layout is
-being rerun at a new outline. The copy's ``final.def`` has the same SHA-256
-as the input listed in its sign-off report, and the timing below repeats
-that sign-off (setup +0.263 ns, hold +0.072 ns, shift setup +5.02 ns). The
-run is repeated on the new layout once its sign-off has passed, and the
-figures here are then replaced.
-
-::
-
-    make views PNR_DIR=/var/cache/hoist_sync/views_dev/pnr \
-        SIGNOFF_DIR=/var/cache/hoist_sync/views_dev/signoff/hoist_sync \
-        VIEWS_DIR=/var/cache/hoist_sync/views_dev/views
-
-The run took 99 s with four threads.
+checks each one before it finishes. The figures below come from the layout
+of the new outline, in a clean checkout of commit 17a5908 after its whole
+sign-off had passed (``make views`` there took 87 s with four threads). The
+scripts were first written and tried on a copy of the previous layout,
+where the fresh sessions repeated that layout's sign-off (setup +0.263 ns,
+hold +0.072 ns). The release record names the run whose views are handed
+over.
 
 Cause and fix
 -------------
@@ -56,11 +48,11 @@ GDS
 
 ::
 
-    gds: die 2130.72 x 1334.34 um, notch from (1171.68, 669.06), boundary layer 189/4
-    gds: dropped 25 unused top cells, 267 cells left
+    gds: die 2211.84 x 1383.48 um, notch from (1216.32, 691.74), boundary layer 189/4
+    gds: dropped 25 unused top cells, 266 cells left
     gds: notch holds no shape or label on any of 33 layers
-    gds: 189/4 holds the L (0,0;0,1334.34;1171.68,1334.34;1171.68,669.06;2130.72,669.06;2130.72,0)
-    gds: one top cell hoist_sync, bbox (0,0;2130.72,1334.34)
+    gds: 189/4 holds the L (0,0;0,1383.48;1216.32,1383.48;1216.32,691.74;2211.84,691.74;2211.84,0)
+    gds: one top cell hoist_sync, bbox (0,0;2211.84,1383.48)
 
 The notch corner is taken from the routing blockages of the DEF and held to
 the planned 0.45 W by 0.5 H within one site and one row.
@@ -73,19 +65,19 @@ Abstract
     MACRO hoist_sync
       FOREIGN hoist_sync 0 0 ;
       CLASS BLOCK ;
-      SIZE 2130.72 BY 1334.34 ;
+      SIZE 2211.84 BY 1383.48 ;
       ...
       OBS
         LAYER OVERLAP ;
-          POLYGON  0.000 0.000  2130.720 0.000  2130.720 669.060  1171.680 669.060  1171.680 1334.340  0.000 1334.340 ;
+          POLYGON  0.000 0.000  2211.840 0.000  2211.840 691.740  1216.320 691.740  1216.320 1383.480  0.000 1383.480 ;
         LAYER Metal1 ;
-          RECT  0.000 0.000 2130.720 669.060 ;
-          RECT  0.000 669.060 1171.680 1334.340 ;
+          RECT  0.000 0.000 2211.840 691.740 ;
+          RECT  0.000 691.740 1216.320 1383.480 ;
 
     lef: obstructions on Metal1, Metal2, Metal3, Metal4, Metal5, OVERLAP, TopMetal1 equal the L
     lef: no TopVia2 or TopMetal2 in the abstract
-    lef: VDD on TopMetal1, 21 straps
-    lef: VSS on TopMetal1, 21 straps
+    lef: VDD on TopMetal1, 22 straps
+    lef: VSS on TopMetal1, 22 straps
     lef: signal pins 21 on the notch edge, 61 on the south edge, 65 on the east edge, 26 on the west edge
     lef: 885 passed, 0 failed
 
@@ -96,24 +88,24 @@ Constraints
 
     create_clock -name clk -period 7.5000 [get_ports {clk}]
     set_propagated_clock [get_clocks {clk}]
-    set_input_delay 2.7000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.g_lag[3].u_tree.stage_q[2][8]$_DFF_P_/CLK}] [get_ports {smp_i[0]}]
-    set_output_delay 3.7500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_correlator.g_lag[3].u_tree.stage_q[2][8]$_DFF_P_/CLK}] [get_ports {sync_word[0]}]
+    set_input_delay 2.7000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_profile_acc.g_bank[1].captured[30]$_DFF_P_/CLK}] [get_ports {smp_i[0]}]
+    set_output_delay 3.7500 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_profile_acc.g_bank[1].captured[30]$_DFF_P_/CLK}] [get_ports {sync_word[0]}]
     set_driving_cell -lib_cell sg13g2_buf_2 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {smp_i[0]}]
     set_case_analysis 0 [get_ports {scan_en}]
 
-The ring budgets refer to ``u_ring.u_acknowledge_sync.meta$_DFF_PP0_/CLK``.
+The ring budgets refer to ``u_ring.held_frame[4]$_DFFE_PP_/CLK``.
 The fresh sessions gave the sign-off's worst slacks.
 
 ::
 
-    read: func slow_1p08V_125C, worst setup slack +0.263 ns, worst hold slack +0.175 ns
-    read: func typ_1p20V_25C, worst setup slack +2.056 ns, worst hold slack +0.117 ns
-    read: func fast_1p32V_m40C, worst setup slack +2.717 ns, worst hold slack +0.072 ns
-    read: shift slow_1p08V_125C, worst setup slack +5.023 ns, worst hold slack +0.175 ns
-    read: shift typ_1p20V_25C, worst setup slack +5.952 ns, worst hold slack +0.117 ns
-    read: shift fast_1p32V_m40C, worst setup slack +6.462 ns, worst hold slack +0.072 ns
-    read: func slow_1p08V_125C, smp_i          setup +3.466 ns  hold +0.351 ns
-    read: func slow_1p08V_125C, sync_word      setup +2.116 ns  hold +0.582 ns
+    read: func slow_1p08V_125C, worst setup slack +0.778 ns, worst hold slack +0.369 ns
+    read: func typ_1p20V_25C, worst setup slack +2.070 ns, worst hold slack +0.217 ns
+    read: func fast_1p32V_m40C, worst setup slack +2.713 ns, worst hold slack +0.119 ns
+    read: shift slow_1p08V_125C, worst setup slack +4.972 ns, worst hold slack +0.369 ns
+    read: shift typ_1p20V_25C, worst setup slack +5.939 ns, worst hold slack +0.217 ns
+    read: shift fast_1p32V_m40C, worst setup slack +6.485 ns, worst hold slack +0.119 ns
+    read: func slow_1p08V_125C, smp_i          setup +3.499 ns  hold +0.468 ns
+    read: func slow_1p08V_125C, sync_word      setup +1.939 ns  hold +0.544 ns
 
 The fresh sessions in OpenSTA loaded the netlist, one corner's SPEF, one
 mode's constraints and the kit's Liberty of that corner, and nothing else.
@@ -126,8 +118,8 @@ The setup arc of ``smp_i[0]`` at the slow corner, from the clock port
 (rows by clock transition, columns by data transition)::
 
     timing_type : setup_rising;
-    rise_constraint(template_221) {
-     values("-0.65662,-0.64621,-0.63471,-0.60262,-0.57147,-0.52128,-0.45221,-0.35503,-0.2084",\
+    rise_constraint(template_224) {
+     values("-0.31761,-0.3072,-0.29569,-0.2636,-0.23243,-0.18228,-0.11326,-0.01638,0.13047",\
 
 The budgets count from the mean clock arrival at the registers, and the
 arcs from the clock port. ``scripts/views_liberty.py`` therefore adds the
@@ -139,22 +131,25 @@ the constraints. For the setup of ``smp_i`` the limit is
 
     python3 scripts/views_liberty.py --views build/views --ports smp_i sync_word
 
-========  =========  =====  ========  ============  ==========  ========  ========  ============
-Corner    Port       Check  Arc (ns)  Latency (ns)  Block (ns)  Limit     Margin    Netlist
-                                                                (ns)      (ns)      slack (ns)
-========  =========  =====  ========  ============  ==========  ========  ========  ============
-slow      smp_i      setup  -0.552    1.785         1.233       4.575     +3.342    +3.466
-slow      sync_word  max    2.939     1.471         1.468       3.525     +2.057    +2.116
-slow      smp_i      hold   1.092     1.471         -0.328      0.000     +0.328    +0.351
-typ       smp_i      setup  -0.403    1.171         0.767       4.575     +3.808    +3.912
-typ       sync_word  max    1.843     0.946         0.897       3.525     +2.628    +2.679
-fast      smp_i      hold   0.522     0.652         -0.080      0.000     +0.080    +0.087
-fast      sync_word  min    0.999     0.819         0.181       0.050     +0.131    +0.220
-========  =========  =====  ========  ============  ==========  ========  ========  ============
+::
 
-The netlist slack is that of the fresh session with the same constraints.
-Every margin of the models lies a little under it, as it should with the
-latency taken on the worse side. All 169 ports with a budget are within it
+    corner           port           check      arc latency   block   limit  margin
+    slow_1p08V_125C  smp_i          hold     0.705   1.199  -0.444   0.000  +0.444
+    slow_1p08V_125C  smp_i          setup   -0.288   1.389   1.101   4.575  +3.474
+    slow_1p08V_125C  sync_word      max      2.823   1.199   1.624   3.525  +1.901
+    slow_1p08V_125C  sync_word      min      1.936   1.389   0.547   0.050  +0.497
+    typ_1p20V_25C    smp_i          setup   -0.237   0.926   0.689   4.575  +3.886
+    typ_1p20V_25C    sync_word      max      1.755   0.789   0.966   3.525  +2.559
+    fast_1p32V_m40C  smp_i          hold     0.367   0.544  -0.127   0.000  +0.127
+    fast_1p32V_m40C  sync_word      min      0.862   0.660   0.202   0.050  +0.152
+
+The latency column is the model's clock tree latency on the worse side of
+each check, and the block column what the arc leaves of the budget after
+it. The fresh session's slack at the same ports (+3.499 ns setup of
+``smp_i``, +1.939 ns for ``sync_word``) lies a little above the model's
+margin, as it should with the latency on the worse side.
+
+All 169 ports with a budget are within it
 at every corner, and each output's clock-to-output delay falls from the
 slow to the typical to the fast model.
 

@@ -19,7 +19,10 @@ Date        Commit   Stage reached        WNS (ns)  TNS   Hold      Overflow  DR
 2026-12-23  92eb08a  mutants only         -         -     -         -         -      -               2026-12-23-mutants.rst
 2026-12-23  049fbba  sign-off PASS        +0.263    0     +0.072    -         0      757,744         2026-12-23-frozen-signoff.rst
 2026-12-24  6b6e8c4  sign-off PASS, all   +0.263    0     +0.072    -         0      757,744         2026-12-24-release-signoff.rst
-2026-12-24  -        views, prior layout  +0.263    0     +0.072    -         -      -               2026-12-24-views.rst
+2026-12-24  0b9b838  layout, new outline  +0.140    0     +0.071    -         0      -               2026-12-24-outline.rst
+2026-12-24  2280b2c  layout, tree fixed   +0.778    0     +0.119    -         0      748,538         2026-12-24-clock-tree.rst
+2026-12-24  17a5908  sign-off PASS, all   +0.778    0     +0.119    -         0      748,538         2026-12-24-release-1.0.rst
+2026-12-24  17a5908  views                +0.778    0     +0.119    -         -      -               2026-12-24-views.rst
 ==========  =======  ===================  ========  ====  ========  ========  =====  ==============  ================================
 
 The sign-off figures of the last whole run are kept in ``signoff.csv``,
