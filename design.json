@@ -64,7 +64,7 @@
       "+test=workload",
       "+test=integrate64",
       "+test=track",
-      "+test=zero",
+      "+test=zero,int_len_latch",
       "+test=edge",
       "+test=periods",
       "+test=overrun",

@@ -158,6 +158,10 @@ module hoist_sync_tb;
   int complete_count = 0;
   int complete_period [SYNC_DEPTH];
 
+  // Rising clk edges so far, and the edge that loaded the last sync word
+  int clk_edges = 0;
+  int sync_edge = 0;
+
   // Ring state
   int ring_edges_released = 0;
   bit ring_so_checked = 1'b0;
@@ -402,7 +406,10 @@ module hoist_sync_tb;
         fail($sformatf("sync_word changed from %h to %h without sync_valid", sync_word_previous, sync_word));
       end
       if (prof_valid === 1'b1 && ready) take_profile(prof_bin, prof_data);
-      if (sync_valid === 1'b1) take_sync(sync_word);
+      if (sync_valid === 1'b1) begin
+        sync_edge = clk_edges;
+        take_sync(sync_word);
+      end
     end
 
     hold_pending = protocol_on && prof_valid === 1'b1 && !ready;
@@ -458,6 +465,8 @@ module hoist_sync_tb;
       end
     end
   end
+
+  always @(posedge clk) clk_edges++;
 
   // Ring reset release and quiet output
 
@@ -840,7 +849,7 @@ module hoist_sync_tb;
 
   task automatic run_model_case(input string name);
     load_case(name);
-    watchdog_ns = (real'(drive_count) + 20000.0) * clk_period + 100000.0;
+    watchdog_ns = $realtime + (real'(drive_count) + 20000.0) * clk_period + 100000.0;
     power_up();
     start_case();
     finish_case();
@@ -854,7 +863,7 @@ module hoist_sync_tb;
     int lags;
 
     load_case("workload");
-    watchdog_ns = (real'(drive_count) + 20000.0) * clk_period + 100000.0;
+    watchdog_ns = $realtime + (real'(drive_count) + 20000.0) * clk_period + 100000.0;
     timing_check_on = 1'b1;
     power_up();
     start_case();
@@ -898,7 +907,7 @@ module hoist_sync_tb;
     int reset_cycle;
 
     load_case("short_traffic");
-    watchdog_ns = (3.0 * real'(drive_count) + 20000.0) * clk_period + 100000.0;
+    watchdog_ns = $realtime + (3.0 * real'(drive_count) + 20000.0) * clk_period + 100000.0;
     power_up();
     start_case();
 
@@ -927,7 +936,7 @@ module hoist_sync_tb;
     logic waiting_done;
 
     load_case("short_traffic");
-    watchdog_ns = (real'(drive_count) + 20000.0) * clk_period + 100000.0;
+    watchdog_ns = $realtime + (real'(drive_count) + 20000.0) * clk_period + 100000.0;
     power_up();
     start_case();
 
@@ -979,7 +988,7 @@ module hoist_sync_tb;
   // Random start, then both resets, rst_n alone and ring_rst_n alone, each at its minimum length
   task automatic run_reset_start();
     load_case("short_traffic");
-    watchdog_ns = (3.0 * real'(drive_count) + 40000.0) * clk_period + 200000.0;
+    watchdog_ns = $realtime + (3.0 * real'(drive_count) + 40000.0) * clk_period + 200000.0;
 
     // Random drive and ring activity from an unreset block
     rst_n = 1'b1;
@@ -1140,7 +1149,7 @@ module hoist_sync_tb;
     logic [40:0] response;
     logic unused;
 
-    watchdog_ns = 8.0e6;
+    watchdog_ns = $realtime + 8.0e6;
     power_up();
     resume_after_core_reset();
 
@@ -1189,9 +1198,218 @@ module hoist_sync_tb;
     end
   endtask
 
+  // CTRL.int_len written in the cycle that latches the integration length
+
+  localparam int LATCH_LEAD = 20;
+  localparam int LATCH_PERIOD = 3 * 512;
+  localparam int LAST_SAMPLE = LATCH_PERIOD - 3;
+  localparam int LATCH_GAP = 164;
+  localparam int LATCH_TAIL = 2600;
+  localparam logic [31:0] CTRL_ONE_PERIOD = 32'h0000_0001;
+  localparam logic [31:0] CTRL_TWO_PERIODS = 32'h0000_0021;
+
+  // The first lag result of a sweep reaches the profile accumulator 39 edges after the first
+  // read address loads: 31 more row reads, 5 edges to the lag accumulators, then one edge each
+  // to the holding bank, the result register and the accumulator. No row write may fall inside.
+  localparam int FIRST_READ_TO_LATCH = 39;
+
+  // A ring write is performed in the cycle that ends at the fourth clk edge after the ring_clk
+  // edge that takes the update: two synchronizer edges, the command register, then the write.
+  localparam int RING_EDGE_TO_WRITE = 4;
+
+  function automatic real edge_time(input int number);
+    return (real'(number) - 0.5) * clk_period;
+  endfunction
+
+  // The ring_clk edge whose next clk edge is the given one, or -1
+  function automatic real ring_edge_before(input int number);
+    int index;
+    real moment;
+    index = int'($ceil((edge_time(number - 1) - RING_PHASE) / RING_PERIOD));
+    moment = RING_PHASE + RING_PERIOD * real'(index);
+    return moment < edge_time(number) ? moment : -1.0;
+  endfunction
+
+  // Append a period of 512 samples, one every third cycle, that give yi = 1 and yq = 0
+  task automatic add_period(inout int count);
+    for (int index = 0; index < LATCH_PERIOD; index++) begin
+      count++;
+      drive_mem[count] = 24'h40_0000;
+      if (index % 3 == 0) drive_mem[count][20:0] = {1'b1, 10'd0, 10'd4};
+      drive_mem[count][21] = index == 0;
+    end
+  endtask
+
+  task automatic add_idle(input int cycles, inout int count);
+    for (int index = 0; index < cycles; index++) begin
+      count++;
+      drive_mem[count] = 24'h40_0000;
+    end
+  endtask
+
+  // With every chip +1 each bin sums 512 for every period, and a sync word in acquisition
+  // carries only its sequence number
+  task automatic expect_integration(input int periods);
+    for (int bin = 0; bin < 256; bin++) begin
+      prof_count++;
+      prof_mem[prof_count] = {8'(bin), 24'(512 * periods), 24'd0};
+    end
+  endtask
+
+  task automatic expect_syncs(input int periods);
+    for (int index = 0; index < periods; index++) begin
+      sync_count++;
+      sync_mem[sync_count] = 64'(sync_count - 1) << 30;
+    end
+  endtask
+
+  // Play drive_mem from its entry 0 at the given clk edge
+  task automatic play_at(input int number);
+    if (clk_edges >= number - 1) $fatal(1, "bench error: drive start at edge %0d has passed", number);
+    wait (clk_edges == number - 1);
+    start_play = 1'b1;
+    wait (drive_mode == MODE_PLAY);
+  endtask
+
+  // Shift a CTRL write so that the ring_clk edge at the given time takes its update
+  task automatic ring_write_at(input real update_time, input logic [31:0] data);
+    logic [40:0] response;
+    logic unused;
+    real first_shift;
+    first_shift = update_time - RING_PERIOD / 2.0 - real'(FRAME_BITS) * RING_PERIOD;
+    if (first_shift - 1.0 <= $realtime) $fatal(1, "bench error: a timed frame would start in the past");
+    #(first_shift - 1.0 - $realtime);
+    ring_shift_frame(command(1'b1, ADDR_CTRL, data, 1'b0)[40:0], response);
+    if (response[RESP_DONE] !== 1'b1) fail($sformatf("command before the timed write not done: %b", response));
+    ring_step(1'b0, 1'b0, 1'b1, unused);
+    if ($realtime < update_time - RING_PERIOD / 2.0 - 0.01 || $realtime > update_time - RING_PERIOD / 2.0 + 0.01) begin
+      $fatal(1, "bench error: update driven at %0.3f ns, not before the edge at %0.3f ns", $realtime, update_time);
+    end
+    ring_idle(UPDATE_WAIT);
+
+    // Read the response with an empty frame
+    ring_shift_frame('0, response);
+    ring_idle(1);
+    if (response[RESP_TAKEN] !== 1'b1 || response[RESP_DONE] !== 1'b1 || response[RESP_REFUSED] !== 1'b0) begin
+      fail($sformatf("timed CTRL write %h: response %b", data, response));
+    end
+  endtask
+
+  // Delay the strobe by up to 19 cycles until a ring_clk edge can time the write
+  task automatic place_write(input int start_edge, input int strobe, input int offset, input int early,
+                             output int shift, output real update_time);
+    int latch;
+    for (shift = 0; shift < 20; shift++) begin
+      latch = start_edge + strobe + shift + LAST_SAMPLE + offset;
+      update_time = ring_edge_before(latch - early - RING_EDGE_TO_WRITE + 1);
+      if (update_time > 0.0) return;
+    end
+    $fatal(1, "bench error: no ring_clk edge fits");
+  endtask
+
+  task automatic run_int_len_latch();
+    int count;
+    int start_edge;
+    int last_sample;
+    int latch_edge;
+    int offset;
+    int early_shift;
+    int same_shift;
+    int early_strobe;
+    int same_strobe;
+    real early_update;
+    real same_update;
+    logic [31:0] sweep_word;
+    logic [31:0] update_word;
+
+    watchdog_ns = $realtime + 2.0e6;
+    power_up();
+    repeat (2) @(posedge clk);
+    clear_case_state();
+    prof_count = 0;
+    sync_count = 0;
+    quiet_check_on = 1'b0;
+    x_check_on = 1'b1;
+    protocol_on = 1'b1;
+    compare_on = 1'b1;
+
+    // Code 0 of page 0 with every chip +1, capture on, one period per integration
+    ring_list.delete();
+    ring_list.push_back(command(1'b1, ADDR_CODE_PTR, 32'd0, 1'b0));
+    for (int index = 0; index < 32; index++) ring_list.push_back(command(1'b1, ADDR_CODE_DATA, 32'd0, 1'b0));
+    ring_list.push_back(command(1'b1, ADDR_CTRL, CTRL_ONE_PERIOD, 1'b0));
+    run_commands();
+    progress("code loaded, capture on, CTRL.int_len 0");
+
+    // One period alone, to find the latch edge from SWEEP_CYCLES and UPDATE_CYCLES
+    count = 0;
+    add_idle(LATCH_LEAD, count);
+    add_period(count);
+    add_idle(LATCH_TAIL, count);
+    drive_count = count;
+    expect_integration(1);
+    expect_syncs(1);
+    start_edge = clk_edges + 10;
+    play_at(start_edge);
+    wait (play_done);
+    ring_read(ADDR_SWEEP_CYCLES, sweep_word);
+    ring_read(ADDR_UPDATE_CYCLES, update_word);
+    last_sample = start_edge + LATCH_LEAD + LAST_SAMPLE;
+    latch_edge = sync_edge - int'(update_word[15:0]) - int'(sweep_word[15:0]) + FIRST_READ_TO_LATCH;
+    offset = latch_edge - last_sample;
+    progress($sformatf("sync word loaded at edge %0d, UPDATE_CYCLES %0d, SWEEP_CYCLES %0d: the first result latches N %0d edges after the last sample",
+                       sync_edge, update_word[15:0], sweep_word[15:0], offset));
+    if (offset < 2 || offset > 80) fail($sformatf("latch %0d edges after the last sample, expected 2 to 80", offset));
+
+    // Write int_len 1 one cycle before the latch of period 1, so N = 2 applies at once.
+    // Write int_len 0 during period 2, then int_len 1 in the very cycle of the latch of
+    // period 3, which keeps N = 1 there because the latch takes CTRL from before the write.
+    start_edge = clk_edges + 10;
+    place_write(start_edge, LATCH_LEAD, offset, 1, early_shift, early_update);
+    early_strobe = LATCH_LEAD + early_shift;
+    place_write(start_edge, early_strobe + 2 * (LATCH_PERIOD + LATCH_GAP), offset, 0, same_shift, same_update);
+    same_strobe = early_strobe + 2 * (LATCH_PERIOD + LATCH_GAP) + same_shift;
+
+    count = 0;
+    add_idle(early_strobe, count);
+    add_period(count);
+    add_idle(LATCH_GAP, count);
+    add_period(count);
+    add_idle(LATCH_GAP + same_shift, count);
+    add_period(count);
+    for (int index = 0; index < 2; index++) begin
+      add_idle(LATCH_GAP, count);
+      add_period(count);
+    end
+    add_idle(LATCH_TAIL, count);
+    drive_count = count;
+    expect_integration(2);
+    expect_integration(1);
+    expect_integration(2);
+    expect_syncs(5);
+    play_at(start_edge);
+
+    ring_write_at(early_update, CTRL_TWO_PERIODS);
+    progress($sformatf("CTRL.int_len 1 written at edge %0d, one before the latch of period 1",
+                       start_edge + early_strobe + LAST_SAMPLE + offset - 1));
+    ring_list.delete();
+    ring_list.push_back(command(1'b1, ADDR_CTRL, CTRL_ONE_PERIOD, 1'b0));
+    run_commands();
+    ring_write_at(same_update, CTRL_TWO_PERIODS);
+    progress($sformatf("CTRL.int_len 1 written at edge %0d, the latch of period 3",
+                       start_edge + same_strobe + LAST_SAMPLE + offset));
+
+    wait (play_done);
+    if (prof_next < prof_count) fail($sformatf("%0d of %0d profile words missing", prof_count - prof_next, prof_count));
+    if (sync_next < sync_count) fail($sformatf("%0d of %0d sync words missing", sync_count - sync_next, sync_count));
+    ring_read_check(ADDR_CTRL, CTRL_TWO_PERIODS);
+    progress($sformatf("%0d profile words and %0d sync words checked", prof_next, sync_next));
+  endtask
+
   // Main
 
   initial begin
+    string tests;
     $timeformat(-9, 1, " ns", 12);
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("cases=%s", case_root));
@@ -1202,15 +1420,25 @@ module hoist_sync_tb;
     readout_margin = int'(real'(FRAME_BITS + 4) * RING_PERIOD / clk_period) + 30;
     progress($sformatf("clk period %0.3f ns, seed %0d", clk_period, seed));
 
-    case (test_name)
-      "workload": run_workload();
-      "integrate64", "track", "zero", "edge", "periods", "overrun", "ring": run_model_case(test_name);
-      "reset_core": run_reset_core();
-      "reset_ring": run_reset_ring();
-      "reset_start": run_reset_start();
-      "reset_loop": run_reset_loop();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // Run the tests of a comma-separated list one after the other
+    tests = test_name;
+    while (tests.len() > 0) begin
+      int comma;
+      comma = 0;
+      while (comma < tests.len() && tests.getc(comma) != ",") comma++;
+      test_name = tests.substr(0, comma - 1);
+      tests = comma < tests.len() ? tests.substr(comma + 1, tests.len() - 1) : "";
+      case (test_name)
+        "workload": run_workload();
+        "integrate64", "track", "zero", "edge", "periods", "overrun", "ring": run_model_case(test_name);
+        "reset_core": run_reset_core();
+        "reset_ring": run_reset_ring();
+        "reset_start": run_reset_start();
+        "reset_loop": run_reset_loop();
+        "int_len_latch": run_int_len_latch();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+    end
 
     if (errors == 0) begin
       progress("passed");

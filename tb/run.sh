@@ -6,7 +6,7 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
-all_runs=(workload integrate64 track zero edge periods overrun ring reset_core reset_ring reset_start reset_loop)
+all_runs=(workload integrate64 track zero,int_len_latch edge periods overrun ring reset_core reset_ring reset_start reset_loop)
 if [ $# -gt 0 ]; then
   runs=("$@")
 else
