@@ -5,8 +5,9 @@ The plan was reviewed against the requirements before design work, by
 working concrete cases through it: area and pins against the floorplan,
 timing budgets across corners and clock domains, the clock and power plans,
 and the design's own hazards. A second review of the plan added cases R1 to
-R3, and a review of the signed-off layout as a hand-off added L1 to L4. Each row gives the failing case as found, its severity, the fix now in
-the specification, and the test or run that covers it. Run names are those
+R3, and a review of the signed-off layout as a hand-off added L1 to L4.
+Each row gives the failing case as found, its severity, the fix now in the
+specification or the flow, and the test or run that covers it. Run names are those
 of the top-level testbench (``+test=NAME``).
 
 .. list-table::
@@ -187,3 +188,15 @@ of the top-level testbench (``+test=NAME``).
      - The 368 read registers are put at their SRAM's pins before global
        placement, as the plan places them.
      - Sign-off setup slack (+0.778 ns), clock tree record
+   * - L4
+     - Six mutants survived the sign-off's mutant check and rested on
+       reasoning alone. Survivor 103 (``last_period`` loads without a result)
+       shows only with a CTRL.int_len write in one exact cycle.
+     - Blocks coverage and mutants unless handled
+     - A testbench run places that write on both sides of the latch edge and
+       checks the integration length against the specification. Mutants 6,
+       10, 14 and 94 are proved equal to the original from reset. Mutant 105
+       changes only when a waiting ring read is made, which the
+       specification leaves free, and stays listed.
+     - ``zero,int_len_latch`` run, ``formal/mutants/run.sh`` in ``make
+       ownchecks``, mutant survivors record

@@ -22,6 +22,7 @@ Date        Commit   Stage reached        WNS (ns)  TNS   Hold      Overflow  DR
 2026-12-24  0b9b838  layout, new outline  +0.140    0     +0.071    -         0      -               2026-12-24-outline.rst
 2026-12-24  2280b2c  layout, tree fixed   +0.778    0     +0.119    -         0      748,538         2026-12-24-clock-tree.rst
 2026-12-24  17a5908  sign-off PASS, all   +0.778    0     +0.119    -         0      748,538         2026-12-24-release-1.0.rst
+2026-12-24  c6267a9  mutant survivors     -         -     -         -         -      -               2026-12-24-mutant-survivors.rst
 2026-12-24  17a5908  views                +0.778    0     +0.119    -         -      -               2026-12-24-views.rst
 ==========  =======  ===================  ========  ====  ========  ========  =====  ==============  ================================
 

@@ -10,7 +10,7 @@ OWN_START_DEF := $(OWN_LAYOUT_DIR)/floorplan.def
 OWN_PLACED_DEF := $(or $(PNR_PLACED_DEF),$(OWN_LAYOUT_DIR)/place.def)
 OWN_FINAL_NETLIST := $(or $(PNR_FINAL_NETLIST),$(OWN_LAYOUT_DIR)/final.v)
 OWN_STEPS := own-scan own-xcheck-rtl own-xcheck-netlist own-clocks own-utilization-placed \
-	own-utilization-final own-broadcast own-latency
+	own-utilization-final own-broadcast own-latency own-mutants
 OWN_SELFTESTS := scan_shift_bad xcheck_bad clock_slew_bad clock_skew_bad l_utilization_bad broadcast_bad
 
 .PHONY: ownchecks ownchecks-selftest $(OWN_STEPS)
@@ -71,6 +71,11 @@ own-latency:
 	@echo "== read-latency proof and sync-update figure"
 	@mkdir -p $(OWN_DIR)
 	@python3 scripts/latency_and_update.py --build $(OWN_DIR) 2>&1 | tee $(OWN_DIR)/$@.log
+
+own-mutants:
+	@echo "== proofs and tests of the mutant survivors"
+	@mkdir -p $(OWN_DIR)
+	@formal/mutants/run.sh 2>&1 | tee $(OWN_DIR)/$@.log
 
 # Show that each check fails on a bad input
 ownchecks-selftest:

@@ -1,0 +1,222 @@
+#!/usr/bin/env bash
+# Mutant survivor proofs and tests
+set -uo pipefail
+
+here="$(cd "$(dirname "${BASH_SOURCE[0]}")" && pwd)"
+repo="$(cd "$here/../.." && pwd)"
+build="$repo/build/mutants"
+jobs="${JOBS:-4}"
+time_limit="${TIME_LIMIT:-600}"
+export PDK_ROOT="${PDK_ROOT:-/opt/pdk}"
+passed=0
+failed=0
+
+for tool in sby yosys yosys-abc z3 verilator python3; do
+  if ! command -v "$tool" > /dev/null; then
+    echo "missing tool: $tool"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+done
+if (( jobs > 4 )); then
+  jobs=4
+fi
+mkdir -p "$build"
+cd "$repo"
+
+pass() {
+  echo "pass $1"
+  passed=$((passed + 1))
+}
+
+fail() {
+  echo "FAIL $1"
+  failed=$((failed + 1))
+}
+
+elapsed() {
+  echo "$(( $(date +%s) - $1 )) s"
+}
+
+# Copy the RTL once for each mutant and each visible mutation
+echo "== mutated copies in $build/copies"
+python3 "$here/mutate.py" --rtl rtl --out "$build/copies" 6 10 14 94 103 105 \
+  row_valid_reset taken_reset acknowledge_early res_valid_reset short_count \
+  --also "$here/ring_slice.sv" "$here/track_slice.sv" || { echo "0 passed, 1 failed"; exit 1; }
+
+# Run one sby task in its own folder
+prove() {
+  local file="$1" task="$2"
+  rm -rf "$build/$task"
+  (cd "$here" && timeout "$time_limit" sby -f -d "$build/$task" "$file" "$task" > "$build/$task.log" 2>&1)
+}
+
+# Start sby tasks side by side, at most $jobs at a time
+prove_all() {
+  local file="$1"
+  shift
+  for task in "$@"; do
+    while (( $(jobs -rp | wc -l) >= jobs )); do
+      wait -n || true
+    done
+    echo "start $task"
+    prove "$file" "$task" &
+  done
+  wait
+}
+
+# A proof passes only in full, by induction or PDR
+judge_proof() {
+  local task="$1" what="$2"
+  local status
+  status="$(cut -d' ' -f1 "$build/$task/status" 2>/dev/null || echo MISSING)"
+  if [[ "$status" == PASS ]] && grep -q "^mode prove" "$build/$task/config.sby"; then
+    pass "$task: $what proved in $(sed -n 's/.*summary: Elapsed clock time.*(\([0-9]*\))$/\1/p' "$build/$task.log") s"
+  else
+    fail "$task: $what not proved ($status), see $build/$task.log"
+  fi
+}
+
+# The first steps, which the signal correspondence leaves to a bounded check
+judge_start() {
+  local task="$1" what="$2"
+  local status
+  status="$(cut -d' ' -f1 "$build/$task/status" 2>/dev/null || echo MISSING)"
+  if [[ "$status" == PASS ]]; then
+    pass "$task: $what checked"
+  else
+    fail "$task: $what not checked ($status), see $build/$task.log"
+  fi
+}
+
+# A visible mutation must break the miter with a trace from reset on the output check
+judge_control() {
+  local task="$1" harness="$2"
+  local status
+  status="$(cut -d' ' -f1 "$build/$task/status" 2>/dev/null || echo MISSING)"
+  if [[ "$status" == FAIL ]] && grep -q "failed assertion .*$harness" "$build/$task.log"; then
+    pass "$task: the miter rejects a visible mutation ($(grep -o 'failed assertion.*' "$build/$task.log" | head -1))"
+  else
+    fail "$task: the miter did not reject a visible mutation ($status), see $build/$task.log"
+  fi
+}
+
+# Sweep control: mutant 6 and a lost reset on row_valid
+start=$(date +%s)
+echo "== sweep control miter"
+sweep_files=(rtl/hs_sweep_ctrl.sv)
+python3 "$here/registers.py" --top hs_sweep_ctrl --own marks_addr --json "$build/sweep_ctrl.json" \
+  --out "$build/sweep_ctrl_marks_addr.svh" "${sweep_files[@]}"
+python3 "$here/registers.py" --top hs_sweep_ctrl --own marks_addr --untied row_valid --ties-only \
+  --json "$build/sweep_ctrl.json" --out "$build/sweep_ctrl_row_valid.svh" "${sweep_files[@]}"
+prove_all sweep_ctrl.sby marks_addr row_valid
+judge_proof marks_addr "mutant 6"
+judge_control row_valid "sweep_ctrl_miter.sv"
+echo "sweep control miter took $(elapsed "$start")"
+
+# Ring crossing: mutants 10 and 14, a lost reset on taken and an early acknowledge
+start=$(date +%s)
+echo "== ring crossing miter"
+ring_files=(rtl/hs_sync_2ff.sv rtl/hs_reset_sync.sv rtl/hs_ring.sv "$here/ring_slice.sv")
+python3 "$here/registers.py" --top hs_ring_slice --own u_ring.u_request_sync.meta --json "$build/ring.json" \
+  --out "$build/ring_meta_reset.svh" "${ring_files[@]}"
+python3 "$here/registers.py" --top hs_ring_slice --json "$build/ring.json" \
+  --out "$build/ring_request_seen.svh" "${ring_files[@]}"
+python3 "$here/registers.py" --top hs_ring_slice --untied u_ring.taken --ties-only --json "$build/ring.json" \
+  --out "$build/ring_taken_reset.svh" "${ring_files[@]}"
+python3 "$here/registers.py" --top hs_ring_slice --ties-only --json "$build/ring.json" \
+  --out "$build/ring_acknowledge_early.svh" "${ring_files[@]}"
+prove_all ring.sby meta_reset request_seen taken_reset acknowledge_early
+judge_proof meta_reset "mutant 10"
+judge_proof request_seen "mutant 14"
+judge_control taken_reset "ring_miter.sv"
+judge_control acknowledge_early "ring_miter.sv"
+echo "ring crossing miter took $(elapsed "$start")"
+
+# Sweep, correlator and estimator: mutant 94 in two steps, and a lost reset on res_valid.
+# Each mutant register reads the original one in the first step, so both copies start from
+# one state, whatever the registers without reset hold.
+start=$(date +%s)
+echo "== sweep, correlator and estimator miter"
+track="$build/track"
+mkdir -p "$track"
+
+prepare_track() {
+  local task="$1" define="$2" copy="$3" own="$4"
+  local folder="$track/$task"
+  local mutant="$build/copies/$copy/renamed"
+  local units=(hs_clock_gate hs_sweep_ctrl hs_lag_tree hs_correlator hs_cordic hs_phase_loop hs_kalman
+               hs_divider hs_estimator)
+  local sources=("$repo/tb/models/sg13g2_slgcp_1.v")
+  local unit
+  mkdir -p "$folder"
+  for unit in "${units[@]}"; do
+    sources+=("$repo/rtl/$unit.sv")
+  done
+  sources+=("$here/track_slice.sv")
+  for unit in "${units[@]}"; do
+    sources+=("$mutant/$unit.sv")
+  done
+  sources+=("$mutant/track_slice.sv" "$here/track_miter.sv")
+
+  # Elaborate twice when the register pairs change what the checks reach
+  : > "$folder/track_pairs.svh"
+  for pass_number in 1 2; do
+    cat > "$folder/prepare.ys" <<EOF
+read_verilog -formal $here/formal_steps.v
+read_slang -D SYNTHESIS $define -I $here -I $folder --top track_miter ${sources[*]}
+prep -top track_miter
+formalff -declockgate
+memory_map
+opt_clean
+write_json $folder/base.json
+write_rtlil $folder/base.il
+EOF
+    yosys -q -l "$folder/prepare.log" -s "$folder/prepare.ys" > /dev/null || return 1
+    python3 "$here/ties.py" --json "$folder/base.json" --own $own --script "$folder/ties.ys" \
+      --pairs "$folder/pairs.svh" > "$folder/ties.log" || return 1
+    if cmp -s "$folder/pairs.svh" "$folder/track_pairs.svh" || [[ "$define" != *READ_GUARD* ]]; then
+      break
+    fi
+    cp "$folder/pairs.svh" "$folder/track_pairs.svh"
+  done
+  yosys -q -p "read_rtlil $folder/base.il; script $folder/ties.ys; write_rtlil $folder/tied.il" > /dev/null || return 1
+  python3 "$here/ties.py" --tied "$folder/tied.il" --script "$folder/ties.ys" --out "$track/$task.il" \
+    >> "$folder/ties.log" || return 1
+  echo "prepared $task: $(head -1 "$folder/ties.log")"
+}
+
+prepare_track sweep_tau_guard "-D READ_GUARD" 94 mutant_sweep_tau || fail "sweep_tau_guard: miter not prepared"
+prepare_track sweep_tau "-D GUARDED_READ" 94 mutant_sweep_tau || fail "sweep_tau: miter not prepared"
+prepare_track res_valid "" res_valid_reset mutant_front.res_valid || fail "res_valid: miter not prepared"
+prepare_track short_count "" short_count "" || fail "short_count: miter not prepared"
+prove_all track.sby sweep_tau_guard sweep_tau sweep_tau_start res_valid short_count
+judge_proof sweep_tau_guard "the read guard of mutant 94"
+judge_proof sweep_tau "mutant 94 from the second step on, with the read guard"
+judge_start sweep_tau_start "mutant 94 in the first three steps"
+judge_control res_valid "track_miter.sv"
+judge_control short_count "track_miter.sv"
+echo "sweep, correlator and estimator miter took $(elapsed "$start")"
+
+# Top-level testbench: the CTRL.int_len write in the latch cycle, on the original and on mutant 103
+start=$(date +%s)
+echo "== testbench run int_len_latch"
+TB_BUILD="$build/tb/original" tb/run.sh int_len_latch > "$build/tb_original.log" 2>&1 &
+TB_BUILD="$build/tb/103" TB_DESIGN="$(ls "$build"/copies/103/rtl/*.sv | tr '\n' ' ')" \
+  tb/run.sh int_len_latch > "$build/tb_103.log" 2>&1 &
+wait
+if grep -q "^1 passed, 0 failed" "$build/tb_original.log"; then
+  pass "int_len_latch on the original RTL"
+else
+  fail "int_len_latch on the original RTL, see $build/tb_original.log"
+fi
+if grep -q "^0 passed, 1 failed" "$build/tb_103.log" \
+     && grep -q "BENCH FAIL at .*profile word" "$build/tb/103/logs/int_len_latch.log"; then
+  pass "int_len_latch rejects mutant 103 ($(grep -m 1 -o 'profile word .*' "$build/tb/103/logs/int_len_latch.log"))"
+else
+  fail "int_len_latch did not reject mutant 103, see $build/tb_103.log"
+fi
+echo "testbench runs took $(elapsed "$start")"
+
+echo "$passed passed, $failed failed"
+[[ $failed -eq 0 ]]
