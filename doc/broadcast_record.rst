@@ -6,8 +6,8 @@ from the repository root::
 
     python3 scripts/broadcast_record.py --def build/pnr/final.def --spef build/pnr/final.spef
 
-It was produced from ``build/pnr/final.def``, written 2026-12-24 03:41 UTC, with the
-repository at commit ``17a5908`` with uncommitted changes.
+It was produced from ``build/pnr/final.def``, written 2026-12-24 05:46 UTC, with the
+repository at commit ``6df706b`` with uncommitted changes.
 
 The sample buffer's 256 read registers (``u_sample_buffer.row_data``) capture the
 bank output and drive the row to the lag trees of the correlator, which compress

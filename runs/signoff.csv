@@ -2,17 +2,17 @@ name,figure,value
 hoist_sync,bench_lag_groups,32
 hoist_sync,bench_sweep_cycles,1052
 hoist_sync,bench_sync_update_cycles,95
-hoist_sync,cell_area_um2,757744
-hoist_sync,core_area_um2,2.76834e+06
-hoist_sync,die_area_um2,2.8431e+06
+hoist_sync,cell_area_um2,748538
+hoist_sync,core_area_um2,2.98244e+06
+hoist_sync,die_area_um2,3.06004e+06
 hoist_sync,excepted_endpoints,2616
 hoist_sync,exceptions,12
-hoist_sync,hold_slack_ns,0.072179
+hoist_sync,hold_slack_ns,0.118538
 hoist_sync,max_delays_ns,7.5
 hoist_sync,period_ns,7.5
-hoist_sync,power_mw,32.5992
-hoist_sync,setup_slack_ns,0.262621
+hoist_sync,power_mw,32.1789
+hoist_sync,setup_slack_ns,0.778403
 hoist_sync,sweep_margin_cycles,4
 hoist_sync,synth_cells,41231
 hoist_sync,timed_endpoints,24710
-hoist_sync,wire_length_um,2.54851e+06
+hoist_sync,wire_length_um,2.47876e+06
