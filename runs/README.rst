@@ -24,6 +24,8 @@ Date        Commit   Stage reached        WNS (ns)  TNS   Hold      Overflow  DR
 2026-12-24  17a5908  sign-off PASS, all   +0.778    0     +0.119    -         0      748,538         2026-12-24-release-1.0.rst
 2026-12-24  c6267a9  mutant survivors     -         -     -         -         -      -               2026-12-24-mutant-survivors.rst
 2026-12-24  17a5908  views                +0.778    0     +0.119    -         -      -               2026-12-24-views.rst
+2026-12-24  6df706b  sign-off PASS, all   +0.778    0     +0.119    -         0      748,538         2026-12-24-release-1.0.rst
+2026-12-24  40d9eda  release PASS, all    +0.778    0     +0.119    -         0      748,538         2026-12-24-release-1.0.rst
 ==========  =======  ===================  ========  ====  ========  ========  =====  ==============  ================================
 
 The sign-off figures of the last whole run are kept in ``signoff.csv``,
