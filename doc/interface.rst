@@ -95,7 +95,7 @@ writes. Fields not listed read 0.
 =======  ===============  ====  =======================================================  ============
 Address  Name             Type  Fields                                                   Reset
 =======  ===============  ====  =======================================================  ============
-0x00     ID               RO    ``0x48530100``                                           0x48530100
+0x00     ID               RO    ``0x48530101`` (release 1.1; 1.0 reads ``0x48530100``)   0x48530101
 0x01     CTRL             RW    [0] capture_enable, [1] est_enable, [3:2] code,          0
                                 [4] page, [10:5] int_len (integration N - 1)
 0x02     STATUS           RO/C  [0] page 0 idle, [1] page 1 idle, [2] tracking,          0x3
@@ -124,7 +124,9 @@ Address  Name             Type  Fields                                          
 A write to CODE_DATA at a busy page is refused: nothing is written, CODE_PTR
 does not move and the response shows ``refused = 1``. Register writes take
 effect in the cycle in which the core performs them. A change of CTRL.code
-or CTRL.page takes effect at the next period start.
+or CTRL.page takes effect at the next period start. The first swept period
+with the new code or page is a code change (specification, Code changes): it
+starts a new integration and a new acquisition search.
 
 Where requests meet
 -------------------
@@ -150,6 +152,26 @@ Ring access while the core is in reset         not taken; ``core_reset`` = 1 in 
 Sample valid in the strobe's cycle             first sample of the new period
 Strobe and ring write to CTRL in one cycle     the strobe latches the CTRL value from before the write
 Profile read-out and a new integration         free of each other: the read-out uses the other bank
+Code change in the period that would complete  the earlier periods are discarded and the changed
+the integration                                period starts a new integration of N periods; nothing
+                                               is read out then
+Code change while the other bank is read out   the running integration is discarded without an
+                                               overrun; the read-out goes on; ``STATUS.overrun`` and
+                                               ``COUNTS.overrun`` keep their values
+Code change with ``int_len`` = 0               nothing is discarded; the changed period is read out
+                                               as any one-period integration, or overruns as one
+Code change while the estimator tracks         the changed period is searched as in acquisition:
+                                               ``lock`` 0, ``misses`` 0, ``bin`` = peak, ``track`` 1
+                                               only if tracking starts; no word loads
+Page-only change                               a code change
+Change and back within one integration         two code changes: each discards the periods before
+                                               it, so the integration read out holds one code only
+Change and back between two strobes            no code change: no period latched the other code
+Short period with another code between two     no code change: short periods are never compared
+swept periods of one code
+First swept period after a core reset          not a code change
+CTRL write in the strobe's cycle that changes  the strobe latches the old value; the new one applies
+code or page                                   from the next strobe, whose period is compared
 =============================================  ======================================================
 
 Resets

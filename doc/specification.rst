@@ -82,6 +82,27 @@ The sweep of a complete period starts when its last row has been written to
 the buffer. A complete period is counted in ``COUNTS.swept`` when its sweep
 starts.
 
+Code changes
+------------
+
+Software selects the tracked transmitter with ``CTRL.code`` and
+``CTRL.page``. A swept period whose code number and page differ from those
+of the previous swept period is a code change. The comparison is made when
+the period's sweep starts, on the code number and page that the period
+latched at its strobe.
+
+- Only swept periods count. A short period is never the previous swept
+  period, and a code that only short periods used makes no code change.
+- The first swept period after a core reset is not a code change.
+- A page-only change is a code change like any other.
+- A write of ``CTRL.code`` or ``CTRL.page`` and a write back before the next
+  strobe make no code change, because no period latched the other value.
+
+A code change restarts the integration in the profile accumulator and
+restarts the search in the drift estimator, both described below, so that
+no profile and no estimate mixes periods of two codes. Release 1.0 of the
+block has no code changes: it integrated and tracked across them.
+
 Front end
 ---------
 
@@ -193,6 +214,14 @@ complete.
   bank with its next period, ``STATUS.overrun`` is set and ``COUNTS.overrun``
   counts it.
 
+At a code change the running integration is discarded if it holds any
+period. It is not read out, ``STATUS.overrun`` is not set and
+``COUNTS.overrun`` does not count it. The changed period is the first period
+of a new integration in the same bank: it writes ``A[l] = R[l]`` and latches
+N from ``CTRL.int_len`` at its first lag result, as any first period does. A
+read-out of the other bank goes on. With N = 1 nothing is discarded, because
+each integration holds one period.
+
 The read-out sends bins 0 to 255 in order on the profile port
 (``prof_bin``, ``prof_data``), one word per transfer, with ``prof_valid`` and
 ``prof_ready`` as a valid/ready handshake: a word is transferred at a rising
@@ -205,7 +234,9 @@ Drift estimator
 
 The estimator sees the lag sums of each swept period in bin order. It has
 two states, acquisition and tracking, and its state after reset is
-acquisition.
+acquisition. A period that is a code change is handled as if the estimator
+were in acquisition with ``misses = 0`` when the period starts, whatever its
+state was.
 
 Magnitude::
 
@@ -287,6 +318,16 @@ Update, in this order:
 6. New words. ``delay_new = wrap25(u + 2*rho)``, the predicted delay for
    period p+2. The NCO shadow word loads ``freq_new`` and the delay shadow
    word loads ``delay_new`` in the same cycle.
+
+**Code change.** The changed period is searched over all 256 bins as in
+acquisition, and the tracked bin and the miss count of the old code are not
+used. If the acquisition conditions hold, tracking starts at ``b = kpk``
+with the initial state above and no word loads. Otherwise the estimator
+stays in acquisition with ``misses = 0``. The period's sync word shows
+``lock`` 0, ``track`` 1 only if tracking started, ``bin`` = ``kpk``,
+``phase`` 0, ``misses`` 0 and the delay shadow word as it stands. The NCO
+and delay shadow words keep the values that the old code's last update gave
+them until the new code's first update.
 
 ``DIV(n, d)`` is the shared divider: ``2^18 - 1`` when ``d = 0``, otherwise
 ``min(floor(n/d), 2^18 - 1)``, for unsigned n below 2^50 and d below 2^32.
