@@ -158,8 +158,14 @@ the integration                                period starts a new integration o
 Code change while the other bank is read out   the running integration is discarded without an
                                                overrun; the read-out goes on; ``STATUS.overrun`` and
                                                ``COUNTS.overrun`` keep their values
-Code change with ``int_len`` = 0               nothing is discarded; the changed period is read out
-                                               as any one-period integration, or overruns as one
+Code change while an integration of N = 1      nothing is discarded, because that integration holds
+runs                                           no period; the changed period latches N anew
+Code change with ``int_len`` written to 0      the periods of the running integration (latched with
+while an integration of N > 1 runs             N > 1) are discarded; the changed period latches N = 1
+                                               and is read out alone
+One CTRL write of a new code and a new         the last old-code period takes the new N if it is the
+``int_len``                                    first of its integration and its first result comes
+                                               after the write (specification, Profile accumulator)
 Code change while the estimator tracks         the changed period is searched as in acquisition:
                                                ``lock`` 0, ``misses`` 0, ``bin`` = peak, ``track`` 1
                                                only if tracking starts; no word loads

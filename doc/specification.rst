@@ -219,8 +219,17 @@ period. It is not read out, ``STATUS.overrun`` is not set and
 ``COUNTS.overrun`` does not count it. The changed period is the first period
 of a new integration in the same bank: it writes ``A[l] = R[l]`` and latches
 N from ``CTRL.int_len`` at its first lag result, as any first period does. A
-read-out of the other bank goes on. With N = 1 nothing is discarded, because
-each integration holds one period.
+read-out of the other bank goes on. An integration that latched N = 1 never
+holds a period at a code change, so nothing is discarded then, whatever
+``CTRL.int_len`` reads at the change.
+
+Because N is latched at the first lag result and the code at the strobe, a
+single CTRL write of a new code and a new ``int_len`` can give the new N to
+the last period of the old code, when that period is the first of its
+integration and its first result comes after the write. That period is then
+read out as an integration of the new length. To avoid this, write the new
+code first and the new ``int_len`` after the first lag result of the first
+period of the new code.
 
 The read-out sends bins 0 to 255 in order on the profile port
 (``prof_bin``, ``prof_data``), one word per transfer, with ``prof_valid`` and
@@ -234,9 +243,9 @@ Drift estimator
 
 The estimator sees the lag sums of each swept period in bin order. It has
 two states, acquisition and tracking, and its state after reset is
-acquisition. A period that is a code change is handled as if the estimator
-were in acquisition with ``misses = 0`` when the period starts, whatever its
-state was.
+acquisition. For a period that is a code change, the estimator takes its
+state as acquisition with ``misses = 0`` when it decides on that period,
+whatever the previous period's update left.
 
 Magnitude::
 
