@@ -4,10 +4,13 @@ Hoist-SYNC broadcast record
 This page is generated. Do not edit it by hand, but run the command again
 from the repository root::
 
-    python3 scripts/broadcast_record.py --def build/pnr/final.def --spef build/pnr/final.spef
+    python3 scripts/broadcast_record.py --def build/pnr/final.def --spef build/pnr/final.spef --output doc/broadcast_record.rst --origin 'the release 1.0 layout, equal to the one that the release run of 40d9eda built'
 
-It was produced from ``build/pnr/final.def``, written 2026-12-24 05:46 UTC, with the
-repository at commit ``6df706b`` with uncommitted changes.
+It was produced from ``build/pnr/final.def``, written 2026-12-24 03:36 UTC, which is
+the release 1.0 layout, equal to the one that the release run of 40d9eda built.
+
+``make ownchecks`` writes a fresh record under ``build/own`` and fails when its
+figures differ from those of the committed one.
 
 The sample buffer's 256 read registers (``u_sample_buffer.row_data``) capture the
 bank output and drive the row to the lag trees of the correlator, which compress

@@ -17,16 +17,22 @@ Date        Commit   Stage reached        WNS (ns)  TNS   Hold      Overflow  DR
 2026-12-23  290cdd8  GDS                  +0.243    0     +0.041    0.8%      0      750,779         2026-12-23-first-layout.rst
 2026-12-23  43a0828  whole sign-off       +0.243    0     +0.041    0.8%      0      750,779         2026-12-23-first-signoff.rst
 2026-12-23  92eb08a  mutants only         -         -     -         -         -      -               2026-12-23-mutants.rst
-2026-12-23  049fbba  sign-off PASS        +0.263    0     +0.072    -         0      757,744         2026-12-23-frozen-signoff.rst
-2026-12-24  6b6e8c4  sign-off PASS, all   +0.263    0     +0.072    -         0      757,744         2026-12-24-release-signoff.rst
-2026-12-24  0b9b838  layout, new outline  +0.140    0     +0.071    -         0      -               2026-12-24-outline.rst
-2026-12-24  2280b2c  layout, tree fixed   +0.778    0     +0.119    -         0      748,538         2026-12-24-clock-tree.rst
-2026-12-24  17a5908  sign-off PASS, all   +0.778    0     +0.119    -         0      748,538         2026-12-24-release-1.0.rst
+2026-12-23  049fbba  sign-off PASS        +0.263    0     +0.072    0.8%      0      757,744         2026-12-23-frozen-signoff.rst
+2026-12-24  6b6e8c4  sign-off PASS, all   +0.263    0     +0.072    0.8%      0      757,744         2026-12-24-release-signoff.rst
+2026-12-24  0b9b838  layout, new outline  +0.140    0     +0.071    0.5%      0      -               2026-12-24-outline.rst
+2026-12-24  2280b2c  layout, tree fixed   +0.778    0     +0.119    0.0%      0      748,538         2026-12-24-clock-tree.rst
+2026-12-24  17a5908  sign-off PASS, all   +0.778    0     +0.119    0.0%      0      748,538         2026-12-24-release-1.0.rst
 2026-12-24  c6267a9  mutant survivors     -         -     -         -         -      -               2026-12-24-mutant-survivors.rst
-2026-12-24  17a5908  views                +0.778    0     +0.119    -         -      -               2026-12-24-views.rst
-2026-12-24  6df706b  sign-off PASS, all   +0.778    0     +0.119    -         0      748,538         2026-12-24-release-1.0.rst
-2026-12-24  40d9eda  release PASS, all    +0.778    0     +0.119    -         0      748,538         2026-12-24-release-1.0.rst
+2026-12-24  17a5908  views                +0.778    0     +0.119    0.0%      -      -               2026-12-24-views.rst
+2026-12-24  6df706b  sign-off PASS, all   +0.778    0     +0.119    0.0%      0      748,538         2026-12-24-release-1.0.rst
+2026-12-24  40d9eda  release PASS, all    +0.778    0     +0.119    0.0%      0      748,538         2026-12-24-release-1.0.rst
 ==========  =======  ===================  ========  ====  ========  ========  =====  ==============  ================================
+
+The records of 049fbba to 17a5908 give no overflow. Their figures were read
+later from the global routing log of a rebuild of each commit up to global
+routing, with 4 threads where the runs had 8. The rebuilds of 2280b2c and
+17a5908 gave the same figure as the logs of the 6df706b and 40d9eda runs,
+whose layout they share.
 
 The sign-off figures of the last whole run are kept in ``signoff.csv``,
 which ``signoff run --record`` writes.

@@ -7,6 +7,7 @@ import os
 import shutil
 import subprocess
 import sys
+import textwrap
 import time
 
 BITS = 256
@@ -141,7 +142,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", help="layout; default: the final one, else the placed one")
     parser.add_argument("--spef", help="parasitics; default: final.spef beside a final DEF")
-    parser.add_argument("--output", default="doc/broadcast_record.rst")
+    parser.add_argument("--output", default="build/own/broadcast_record.rst")
+    parser.add_argument("--committed", default="doc/broadcast_record.rst",
+                        help="record whose figures the new one must repeat; empty to compare with none")
+    parser.add_argument("--origin", help="where the layout came from, for the header, when it was not built "
+                        "from the checkout at hand")
     parser.add_argument("--openroad", default=os.environ.get("OPENROAD", "openroad"))
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--log", default="build/own/broadcast.log")
@@ -224,11 +229,17 @@ def main():
     print(f"{kind} length: longest {longest['length']:.0f} um, median {median:.0f} um, total {total:.0f} um; "
           f"{repeaters} buffers and inverters; worst slack {worst['slack']:.3f} ns")
 
-    # Record
-    commit = git_text("rev-parse", "--short", "HEAD") or "unknown"
-    dirty = bool(git_text("status", "--porcelain", "--untracked-files=no"))
+    # Header
     stamp = datetime.datetime.fromtimestamp(stamps[def_file], datetime.timezone.utc)
     command = f"python3 scripts/broadcast_record.py --def {def_file}" + (f" --spef {spef}" if spef else "")
+    command += f" --output {args.output}"
+    if args.origin:
+        command += f" --origin '{args.origin}'"
+        source = f"which is {args.origin}."
+    else:
+        commit = git_text("rev-parse", "--short", "HEAD") or "unknown"
+        dirty = bool(git_text("status", "--porcelain", "--untracked-files=no"))
+        source = f"with the repository at commit ``{commit}``{' with uncommitted changes' if dirty else ''}."
     title = "Hoist-SYNC broadcast record"
     text = [title, "=" * len(title), ""]
     text += [
@@ -237,10 +248,13 @@ def main():
         "",
         f"    {command}",
         "",
-        f"It was produced from ``{def_file}``, written {stamp:%Y-%m-%d %H:%M} UTC, with the",
-        f"repository at commit ``{commit}``{' with uncommitted changes' if dirty else ''}.",
-        "",
     ]
+    text += textwrap.wrap(f"It was produced from ``{def_file}``, written {stamp:%Y-%m-%d %H:%M} UTC, {source}", 86)
+    text += [""]
+    text += textwrap.wrap("``make ownchecks`` writes a fresh record under ``build/own`` and fails when its "
+                          "figures differ from those of the committed one.", 86)
+    text += [""]
+    body_start = len(text)
     if not routed:
         text += [
             ".. note::",
@@ -293,6 +307,20 @@ def main():
         handle.write("\n".join(text) + "\n")
     print(f"wrote {args.output}")
 
+    # Compare the figures, not the header, with the committed record
+    if args.committed and os.path.abspath(args.committed) != os.path.abspath(args.output):
+        if not os.path.isfile(args.committed):
+            problems.append(f"no committed record {args.committed}")
+        else:
+            differences = compare_figures(text[body_start:], open(args.committed).read().splitlines())
+            if differences:
+                print(f"figures differ from {args.committed}:")
+                for line in differences[:12]:
+                    print(f"  {line}")
+                problems.append(f"{len(differences)} lines of figures differ from {args.committed}")
+            else:
+                print(f"figures equal to those of {args.committed}")
+
     if problems:
         for problem in problems[:10]:
             print(f"  {problem}")
@@ -302,6 +330,17 @@ def main():
     print(f"PASS broadcast record: {BITS} nets, longest {kind} {longest['length']:.0f} um, "
           f"worst slack {worst['slack']:.3f} ns")
     return 0
+
+
+def compare_figures(fresh, committed):
+    """Lines that differ from the Summary heading on, with the committed line first."""
+    def figures(lines):
+        return lines[lines.index("Summary"):] if "Summary" in lines else lines
+    fresh, committed = figures(fresh), figures(committed)
+    differences = [f"committed: {old!r}, now: {new!r}" for old, new in zip(committed, fresh) if old != new]
+    if len(fresh) != len(committed):
+        differences.append(f"committed {len(committed)} lines, now {len(fresh)}")
+    return differences
 
 
 def bits_index(bits, record):

@@ -2,16 +2,22 @@
 
 -include tools/ownchecks.mk
 
-OWN_DIR := $(BUILD)/own
+OWN_DIR ?= $(BUILD)/own
 OWN_THREADS ?= 3
-OWN_LAYOUT_DIR := $(or $(PNR_DIR),$(BUILD)/pnr)
-OWN_FINAL_DEF := $(OWN_LAYOUT_DIR)/final.def
-OWN_START_DEF := $(OWN_LAYOUT_DIR)/floorplan.def
-OWN_PLACED_DEF := $(or $(PNR_PLACED_DEF),$(OWN_LAYOUT_DIR)/place.def)
-OWN_FINAL_NETLIST := $(or $(PNR_FINAL_NETLIST),$(OWN_LAYOUT_DIR)/final.v)
+OWN_LAYOUT_DIR ?= $(or $(PNR_DIR),$(BUILD)/pnr)
+OWN_FINAL_DEF = $(OWN_LAYOUT_DIR)/final.def
+OWN_START_DEF = $(OWN_LAYOUT_DIR)/floorplan.def
+OWN_PLACED_DEF = $(OWN_LAYOUT_DIR)/place.def
+OWN_FINAL_NETLIST = $(OWN_LAYOUT_DIR)/final.v
+OWN_NETLIST ?= $(NETLIST)
+OWN_BROADCAST_RECORD := doc/broadcast_record.rst
+
+# Folder holding design.json, rtl/, tb/ and tests/; the xcheck runs from there
+OWN_SOURCE_DIR ?= .
 OWN_STEPS := own-scan own-xcheck-rtl own-xcheck-netlist own-clocks own-utilization-placed \
 	own-utilization-final own-broadcast own-latency own-mutants
-OWN_SELFTESTS := scan_shift_bad xcheck_bad clock_slew_bad clock_skew_bad l_utilization_bad broadcast_bad
+OWN_SELFTESTS := scan_shift_bad xcheck_bad clock_slew_bad clock_skew_bad l_utilization_bad broadcast_bad \
+	broadcast_figures_bad
 
 .PHONY: ownchecks ownchecks-selftest $(OWN_STEPS)
 
@@ -30,18 +36,21 @@ own-scan:
 	@echo "== scan shift through every chain of $(OWN_FINAL_NETLIST)"
 	@mkdir -p $(OWN_DIR)
 	@python3 scripts/scan_shift.py --netlist $(OWN_FINAL_NETLIST) --build $(OWN_DIR)/scan \
+		--testbench $(OWN_SOURCE_DIR)/tests/scan/hoist_sync_scan_tb.sv \
+		--clock-gate-model $(OWN_SOURCE_DIR)/tb/models/sg13g2_slgcp_1.v \
 		--threads $(OWN_THREADS) 2>&1 | tee $(OWN_DIR)/$@.log
 
 own-xcheck-rtl:
-	@echo "== unknown outputs after reset, RTL"
+	@echo "== unknown outputs after reset, RTL of $(OWN_SOURCE_DIR)/design.json"
 	@mkdir -p $(OWN_DIR)
-	@python3 scripts/xcheck.py --sim '$(XCHECK_SIM)' --build $(OWN_DIR)/xcheck 2>&1 | tee $(OWN_DIR)/$@.log
+	@cd $(OWN_SOURCE_DIR) && python3 $(CURDIR)/scripts/xcheck.py --sim '$(XCHECK_SIM)' \
+		--build $(abspath $(OWN_DIR))/xcheck 2>&1 | tee $(abspath $(OWN_DIR))/$@.log
 
 own-xcheck-netlist:
-	@echo "== unknown outputs after reset, $(NETLIST)"
+	@echo "== unknown outputs after reset, $(OWN_NETLIST)"
 	@mkdir -p $(OWN_DIR)
-	@python3 scripts/xcheck.py --sim '$(XCHECK_SIM)' --netlist $(NETLIST) --build $(OWN_DIR)/xcheck \
-		2>&1 | tee $(OWN_DIR)/$@.log
+	@cd $(OWN_SOURCE_DIR) && python3 $(CURDIR)/scripts/xcheck.py --sim '$(XCHECK_SIM)' \
+		--netlist $(abspath $(OWN_NETLIST)) --build $(abspath $(OWN_DIR))/xcheck 2>&1 | tee $(abspath $(OWN_DIR))/$@.log
 
 own-clocks:
 	@echo "== clock report of $(OWN_FINAL_DEF)"
@@ -62,9 +71,10 @@ own-utilization-final:
 		2>&1 | tee $(OWN_DIR)/$@.log
 
 own-broadcast:
-	@echo "== broadcast record of $(OWN_FINAL_DEF) into doc/broadcast_record.rst"
+	@echo "== broadcast record of $(OWN_FINAL_DEF) against $(OWN_BROADCAST_RECORD)"
 	@mkdir -p $(OWN_DIR)
 	@python3 scripts/broadcast_record.py --def $(OWN_FINAL_DEF) --threads $(OWN_THREADS) --openroad $(OPENROAD) \
+		--output $(OWN_DIR)/broadcast_record.rst --committed $(OWN_BROADCAST_RECORD) \
 		--log $(OWN_DIR)/broadcast_session.log 2>&1 | tee $(OWN_DIR)/$@.log
 
 own-latency:

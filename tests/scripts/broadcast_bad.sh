@@ -32,8 +32,8 @@ sys.exit(0 if removed else 1)
 PY
 [ $? -eq 0 ] || { echo "FAIL broadcast record on an unrouted net: nothing removed"; exit 1; }
 
-# The record must fail on it
-python3 scripts/broadcast_record.py --def "$work/final.def" --spef "${layout%.def}.spef" \
+# The record must fail on it, with no committed figures to differ from
+python3 scripts/broadcast_record.py --def "$work/final.def" --spef "${layout%.def}.spef" --committed '' \
   --output "$work/broadcast_record.rst" --log "$work/broadcast.log" > "$work/run.log" 2>&1
 status=$?
 tail -n 4 "$work/run.log"
