@@ -11,10 +11,10 @@ export PDK_ROOT
 BUILD := build
 TOP := hoist_sync
 LAGS ?= 8
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
-BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+DESIGN_JSON ?= design.json
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+BENCH_TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
 FUNC_SDC := constraints/hoist_sync_func.sdc
 SDC_FILES := constraints/hoist_sync_func_case.sdc $(FUNC_SDC) constraints/hoist_sync_shift.sdc
 SIGNOFF_CONFIG := signoff/hoist_sync.toml
@@ -44,10 +44,26 @@ include tools/sim.mk
 # Project checks beside the sign-off
 -include scripts/ownchecks.mk
 
+# Release 1.1, an ECO on the routed layout of release 1.0
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_DESIGN := eco/design.json
+ECO_PATCHES := $(sort $(wildcard eco/patches/*.patch))
+ECO_SOURCES = $(shell find rtl tb model tests -type f ! -name '*.pyc' | LC_ALL=C sort)
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
+ECO_PNR_DIR := $(ECO_DIR)/pnr
+ECO_SIGNOFF_CONFIG := signoff/hoist_sync_eco.toml
+ECO_OWN_STEPS := own-scan own-xcheck-rtl own-xcheck-netlist own-clocks
+ECO_FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --start-def $(PNR_DIR)/floorplan.def \
+	--def $(ECO_PNR_DIR)/final.def --settings flow/settings.tcl --self-test
+-include eco/layout.mk
+
 # Checks that need only the sources, coverage from RTL freeze on
 CHECK_GROUPS ?= lock,design,bench,mutants,coverage
 
-.PHONY: help tools-check synth equiv-synth sim sim-4state prove check signoff views pin-table FORCE
+.PHONY: help tools-check synth equiv-synth sim sim-4state prove check signoff views pin-table \
+	eco-src eco-ownchecks FORCE
 FORCE:
 
 help:
@@ -58,9 +74,10 @@ help:
 	@echo "  sim-4state   run every testbench run in the four-state simulator"
 	@echo "  prove        run the formal proof of the read pipeline"
 	@echo "  check        the test command: sources, flow through global placement, equivalence, early sign-off"
-	@echo "  signoff      rebuild to GDS, run the whole sign-off and the project's own checks"
+	@echo "  signoff      rebuild 1.0 and the 1.1 ECO to GDS, run the whole sign-off and own checks of both"
 	@echo "  views        write and check the hand-off views in $(VIEWS_DIR)"
 	@echo "  pin-table    write the pin table of the integration notes from the final layout"
+	@echo "  eco-src      copy the sources to $(ECO_SRC), patch them for release 1.1 and write its test cases"
 
 # Tools on the path
 tools-check:
@@ -98,17 +115,20 @@ sim:
 	@echo "== testbench"
 	tb/run.sh
 
+SIM4_DIR ?= $(BUILD)/sim4
+
+# Each run's plusargs may hold several words, so the runs are read a line each
 sim-4state:
-	@mkdir -p $(BUILD)/sim4
+	@mkdir -p $(SIM4_DIR)
 	@passed=0; failed=0; \
-	for run in $(BENCH_RUNS); do \
-		name=$${run#+test=}; \
-		if $(call sim4_command,$$run) > $(BUILD)/sim4/$$name.log 2>&1 && tail -n 1 $(BUILD)/sim4/$$name.log | grep -q '^BENCH PASS'; then \
+	while read -r run <&3; do \
+		name=$${run%% *}; name=$${name#+test=}; \
+		if $(call sim4_command,$$run) > $(SIM4_DIR)/$$name.log 2>&1 && tail -n 1 $(SIM4_DIR)/$$name.log | grep -q '^BENCH PASS'; then \
 			echo "pass $$name"; passed=$$((passed + 1)); \
 		else \
-			echo "FAIL $$name, see $(BUILD)/sim4/$$name.log"; failed=$$((failed + 1)); \
+			echo "FAIL $$name, see $(SIM4_DIR)/$$name.log"; failed=$$((failed + 1)); \
 		fi; \
-	done; \
+	done 3< <(python3 -c 'import json; print(*json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"], sep="\n")'); \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
@@ -122,19 +142,23 @@ endif
 
 # Test command
 check:
-	@echo "== check 1/5: $(CHECK_GROUPS)"
+	@echo "== check 1/6: $(CHECK_GROUPS) of release 1.0"
 	$(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG) --only $(CHECK_GROUPS)
-	@echo "== check 2/5: flow through global placement"
+	@echo "== check 2/6: $(CHECK_GROUPS) of release 1.1, on the patched sources"
+	$(MAKE) --no-print-directory eco-src
+	$(SIGNOFF_TOOL) run $(ECO_SIGNOFF_CONFIG) --only $(CHECK_GROUPS)
+	@echo "== check 3/6: flow through global placement"
 	$(MAKE) --no-print-directory place
-	@echo "== check 3/5: equivalence of the placed netlist with the RTL"
+	@echo "== check 4/6: equivalence of the placed netlist with the RTL"
 	$(call equiv_command,$(BUILD)/equiv/placed,$(PNR_PLACED_NETLIST),1)
-	@echo "== check 4/5: early sign-off of the placed design"
+	@echo "== check 5/6: early sign-off of the placed design"
 	$(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG) --early $(PNR_PLACED_DEF)
-	@echo "== check 5/5: floorplan"
+	@echo "== check 6/6: floorplan"
 	$(FLOORPLAN_CHECK)
-	@echo "check: 5 passed, 0 failed"
+	@echo "check: 6 passed, 0 failed"
 
-# Whole sign-off
+# Whole sign-off of release 1.0, then of the 1.1 ECO on its layout
+# Each configuration has its own name, so each run keeps its own folder in build/signoff.
 signoff:
 	@echo "== layout to GDS"
 	$(MAKE) --no-print-directory gds
@@ -148,6 +172,55 @@ signoff:
 	$(MAKE) --no-print-directory ownchecks
 	@echo "== four-state testbench runs"
 	$(MAKE) --no-print-directory sim-4state
+	@echo "== release 1.1: patched sources"
+	$(MAKE) --no-print-directory eco-src
+	@echo "== release 1.1: ECO layout to GDS"
+	$(MAKE) --no-print-directory eco-gds
+	@echo "== release 1.1: supply feed points of the ECO layout against the committed ones"
+	python3 scripts/write_feeds.py --results $(ECO_PNR_DIR) --check
+	@echo "== release 1.1: frozen table of the ECO layout against the committed one"
+	python3 eco/frozen_table.py --report $(ECO_PNR_DIR)/reports/patch.rpt --start $(PNR_DIR)/final.def \
+		--out signoff/hoist_sync_eco.frozen.toml --check
+	@echo "== release 1.1: equivalence of the ECO netlist with the patched RTL"
+	$(MAKE) --no-print-directory eco-equiv
+	@echo "== release 1.1: sign-off"
+	$(SIGNOFF_TOOL) run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+	@echo "== release 1.1: floorplan check"
+	$(ECO_FLOORPLAN_CHECK)
+	@echo "== release 1.1: project checks"
+	$(MAKE) --no-print-directory eco-ownchecks
+	@echo "== release 1.1: four-state testbench runs"
+	$(MAKE) --no-print-directory sim-4state DESIGN_JSON=$(ECO_DESIGN) SIM4_DIR=$(ECO_DIR)/sim4
+
+# Patched sources of release 1.1
+# The copy also gets a design.json with paths inside it, so that scripts which
+# read design.json from the working folder can run in the copy.
+$(ECO_DIR)/src.stamp: FORCE
+	@$(STAMP) $@ $(ECO_SOURCES) $(ECO_PATCHES) $(ECO_DESIGN)
+
+$(ECO_DIR)/src.done: $(ECO_DIR)/src.stamp
+	@rm -f $@
+	@echo "== patched sources in $(ECO_SRC)"
+	@rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	@cp -R rtl tb model tests $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+		echo "applying $$patch"; \
+		patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch \
+			|| { echo "eco-src: FAIL, $$patch does not apply to $(ECO_SRC)" >&2; exit 1; }; \
+	done
+	@sed 's|$(ECO_SRC)/||g' $(ECO_DESIGN) > $(ECO_SRC)/design.json
+	@echo "== test cases of the patched model"
+	@cd $(ECO_SRC) && python3 model/gen_cases.py
+	@cp $< $@
+
+eco-src: $(ECO_DIR)/src.done
+	@echo "== $(ECO_SRC): sources of release 1.1, patched with $(notdir $(ECO_PATCHES))"
+
+# Project checks on the ECO layout and the patched sources
+eco-ownchecks:
+	@$(MAKE) --no-print-directory ownchecks OWN_STEPS="$(ECO_OWN_STEPS)" OWN_DIR=$(ECO_DIR)/own \
+		OWN_LAYOUT_DIR=$(ECO_PNR_DIR) OWN_NETLIST=$(ECO_NETLIST) OWN_SOURCE_DIR=$(ECO_SRC)
 
 # Pin table of the integration notes, from the final layout
 pin-table: $(PNR_DIR)/final.done
