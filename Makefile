@@ -63,7 +63,7 @@ ECO_FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --start-def $(PNR_DIR)/
 CHECK_GROUPS ?= lock,design,bench,mutants,coverage
 
 .PHONY: help tools-check synth equiv-synth sim sim-4state prove check signoff views pin-table \
-	eco-src eco-ownchecks FORCE
+	eco-src eco-ownchecks eco-views FORCE
 FORCE:
 
 help:
@@ -78,6 +78,7 @@ help:
 	@echo "  views        write and check the hand-off views in $(VIEWS_DIR)"
 	@echo "  pin-table    write the pin table of the integration notes from the final layout"
 	@echo "  eco-src      copy the sources to $(ECO_SRC), patch them for release 1.1 and write its test cases"
+	@echo "  eco-views    write the hand-off views of release 1.1 and hold its abstract to release 1.0's"
 
 # Tools on the path
 tools-check:
@@ -284,3 +285,15 @@ views:
 		|| { cat $(VIEWS_DIR)/logs/liberty.log; exit 1; }
 	@grep '^liberty:' $(VIEWS_DIR)/logs/liberty.log
 	@ls -l $(VIEWS_DIR)
+
+# Hand-off views of release 1.1, from the ECO layout and its sign-off run. Its
+# abstract must equal release 1.0's in pins and outline, so the views of 1.0
+# are written first where they are missing.
+ECO_VIEWS_DIR ?= $(ECO_DIR)/views
+
+eco-views:
+	@test -f $(VIEWS_DIR)/$(TOP).lef || $(MAKE) --no-print-directory views
+	@$(MAKE) --no-print-directory views PNR_DIR=$(ECO_PNR_DIR) SIGNOFF_DIR=$(BUILD)/signoff/hoist_sync-eco \
+		VIEWS_DIR=$(ECO_VIEWS_DIR)
+	@echo "== views: abstract of release 1.1 against release 1.0"
+	python3 scripts/compare_abstract.py --released $(VIEWS_DIR)/$(TOP).lef --new $(ECO_VIEWS_DIR)/$(TOP).lef

@@ -6,6 +6,9 @@ working concrete cases through it: area and pins against the floorplan,
 timing budgets across corners and clock domains, the clock and power plans,
 and the design's own hazards. A second review of the plan added cases R1 to
 R3, and a review of the signed-off layout as a hand-off added L1 to L4.
+The code-change rule of release 1.1 was given, with the specification, to a
+reviewer who had no part in it before the patch was written, and its cases
+are C1 to C6.
 Each row gives the failing case as found, its severity, the fix now in the
 specification or the flow, and the test or run that covers it. Run names are those
 of the top-level testbench (``+test=NAME``).
@@ -200,3 +203,57 @@ of the top-level testbench (``+test=NAME``).
        specification leaves free, and stays listed.
      - ``zero,int_len_latch`` run, ``formal/mutants/run.sh`` in ``make
        ownchecks``, mutant survivors record
+   * - C1
+     - One CTRL write of a new code and ``int_len`` 0, made while the last
+       period of the old code is the first of its integration (``int_len``
+       1), gives that period N = 1. It is read out alone as an old-code
+       profile, or counted as an overrun, instead of being discarded.
+     - Specification unclear
+     - The rule stands, because N is latched at the first lag result and the
+       code at the strobe. The specification (Profile accumulator) states the
+       outcome and tells you to write the new ``int_len`` after the first
+       result of the first new-code period. The interface table has the row.
+     - Reviewer's case run on the patched RTL; ``change_mid`` writes code
+       and ``int_len`` together
+   * - C2
+     - The interface row "code change with ``int_len`` = 0, nothing is
+       discarded" is false when the running integration latched N > 1 and
+       ``int_len`` is written to 0 with the code: its periods are discarded.
+     - Specification unclear
+     - Two rows now separate an integration of N = 1 from ``int_len``
+       written to 0 during one of N > 1, and the specification speaks of the
+       N that the integration latched.
+     - ``change_single``, ``change_mid``
+   * - C3
+     - "As if in acquisition when the period starts" cannot hold in time: the
+       previous period's update commits after the changed period's strobe.
+     - Cosmetic
+     - The specification says the estimator takes acquisition with 0 misses
+       when it decides on the changed period.
+     - ``change_mid``, ``change_last`` (sync words checked word for word)
+   * - C4
+     - Release 1.0's ``ring`` case switches the page, which is now a code
+       change, and the testbenches expect ID 0x48530100.
+     - Breaks the regression, not the design
+     - The patched model regenerates every case, and the patched testbenches
+       expect 0x48530101.
+     - ``ring``, ``reset_ring``, ``reset_start`` and the four-state check of
+       release 1.1
+   * - C5
+     - The mark of period p+1 could overwrite the mark that the estimator
+       reads when it commits period p.
+     - None found
+     - At the stated input rate the next sweep's first result comes at least
+       about 250 cycles after the commit (sweep 1,052 and update 95 cycles
+       against a period of at least 1,365), the same margin that the delay
+       word of release 1.0 relies on.
+     - ``workload`` at the full input rate with changes in the directed runs
+   * - C6
+     - "The first swept period after a core reset is not a code change" has
+       no effect that you can see, because a reset leaves the estimator and
+       the profile as a code change does. A mutant of that register can
+       survive, and a CTRL write in the strobe's own cycle and a change with
+       ``est_enable`` 0 have no directed run.
+     - Test gap
+     - Listed in the release notes as not tested.
+     - None

@@ -115,8 +115,9 @@ class Netlist:
 TREE_PINS = ("CLK", "RESET_B")
 
 
+# Write names as the layout database holds them, with bus brackets escaped
 def tcl_word(text):
-    return "{" + text + "}"
+    return "{" + text.replace("[", "\\[").replace("]", "\\]") + "}"
 
 
 def tcl_ref(ref):

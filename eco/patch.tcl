@@ -150,6 +150,12 @@ proc copies_of {net} {
       if {$output eq "" || $output eq "NULL" || [dict exists $seen [$output getName]]} {
         continue
       }
+
+      # Stop at ports and at the chains' scan-out buffers, whose outputs
+      # carry the signal only to the pins
+      if {[llength [$output getBTerms]] > 0 || [string match $::eco_port_buffer_pattern [$inst getName]]} {
+        continue
+      }
       dict set seen [$output getName] $next_parity
       lappend queue [list $output $next_parity]
       if {$next_parity == 0} {
@@ -201,9 +207,10 @@ proc nearest_copy {net x y {leaf 0}} {
   set best $net
   set best_distance ""
   foreach copy [copies_of $net] {
-    if {$leaf && [flop_loads $copy] == 0} {
+    if {$leaf && ([flop_loads $copy] == 0 || [load_count $copy] >= $::eco_leaf_fanout)} {
       continue
     }
+
     set driver [driver_of $copy]
     if {$driver eq ""} {
       continue
@@ -214,6 +221,9 @@ proc nearest_copy {net x y {leaf 0}} {
       set best $copy
       set best_distance $distance
     }
+  }
+  if {$leaf && $best_distance eq ""} {
+    error "no leaf of the tree of [$net getName] has room for another sink"
   }
   return $best
 }
@@ -386,6 +396,31 @@ foreach name $added {
   $inst setPlacementStatus PLACED
 }
 
+# Move each new register to the leaf of its clock tree that is nearest and
+# has room, so that its clock arrives with its neighbours'
+foreach entry $cells {
+  lassign $entry name master pins
+  if {[lsearch -exact $added_flops $name] < 0} {
+    continue
+  }
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  set leaf [nearest_copy [patch_net [dict get $pins CLK]] $x $y 1]
+  set sx 0
+  set sy 0
+  set count 0
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] lx ly
+      set sx [expr {$sx + $lx}]
+      set sy [expr {$sy + $ly}]
+      incr count
+    }
+  }
+  $inst setLocation [expr {$sx / $count}] [expr {$sy / $count}]
+  note "clock: $name on [$leaf getName], moved from [expr {$x / $dbu}] [expr {$y / $dbu}]"
+}
+
 # Connect the inputs of the new cells, each to the nearest copy of its
 # signal, clock pins to a leaf of their tree
 foreach entry $cells {
@@ -470,13 +505,47 @@ proc clock_source {inst} {
   return [[[driver_of $net] getInst] getName]
 }
 
+# Trace the chains from their scan inputs
+set chain_of [dict create]
+set chain_length [dict create]
+for {set chain 0} {$chain <= $scan_chains_core} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set count 0
+  while {1} {
+    set next ""
+    foreach copy [copies_of $net] {
+      foreach iterm [$copy getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+          set next [$iterm getInst]
+        }
+      }
+    }
+    if {$next eq ""} {
+      break
+    }
+    dict set chain_of [$next getName] $chain
+    incr count
+    set net [[$next findITerm Q] getNet]
+  }
+  dict set chain_length $chain $count
+}
+note "chains before: [dict values $chain_length]"
+
 set enable_net [[$block findBTerm $scan_enable_port] getNet]
 foreach name $added_flops {
   set flop [$block findInst $name]
   lassign [$flop getLocation] x y
   connect_pin [$flop findITerm SCE] [nearest_copy $enable_net $x $y]
 
-  # Pick the chain flop whose link the new one lengthens least
+  # Pick the chain flop whose link the new one lengthens least, in the
+  # nearest of the shortest core chains, so that chains stay within one flop
+  set shortest ""
+  for {set chain 0} {$chain < $scan_chains_core} {incr chain} {
+    set length [dict get $chain_length $chain]
+    if {$shortest eq "" || $length < $shortest} {
+      set shortest $length
+    }
+  }
   set source [clock_source $flop]
   set best ""
   set best_cost ""
@@ -494,7 +563,12 @@ foreach name $added_flops {
         set first_stage 1
       }
     }
-    if {$first_stage || [clock_source $inst] ne $source} {
+    if {$first_stage || ![dict exists $chain_of [$inst getName]]} {
+      continue
+    }
+    set chain [dict get $chain_of [$inst getName]]
+    if {$chain >= $scan_chains_core || [dict get $chain_length $chain] != $shortest
+        || [clock_source $inst] ne $source} {
       continue
     }
     set next [scan_successor $inst]
@@ -516,8 +590,13 @@ foreach name $added_flops {
   set q_net [[$flop findITerm Q] getNet]
   connect_pin [$flop findITerm SCD] [nearest_copy [[$best findITerm Q] getNet] $x $y]
   connect_pin $best_next $q_net
-  note "scan: $name after [$best getName], before [[$best_next getInst] getName]"
+  set chain [dict get $chain_of [$best getName]]
+  dict set chain_of $name $chain
+  dict incr chain_length $chain
+  note "scan: $name after [$best getName], before [[$best_next getInst] getName], chain $chain"
 }
+
+note "chains after: [dict values $chain_length]"
 
 # Take out the cells whose outputs now drive nothing, and diodes left alone
 set swept {}
@@ -603,7 +682,10 @@ proc hold_start {value} {
     }
   }
   foreach net [$::block getNets] {
-    if {![dict exists $::touched [$net getName]] && [$net getSigType] eq "SIGNAL"} {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {![dict exists $::touched [$net getName]] || [flop_loads $net] > 0} {
       $net setDoNotTouch $value
     }
   }

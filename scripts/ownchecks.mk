@@ -17,7 +17,7 @@ OWN_SOURCE_DIR ?= .
 OWN_STEPS := own-scan own-xcheck-rtl own-xcheck-netlist own-clocks own-utilization-placed \
 	own-utilization-final own-broadcast own-latency own-mutants
 OWN_SELFTESTS := scan_shift_bad xcheck_bad clock_slew_bad clock_skew_bad l_utilization_bad broadcast_bad \
-	broadcast_figures_bad
+	broadcast_figures_bad abstract_bad
 
 .PHONY: ownchecks ownchecks-selftest $(OWN_STEPS)
 
