@@ -54,7 +54,7 @@ ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
 ECO_PNR_DIR := $(ECO_DIR)/pnr
 ECO_SIGNOFF_CONFIG := signoff/hoist_sync_eco.toml
-ECO_OWN_STEPS := own-scan own-xcheck-rtl own-xcheck-netlist own-clocks
+ECO_OWN_STEPS := own-scan own-xcheck-rtl own-xcheck-netlist own-clocks own-mutants
 ECO_FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --start-def $(PNR_DIR)/floorplan.def \
 	--def $(ECO_PNR_DIR)/final.def --settings flow/settings.tcl --self-test
 -include eco/layout.mk
@@ -221,7 +221,8 @@ eco-src: $(ECO_DIR)/src.done
 # Project checks on the ECO layout and the patched sources
 eco-ownchecks:
 	@$(MAKE) --no-print-directory ownchecks OWN_STEPS="$(ECO_OWN_STEPS)" OWN_DIR=$(ECO_DIR)/own \
-		OWN_LAYOUT_DIR=$(ECO_PNR_DIR) OWN_NETLIST=$(ECO_NETLIST) OWN_SOURCE_DIR=$(ECO_SRC)
+		OWN_LAYOUT_DIR=$(ECO_PNR_DIR) OWN_NETLIST=$(ECO_NETLIST) OWN_SOURCE_DIR=$(ECO_SRC) \
+		OWN_MUTANTS_SOURCE=$(ECO_SRC)
 
 # Pin table of the integration notes, from the final layout
 pin-table: $(PNR_DIR)/final.done

@@ -16,3 +16,20 @@ hoist_sync,sweep_margin_cycles,4
 hoist_sync,synth_cells,41231
 hoist_sync,timed_endpoints,24710
 hoist_sync,wire_length_um,2.47876e+06
+hoist_sync-eco,bench_lag_groups,32
+hoist_sync-eco,bench_sweep_cycles,1052
+hoist_sync-eco,bench_sync_update_cycles,95
+hoist_sync-eco,cell_area_um2,749599
+hoist_sync-eco,core_area_um2,2.98244e+06
+hoist_sync-eco,die_area_um2,3.06004e+06
+hoist_sync-eco,excepted_endpoints,2628
+hoist_sync-eco,exceptions,12
+hoist_sync-eco,hold_slack_ns,0.118538
+hoist_sync-eco,max_delays_ns,7.5
+hoist_sync-eco,period_ns,7.5
+hoist_sync-eco,power_mw,32.2148
+hoist_sync-eco,setup_slack_ns,0.771553
+hoist_sync-eco,sweep_margin_cycles,4
+hoist_sync-eco,synth_cells,41292
+hoist_sync-eco,timed_endpoints,24746
+hoist_sync-eco,wire_length_um,2.49054e+06

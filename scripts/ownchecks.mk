@@ -85,7 +85,7 @@ own-latency:
 own-mutants:
 	@echo "== proofs and tests of the mutant survivors"
 	@mkdir -p $(OWN_DIR)
-	@formal/mutants/run.sh 2>&1 | tee $(OWN_DIR)/$@.log
+	@formal/mutants/run.sh $(OWN_MUTANTS_SOURCE) 2>&1 | tee $(OWN_DIR)/$@.log
 
 # Show that each check fails on a bad input
 ownchecks-selftest:

@@ -66,6 +66,10 @@ MUTANTS = {
          "    end\n"
          "  end\n"),
     ]),
+    "32": ("hs_correlator.sv", [
+        ("  assign gate_enable = marks_in[VALID] || marks_tree[VALID] || marks_stage[VALID] || marks_sum[VALID] || hold_load || drain_busy;\n",
+         "  assign gate_enable = 1'b1 || hold_load || drain_busy;\n"),
+    ]),
     "103": ("hs_profile_acc.sv", [
         ("    end else if (res_valid) begin\n"
          "      if (res_bin == 8'd0 && period_index == 6'd0) begin\n"
@@ -112,6 +116,10 @@ MUTANTS = {
          "      if (busy) begin\n"
          "        acknowledge <= request_seen;\n"),
     ]),
+    "gate_short": ("hs_correlator.sv", [
+        ("  assign gate_enable = marks_in[VALID] || marks_tree[VALID] || marks_stage[VALID] || marks_sum[VALID] || hold_load || drain_busy;\n",
+         "  assign gate_enable = marks_in[VALID] || marks_tree[VALID] || marks_sum[VALID] || hold_load || drain_busy;\n"),
+    ]),
     "short_count": ("hs_sweep_ctrl.sv", [
         ("      stat_short <= fe_strobe && capture_running;\n",
          "      stat_short <= fe_strobe;\n"),
@@ -130,6 +138,47 @@ MUTANTS = {
          "    if (!rst_n) begin\n"
          "      res_bin <= 8'd0;\n"),
     ]),
+}
+
+# Release 1.1 forms of a change, tried when the release 1.0 text is not found. The correlator
+# also registers sweep_change, which keeps its own enable in mutant 94.
+RELEASE_1_1 = {
+    "94": [
+        ("      res_q <= 18'd0;\n"
+         "      sweep_tau <= 25'd0;\n"
+         "      sweep_change <= 1'b0;\n"
+         "    end else if (emit) begin\n"
+         "      res_bin <= drain_bin[7:0];\n"
+         "      res_i <= hold_i[drain_index];\n"
+         "      res_q <= hold_q[drain_index];\n"
+         "      if (drain_bin == 9'd0) begin\n"
+         "        sweep_tau <= swept_tau;\n"
+         "        sweep_change <= swept_change;\n"
+         "      end\n"
+         "    end\n"
+         "  end\n",
+         "      res_q <= 18'd0;\n"
+         "      sweep_change <= 1'b0;\n"
+         "    end else if (emit) begin\n"
+         "      res_bin <= drain_bin[7:0];\n"
+         "      res_i <= hold_i[drain_index];\n"
+         "      res_q <= hold_q[drain_index];\n"
+         "      if (drain_bin == 9'd0) begin\n"
+         "        sweep_change <= swept_change;\n"
+         "      end\n"
+         "    end\n"
+         "  end\n"
+         "\n"
+         "  always_ff @(posedge gated_clk or negedge rst_n) begin\n"
+         "    if (!rst_n) begin\n"
+         "      sweep_tau <= 25'd0;\n"
+         "    end else if (!emit) begin\n"
+         "      if (drain_bin == 9'd0) begin\n"
+         "        sweep_tau <= swept_tau;\n"
+         "      end\n"
+         "    end\n"
+         "  end\n"),
+    ],
 }
 
 # Synchronizer whose first stage has lost its reset, for mutant 10 alone
@@ -165,6 +214,8 @@ def mutate(text, changes, name):
     for original, mutated in changes:
         count = text.count(original)
         if count != 1:
+            if name in RELEASE_1_1 and changes is not RELEASE_1_1[name]:
+                return mutate(text, RELEASE_1_1[name], name)
             sys.exit(f"mutant {name}: the text to change is found {count} times, not once:\n{original}")
         text = text.replace(original, mutated)
     return text

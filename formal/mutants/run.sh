@@ -4,7 +4,13 @@ set -uo pipefail
 
 here="$(cd "$(dirname "${BASH_SOURCE[0]}")" && pwd)"
 repo="$(cd "$here/../.." && pwd)"
-build="$repo/build/mutants"
+src="$(cd "${1:-$repo}" && pwd)" || { echo "no source root ${1:-}"; echo "0 passed, 1 failed"; exit 1; }
+if [[ "$src" == "$repo" ]]; then
+  build="$repo/build/mutants"
+else
+  build="$(dirname "$src")/mutants"
+fi
+build="${MUTANTS_BUILD:-$build}"
 jobs="${JOBS:-4}"
 time_limit="${TIME_LIMIT:-600}"
 export PDK_ROOT="${PDK_ROOT:-/opt/pdk}"
@@ -24,6 +30,20 @@ fi
 mkdir -p "$build"
 cd "$repo"
 
+# Release 1.1 carries a code change flag beside the swept delay, and its own survivors
+if grep -q swept_change "$src/rtl/hs_sweep_ctrl.sv"; then
+  release=1.1
+  defines="-D CODE_CHANGE"
+  mutants=(6 10 14 32 94 105)
+  visible=(row_valid_reset taken_reset acknowledge_early res_valid_reset short_count gate_short)
+else
+  release=1.0
+  defines=""
+  mutants=(6 10 14 94 103 105)
+  visible=(row_valid_reset taken_reset acknowledge_early res_valid_reset short_count)
+fi
+echo "== release $release sources in $src, build in $build"
+
 pass() {
   echo "pass $1"
   passed=$((passed + 1))
@@ -40,15 +60,22 @@ elapsed() {
 
 # Copy the RTL once for each mutant and each visible mutation
 echo "== mutated copies in $build/copies"
-python3 "$here/mutate.py" --rtl rtl --out "$build/copies" 6 10 14 94 103 105 \
-  row_valid_reset taken_reset acknowledge_early res_valid_reset short_count \
+python3 "$here/mutate.py" --rtl "$src/rtl" --out "$build/copies" "${mutants[@]}" "${visible[@]}" \
   --also "$here/ring_slice.sv" "$here/track_slice.sv" || { echo "0 passed, 1 failed"; exit 1; }
 
 # Run one sby task in its own folder
 prove() {
   local file="$1" task="$2"
   rm -rf "$build/$task"
-  (cd "$here" && timeout "$time_limit" sby -f -d "$build/$task" "$file" "$task" > "$build/$task.log" 2>&1)
+  if [[ "$src" == "$repo" && "$build" == "$repo/build/mutants" ]]; then
+    (cd "$here" && timeout "$time_limit" sby -f -d "$build/$task" "$file" "$task" > "$build/$task.log" 2>&1)
+    return
+  fi
+
+  # Point the job at the other sources and build folder, and read it from stdin
+  (cd "$here" && sed -e "s|\.\./\.\./rtl/|$src/rtl/|" -e "s|\.\./\.\./build/mutants/|$build/|" \
+                     -e "s|-D SYNTHESIS|-D SYNTHESIS $defines|" "$file" \
+     | timeout "$time_limit" sby -f -d "$build/$task" -T "$task" > "$build/$task.log" 2>&1)
 }
 
 # Start sby tasks side by side, at most $jobs at a time
@@ -104,7 +131,7 @@ judge_control() {
 # Sweep control: mutant 6 and a lost reset on row_valid
 start=$(date +%s)
 echo "== sweep control miter"
-sweep_files=(rtl/hs_sweep_ctrl.sv)
+sweep_files=("$src/rtl/hs_sweep_ctrl.sv")
 python3 "$here/registers.py" --top hs_sweep_ctrl --own marks_addr --json "$build/sweep_ctrl.json" \
   --out "$build/sweep_ctrl_marks_addr.svh" "${sweep_files[@]}"
 python3 "$here/registers.py" --top hs_sweep_ctrl --own marks_addr --untied row_valid --ties-only \
@@ -117,7 +144,7 @@ echo "sweep control miter took $(elapsed "$start")"
 # Ring crossing: mutants 10 and 14, a lost reset on taken and an early acknowledge
 start=$(date +%s)
 echo "== ring crossing miter"
-ring_files=(rtl/hs_sync_2ff.sv rtl/hs_reset_sync.sv rtl/hs_ring.sv "$here/ring_slice.sv")
+ring_files=("$src/rtl/hs_sync_2ff.sv" "$src/rtl/hs_reset_sync.sv" "$src/rtl/hs_ring.sv" "$here/ring_slice.sv")
 python3 "$here/registers.py" --top hs_ring_slice --own u_ring.u_request_sync.meta --json "$build/ring.json" \
   --out "$build/ring_meta_reset.svh" "${ring_files[@]}"
 python3 "$here/registers.py" --top hs_ring_slice --json "$build/ring.json" \
@@ -147,11 +174,11 @@ prepare_track() {
   local mutant="$build/copies/$copy/renamed"
   local units=(hs_clock_gate hs_sweep_ctrl hs_lag_tree hs_correlator hs_cordic hs_phase_loop hs_kalman
                hs_divider hs_estimator)
-  local sources=("$repo/tb/models/sg13g2_slgcp_1.v")
+  local sources=("$src/tb/models/sg13g2_slgcp_1.v")
   local unit
   mkdir -p "$folder"
   for unit in "${units[@]}"; do
-    sources+=("$repo/rtl/$unit.sv")
+    sources+=("$src/rtl/$unit.sv")
   done
   sources+=("$here/track_slice.sv")
   for unit in "${units[@]}"; do
@@ -164,7 +191,7 @@ prepare_track() {
   for pass_number in 1 2; do
     cat > "$folder/prepare.ys" <<EOF
 read_verilog -formal $here/formal_steps.v
-read_slang -D SYNTHESIS $define -I $here -I $folder --top track_miter ${sources[*]}
+read_slang -D SYNTHESIS ${defines:+$defines }$define -I $here -I $folder --top track_miter ${sources[*]}
 prep -top track_miter
 formalff -declockgate
 memory_map
@@ -198,7 +225,60 @@ judge_control res_valid "track_miter.sv"
 judge_control short_count "track_miter.sv"
 echo "sweep, correlator and estimator miter took $(elapsed "$start")"
 
-# Top-level testbench: the CTRL.int_len write in the latch cycle, on the original and on mutant 103
+# Correlator: mutant 32 of release 1.1, and a clock gate that misses the tree stage
+prepare_correlator() {
+  local task="$1" define="$2" copy="$3"
+  local folder="$build/correlator/$task"
+  local mutant="$build/copies/$copy/renamed"
+  local units=(hs_clock_gate hs_lag_tree hs_correlator)
+  local sources=("$src/tb/models/sg13g2_slgcp_1.v")
+  local unit
+  mkdir -p "$folder"
+  for unit in "${units[@]}"; do
+    sources+=("$src/rtl/$unit.sv")
+  done
+  for unit in "${units[@]}"; do
+    sources+=("$mutant/$unit.sv")
+  done
+  sources+=("$here/correlator_miter.sv")
+
+  cat > "$folder/prepare.ys" <<EOF
+read_verilog -formal $here/formal_steps.v
+read_slang -D SYNTHESIS ${defines:+$defines }$define -I $here --top correlator_miter ${sources[*]}
+prep -top correlator_miter
+formalff -declockgate
+memory_map
+opt_clean
+write_json $folder/base.json
+write_rtlil $folder/base.il
+EOF
+  yosys -q -l "$folder/prepare.log" -s "$folder/prepare.ys" > /dev/null || return 1
+  python3 "$here/ties.py" --top correlator_miter --json "$folder/base.json" --script "$folder/ties.ys" \
+    > "$folder/ties.log" || return 1
+  yosys -q -p "read_rtlil $folder/base.il; script $folder/ties.ys; write_rtlil $folder/tied.il" > /dev/null || return 1
+  python3 "$here/ties.py" --tied "$folder/tied.il" --script "$folder/ties.ys" --out "$build/correlator/$task.il" \
+    >> "$folder/ties.log" || return 1
+  echo "prepared $task: $(head -1 "$folder/ties.log")"
+}
+
+if [[ "$release" == 1.1 ]]; then
+  start=$(date +%s)
+  echo "== correlator miter"
+  prepare_correlator gate_enable "-D GATE_INVARIANTS" 32 || fail "gate_enable: miter not prepared"
+  prepare_correlator gate_short "" gate_short || fail "gate_short: miter not prepared"
+  prove_all correlator.sby gate_enable gate_short
+  judge_proof gate_enable "mutant 32"
+  judge_control gate_short "correlator_miter.sv"
+  echo "correlator miter took $(elapsed "$start")"
+fi
+
+# Top-level testbench: the CTRL.int_len write in the latch cycle, on the original and on mutant 103.
+# The sign-off of release 1.1 catches mutant 103 itself.
+if [[ "$release" == 1.1 ]]; then
+  echo "$passed passed, $failed failed"
+  [[ $failed -eq 0 ]]
+  exit
+fi
 start=$(date +%s)
 echo "== testbench run int_len_latch"
 TB_BUILD="$build/tb/original" tb/run.sh int_len_latch > "$build/tb_original.log" 2>&1 &

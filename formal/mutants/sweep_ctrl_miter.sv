@@ -40,6 +40,9 @@ module sweep_ctrl_miter #(
     logic        row_last;
     logic        row_final;
     logic [24:0] swept_tau;
+`ifdef CODE_CHANGE
+    logic        swept_change;
+`endif
     logic [1:0]  page_idle;
     logic        stat_short;
     logic        stat_long;
@@ -77,6 +80,9 @@ module sweep_ctrl_miter #(
     .row_last           (gold_out.row_last),
     .row_final          (gold_out.row_final),
     .swept_tau          (gold_out.swept_tau),
+`ifdef CODE_CHANGE
+    .swept_change       (gold_out.swept_change),
+`endif
     .page_idle          (gold_out.page_idle),
     .stat_short         (gold_out.stat_short),
     .stat_long          (gold_out.stat_long),
@@ -111,6 +117,9 @@ module sweep_ctrl_miter #(
     .row_last           (mutant_out.row_last),
     .row_final          (mutant_out.row_final),
     .swept_tau          (mutant_out.swept_tau),
+`ifdef CODE_CHANGE
+    .swept_change       (mutant_out.swept_change),
+`endif
     .page_idle          (mutant_out.page_idle),
     .stat_short         (mutant_out.stat_short),
     .stat_long          (mutant_out.stat_long),

@@ -61,6 +61,9 @@ module track_miter #(
     logic [17:0] res_i;
     logic [17:0] res_q;
     logic        res_last;
+`ifdef CODE_CHANGE
+    logic        sweep_change;
+`endif
     logic        est_load;
     logic [23:0] est_freq;
     logic [24:0] est_delay;
@@ -89,6 +92,13 @@ module track_miter #(
   );
 
   assign core_rst_n = rst_n && !first_step;
+
+  // Release 1.1 passes a code change flag with the swept delay
+`ifdef CODE_CHANGE
+`define CODE_CHANGE_PORT(copy) , .sweep_change (copy.sweep_change)
+`else
+`define CODE_CHANGE_PORT(copy)
+`endif
 
 `define FRONT_PORTS(copy, tau) \
     .clk, .rst_n (core_rst_n), .scan_en, .fe_valid, .fe_first, .fe_strobe, .fe_strobe_en, .fe_code, .fe_page, \
@@ -123,7 +133,8 @@ module track_miter #(
     .res_i              (copy.res_i), \
     .res_q              (copy.res_q), \
     .res_last           (copy.res_last), \
-    .sweep_tau          (tau)
+    .sweep_tau          (tau) \
+    `CODE_CHANGE_PORT(copy)
 
 `define ESTIMATOR_PORTS(copy, tau) \
     .clk, .rst_n (core_rst_n), .scan_en, .cfg_est_enable, .cfg_threshold, .cfg_kp, .cfg_ki, .cfg_miss_limit, \
@@ -133,7 +144,8 @@ module track_miter #(
     .res_i          (copy.res_i), \
     .res_q          (copy.res_q), \
     .res_last       (copy.res_last), \
-    .sweep_tau      (tau), \
+    .sweep_tau      (tau) \
+    `CODE_CHANGE_PORT(copy), \
     .est_load       (copy.est_load), \
     .est_freq       (copy.est_freq), \
     .est_delay      (copy.est_delay), \

@@ -50,6 +50,10 @@ module hs_track_front #(
   output logic [17:0]       res_q,
   output logic              res_last,
   output logic [24:0]       sweep_tau
+`ifdef CODE_CHANGE
+  ,
+  output logic              sweep_change
+`endif
 );
 
   // Wired as in the top level
@@ -59,6 +63,9 @@ module hs_track_front #(
   logic        row_final;
   logic [24:0] swept_tau;
   logic        acc_done;
+`ifdef CODE_CHANGE
+  logic        swept_change;
+`endif
 
   hs_sweep_ctrl #(
     .LAGS   (LAGS),
@@ -95,6 +102,9 @@ module hs_track_front #(
     .row_last           (row_last),
     .row_final          (row_final),
     .swept_tau          (swept_tau),
+`ifdef CODE_CHANGE
+    .swept_change       (swept_change),
+`endif
     .acc_done           (acc_done),
     .sync_valid         (sync_valid),
     .page_idle          (page_idle),
@@ -120,6 +130,10 @@ module hs_track_front #(
     .row_last  (row_last),
     .row_final (row_final),
     .swept_tau (swept_tau),
+`ifdef CODE_CHANGE
+    .swept_change (swept_change),
+    .sweep_change (sweep_change),
+`endif
     .acc_done  (acc_done),
     .res_valid (res_valid),
     .res_bin   (res_bin),
