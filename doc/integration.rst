@@ -46,6 +46,19 @@ your own drivers are counted once. They have no arcs for ``scan_en`` and
 ``test_mode``, which the functional mode holds at 0. Time the shift mode
 with the netlist, the SPEF and ``hoist_sync_shift.sdc``.
 
+Release 1.1
+-----------
+
+Release 1.1 changes nothing at the pins. Its outline, pins and pin order are
+those of release 1.0, which the sign-off's frozen check holds and ``make
+eco-views`` checks on the two abstracts. The ID register reads 0x48530101
+instead of 0x48530100, and software that switches the tracked code now gets
+the behaviour of *Hoist-SYNC specification* (Code changes). Take the GDS,
+netlist, SPEF, timing models and constraints of release 1.1 from ``make
+eco-views``, which writes them from the ECO database into
+``build/eco/views``. The scan chains have 649 to 650 flops (four of each)
+and 91 on ``ring_clk``, six flops more than release 1.0.
+
 Placement
 ---------
 

@@ -1,6 +1,41 @@
 Hoist-SYNC release notes
 ========================
 
+Release 1.1
+-----------
+
+Release 1.1 adds the code-change rule (*Hoist-SYNC specification*, Code
+changes). A swept period whose page and code differ from the previous swept
+period's discards the running integration without a read-out or an overrun,
+starts a new one in the same bank, and is searched by the estimator as in
+acquisition. ID reads 0x48530101. Nothing changes at the pins.
+
+The release is an ECO on the routed release 1.0 database: 213 cells added,
+124 removed, none moved, 598 nets routed again. Its whole sign-off passed on
+the working build (SIGNOFF PASS, 30 checks with the frozen table and its own
+goals), with setup +0.772 ns and hold +0.119 ns. *Hoist-SYNC runs* has the
+ECO record.
+
+Open in this release
+~~~~~~~~~~~~~~~~~~~~
+
+- The release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+  checkout building both releases, has not been run.
+- The release 1.1 views (``make eco-views``) and the comparison of its
+  abstract with release 1.0's have not been run on a clean checkout.
+- The rule that the first swept period after a core reset is not a code
+  change has no visible effect, because a reset leaves the block as a code
+  change does. A CTRL write in the strobe's own cycle that changes the code,
+  and a code change with ``est_enable`` at 0, have no directed run.
+- One CTRL write of a new code and a new ``int_len`` can give the new
+  length to the last old-code period (*Hoist-SYNC specification*, Profile
+  accumulator). The specification tells you to write them apart.
+- Mutant 105 survives, as in release 1.0. Survivors 6, 10, 14, 32 and 94
+  are proved equal to the patched RTL by the project's proofs.
+- The routed-repair stage of release 1.0 calls the router's own repair
+  command from flow/, which the tools rule keeps in tools/. The release 1.0
+  flow is frozen, so it stays.
+
 Release 1.0
 -----------
 
