@@ -22,7 +22,8 @@ Open in this release
 - The release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean
   checkout building both releases, has not been run.
 - The release 1.1 views (``make eco-views``) and the comparison of its
-  abstract with release 1.0's have not been run on a clean checkout.
+  abstract with release 1.0's ran on the working build and passed, not yet
+  on a clean checkout.
 - The rule that the first swept period after a core reset is not a code
   change has no visible effect, because a reset leaves the block as a code
   change does. A CTRL write in the strobe's own cycle that changes the code,
