@@ -26,13 +26,17 @@ Date        Commit   Stage reached        WNS (ns)  TNS   Hold      Overflow  DR
 2026-12-24  17a5908  views                +0.778    0     +0.119    0.0%      -      -               2026-12-24-views.rst
 2026-12-24  6df706b  sign-off PASS, all   +0.778    0     +0.119    0.0%      0      748,538         2026-12-24-release-1.0.rst
 2026-12-24  40d9eda  release PASS, all    +0.778    0     +0.119    0.0%      0      748,538         2026-12-24-release-1.0.rst
+2026-12-24  e62bf99  bench, code change   -         -     -         -         -      -               2026-12-24-code-change-bench.rst
+2026-12-24  77f04a0  ECO 1.1 sign-off     +0.772    0     +0.119    -         0      749,600         2026-12-24-eco-1.1.rst
+2026-12-24  0115754  1.1 mutant proofs    -         -     -         -         -      -               2026-12-24-mutant-survivors-1.1.rst
 ==========  =======  ===================  ========  ====  ========  ========  =====  ==============  ================================
 
 The records of 049fbba to 17a5908 give no overflow. Their figures were read
 later from the global routing log of a rebuild of each commit up to global
 routing, with 4 threads where the runs had 8. The rebuilds of 2280b2c and
 17a5908 gave the same figure as the logs of the 6df706b and 40d9eda runs,
-whose layout they share.
+whose layout they share. The ECO routes its changed nets incrementally and
+reports no overflow figure, so its row has none.
 
 The sign-off figures of the last whole run are kept in ``signoff.csv``,
 which ``signoff run --record`` writes.
