@@ -20,7 +20,8 @@ Open in this release
 ~~~~~~~~~~~~~~~~~~~~
 
 - The release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean
-  checkout building both releases, has not been run.
+  checkout building both releases, has not been run. The ``--release`` run
+  of the ECO configuration on the working build passed (31 checks).
 - The release 1.1 views (``make eco-views``) and the comparison of its
   abstract with release 1.0's ran on the working build and passed, not yet
   on a clean checkout.
