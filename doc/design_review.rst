@@ -252,8 +252,13 @@ of the top-level testbench (``+test=NAME``).
      - "The first swept period after a core reset is not a code change" has
        no effect that you can see, because a reset leaves the estimator and
        the profile as a code change does. A mutant of that register can
-       survive, and a CTRL write in the strobe's own cycle and a change with
-       ``est_enable`` 0 have no directed run.
+       survive. A CTRL write in the strobe's own cycle and a change with
+       ``est_enable`` 0 had no directed run.
      - Test gap
-     - Listed in the release notes as not tested.
-     - None
+     - The reset rule is listed in the release notes as not tested. The
+       timed testbench run ``change_strobe`` writes a new code in the
+       strobe's own cycle and another one cycle before a strobe, with
+       ``est_enable`` 0; it fails on the 1.0 RTL and with either write moved
+       by one cycle.
+     - ``change_strobe`` (profile grouping only; with the estimator off no
+       sync word shows the estimator's state)

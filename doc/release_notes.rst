@@ -27,8 +27,10 @@ Open in this release
   on a clean checkout.
 - The rule that the first swept period after a core reset is not a code
   change has no visible effect, because a reset leaves the block as a code
-  change does. A CTRL write in the strobe's own cycle that changes the code,
-  and a code change with ``est_enable`` at 0, have no directed run.
+  change does. The timed run ``change_strobe`` covers a CTRL write in the
+  strobe's own cycle that changes the code, and a code change with
+  ``est_enable`` at 0 for the profile; the estimator's state at such a
+  change shows in no sync word and is not checked.
 - One CTRL write of a new code and a new ``int_len`` can give the new
   length to the last old-code period (*Hoist-SYNC specification*, Profile
   accumulator). The specification tells you to write them apart.

@@ -64,7 +64,7 @@
       "+test=workload +cases=build/eco/src/tests/cases",
       "+test=integrate64 +cases=build/eco/src/tests/cases",
       "+test=track,change_mid +cases=build/eco/src/tests/cases",
-      "+test=zero,int_len_latch +cases=build/eco/src/tests/cases",
+      "+test=zero,int_len_latch,change_strobe +cases=build/eco/src/tests/cases",
       "+test=edge,change_last,change_back +cases=build/eco/src/tests/cases",
       "+test=periods,change_overrun +cases=build/eco/src/tests/cases",
       "+test=overrun,change_single +cases=build/eco/src/tests/cases",

@@ -44,7 +44,8 @@ Slot                                           Runs
 ``+test=workload``                             workload
 ``+test=integrate64``                          integrate64
 ``+test=track,change_mid``                     track, change_mid
-``+test=zero,int_len_latch``                   zero, int_len_latch
+``+test=zero,int_len_latch``                   zero, int_len_latch (change_strobe added
+                                               later, see Timed run change_strobe)
 ``+test=edge,change_last,change_back``         edge, change_last, change_back
 ``+test=periods,change_overrun``               periods, change_overrun
 ``+test=overrun,change_single``                overrun, change_single
@@ -123,16 +124,60 @@ of an integration alone, from its strobe to its use, because only a first
 period latches N. change_mid needs this, since it writes a new
 ``int_len`` with the new code in the middle of an integration.
 
+Timed run change_strobe
+-----------------------
+
+Added after the runs above. ``change_strobe`` is a testbench scenario in the
+manner of ``int_len_latch``, not a model case: it times ring writes to one
+exact ``clk`` edge, which the cases cannot do. Codes 0 and 1 of page 0 hold
+every chip +1 and each period gives yi = 1, so each bin of a period sums 512
+whatever the code, and only the grouping of periods into read-outs shows
+which periods were code changes. ``CTRL.int_len`` is 1 (N = 2) and
+``CTRL.est_enable`` is 0 throughout. Seven periods are driven:
+
+- code 1 is written in the cycle of the strobe of period 3, so period 3
+  still sweeps code 0, and period 4 is the code change that discards
+  period 3;
+- code 0 is written one cycle before the strobe of period 5, so period 5 is
+  a code change that discards period 4;
+- the read-outs expected are periods 1+2 and 5+6, each bin 1,024, with seven
+  sync words in acquisition; period 7 leaves an integration open. The bench
+  checks the words in order, not their cycle, so a wrong grouping shows as
+  a third read-out.
+
+It sits in the slot ``+test=zero,int_len_latch,change_strobe`` of the 1.1
+configuration and in ``tb/run.sh`` of the patched copy. It was run with
+``tb/run.sh change_strobe`` in the patched copy, on the 1.1 RTL and on the
+1.0 RTL, and in two copies of the bench with one write moved by one cycle:
+
+==========================================  ======  ===========================================
+Bench and RTL                               Result  First mismatch
+==========================================  ======  ===========================================
+1.1 RTL                                     pass    (512 profile words, 7 sync words)
+1.0 RTL                                     FAIL    extra profile word, bin 0 data 000400000000
+                                                    at drive cycle 11137: a third read-out
+                                                    (periods 5+6, after 1+2 and 3+4)
+1.1 RTL, code 1 written one cycle earlier   FAIL    the same word at drive cycle 11137
+                                                    (read-outs 1+2, 3+4, 5+6)
+1.1 RTL, code 0 written one cycle later     FAIL    extra profile word at drive cycle 12818
+                                                    (read-outs 1+2, 4+5, 6+7)
+==========================================  ======  ===========================================
+
+So the run tells the strobe's own cycle from the cycle before it on both
+sides of the rule: the strobe latches CTRL from before a write in its cycle,
+and a write one cycle earlier reaches it. It also covers a code change with
+``CTRL.est_enable`` at 0, for the profile accumulator; the sync words there
+carry only their sequence numbers, so it shows nothing of the estimator.
+
 Not checked
 -----------
 
-- A CTRL write in the strobe's cycle that changes the code or page. The
-  cases cannot place a ring write in one exact cycle. It would need a
-  directed testbench scenario like ``int_len_latch``.
 - That the first swept period after a core reset is not a code change. No
   run can observe it, because a reset leaves the estimator in acquisition
   with no misses and starts a new integration, as a code change does.
-- A code change with ``CTRL.est_enable`` at 0.
+- The estimator at a code change with ``CTRL.est_enable`` at 0: with the
+  estimator off, no sync word shows its state. ``change_strobe`` covers the
+  profile accumulator there.
 - Gate-level runs, coverage and mutants. The six runs add 245,278 cycles to
   the 352,287 of release 1.0, which lengthens the gate-level and mutant
   checks accordingly.

@@ -9,7 +9,108 @@
  
    // Response fields
    localparam int RESP_DONE = 40;
-@@ -1431,6 +1431,8 @@
+@@ -1406,6 +1406,100 @@
+     progress($sformatf("%0d profile words and %0d sync words checked", prof_next, sync_next));
+   endtask
+ 
++  // CTRL.code written in the strobe's own cycle, and one cycle before a strobe (release 1.1)
++
++  localparam logic [31:0] CTRL_CODE0_TWO = 32'h0000_0021;
++  localparam logic [31:0] CTRL_CODE1_TWO = 32'h0000_0025;
++
++  // Time a write so that it is performed at the clk edge that samples the strobe of a period
++  // whose first entry follows the given number of drive entries, or at the edge before
++  // it (early = 1). Delays the strobe by up to 19 cycles until a ring_clk edge fits.
++  task automatic place_strobe_write(input int start_edge, input int entries, input int early,
++                                    output int shift, output real update_time);
++    int strobe_edge;
++    for (shift = 0; shift < 20; shift++) begin
++      // drive_mem entry k is sampled at edge start_edge + k - 1
++      strobe_edge = start_edge + entries + shift;
++      update_time = ring_edge_before(strobe_edge - early - RING_EDGE_TO_WRITE + 1);
++      if (update_time > 0.0) return;
++    end
++    $fatal(1, "bench error: no ring_clk edge fits");
++  endtask
++
++  // Seven periods of yi = 1 with every chip +1 on codes 0 and 1, integration over 2 periods
++  // and the estimator off. Code 1 is written in the cycle of the strobe of period 3, which
++  // therefore still sweeps code 0, so period 4 is the code change: period 3 is discarded.
++  // Code 0 is written one cycle before the strobe of period 5, which is therefore a code
++  // change: period 4 is discarded, and periods 5 and 6 are read out. Period 7 starts an
++  // integration that stays open. Read-outs: periods 1+2 and 5+6, each sums 2 x 512.
++  task automatic run_change_strobe();
++    int count;
++    int start_edge;
++    int entries;
++    int same_shift;
++    int early_shift;
++    real same_update;
++    real early_update;
++
++    watchdog_ns = $realtime + 2.0e6;
++    power_up();
++    repeat (2) @(posedge clk);
++    clear_case_state();
++    prof_count = 0;
++    sync_count = 0;
++    quiet_check_on = 1'b0;
++    x_check_on = 1'b1;
++    protocol_on = 1'b1;
++    compare_on = 1'b1;
++
++    ring_list.delete();
++    ring_list.push_back(command(1'b1, ADDR_CODE_PTR, 32'd0, 1'b0));
++    for (int index = 0; index < 64; index++) ring_list.push_back(command(1'b1, ADDR_CODE_DATA, 32'd0, 1'b0));
++    ring_list.push_back(command(1'b1, ADDR_CTRL, CTRL_CODE0_TWO, 1'b0));
++    run_commands();
++    progress("codes 0 and 1 loaded with every chip +1, capture on, estimator off, CTRL.int_len 1");
++
++    start_edge = clk_edges + 10;
++    entries = LATCH_LEAD + 2 * (LATCH_PERIOD + LATCH_GAP);
++    place_strobe_write(start_edge, entries, 0, same_shift, same_update);
++    entries += same_shift + LATCH_PERIOD + LATCH_GAP + LATCH_PERIOD + LATCH_GAP;
++    place_strobe_write(start_edge, entries, 1, early_shift, early_update);
++
++    count = 0;
++    add_idle(LATCH_LEAD, count);
++    add_period(count);
++    add_idle(LATCH_GAP, count);
++    add_period(count);
++    add_idle(LATCH_GAP + same_shift, count);
++    add_period(count);
++    add_idle(LATCH_GAP, count);
++    add_period(count);
++    add_idle(LATCH_GAP + early_shift, count);
++    for (int index = 0; index < 3; index++) begin
++      add_period(count);
++      add_idle(LATCH_GAP, count);
++    end
++    add_idle(LATCH_TAIL, count);
++    drive_count = count;
++    expect_integration(2);
++    expect_integration(2);
++    expect_syncs(7);
++    play_at(start_edge);
++
++    ring_write_at(same_update, CTRL_CODE1_TWO);
++    progress($sformatf("CTRL.code 1 written at edge %0d, the strobe of period 3",
++                       start_edge + LATCH_LEAD + 2 * (LATCH_PERIOD + LATCH_GAP) + same_shift));
++    ring_write_at(early_update, CTRL_CODE0_TWO);
++    progress($sformatf("CTRL.code 0 written at edge %0d, one before the strobe of period 5",
++                       start_edge + entries + early_shift - 1));
++
++    wait (play_done);
++    if (prof_next < prof_count) fail($sformatf("%0d of %0d profile words missing", prof_count - prof_next, prof_count));
++    if (sync_next < sync_count) fail($sformatf("%0d of %0d sync words missing", sync_count - sync_next, sync_count));
++    ring_read_check(ADDR_CTRL, CTRL_CODE0_TWO);
++    progress($sformatf("%0d profile words and %0d sync words checked", prof_next, sync_next));
++  endtask
++
+   // Main
+ 
+   initial begin
+@@ -1431,11 +1525,14 @@
        case (test_name)
          "workload": run_workload();
          "integrate64", "track", "zero", "edge", "periods", "overrun", "ring": run_model_case(test_name);
@@ -18,6 +119,12 @@
          "reset_core": run_reset_core();
          "reset_ring": run_reset_ring();
          "reset_start": run_reset_start();
+         "reset_loop": run_reset_loop();
+         "int_len_latch": run_int_len_latch();
++        "change_strobe": run_change_strobe();
+         default: fail($sformatf("unknown test %s", test_name));
+       endcase
+     end
 --- a/tb/run.sh
 +++ b/tb/run.sh
 @@ -6,7 +6,9 @@
@@ -25,7 +132,7 @@
  cd "$root"
  
 -all_runs=(workload integrate64 track zero,int_len_latch edge periods overrun ring reset_core reset_ring reset_start reset_loop)
-+all_runs=(workload integrate64 track,change_mid zero,int_len_latch edge,change_last,change_back
++all_runs=(workload integrate64 track,change_mid zero,int_len_latch,change_strobe edge,change_last,change_back
 +  periods,change_overrun overrun,change_single ring,change_page reset_core reset_ring reset_start
 +  reset_loop)
  if [ $# -gt 0 ]; then
