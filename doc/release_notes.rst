@@ -11,20 +11,18 @@ starts a new one in the same bank, and is searched by the estimator as in
 acquisition. ID reads 0x48530101. Nothing changes at the pins.
 
 The release is an ECO on the routed release 1.0 database: 213 cells added,
-124 removed, none moved, 598 nets routed again. Its whole sign-off passed on
-the working build (SIGNOFF PASS, 30 checks with the frozen table and its own
-goals), with setup +0.772 ns and hold +0.119 ns. *Hoist-SYNC runs* has the
-ECO record.
+124 removed, none moved, 598 nets routed again, setup +0.772 ns and hold
++0.119 ns. Its release run is ``make signoff SIGNOFF_FLAGS=--release`` on a
+clean checkout of commit cd99fbb, which built and signed off both releases:
+SIGNOFF PASS with 31 checks for release 1.1 (frozen table, own goals and
+the record included) and 30 for release 1.0, with every project check and
+the four-state runs passing on both layouts. ``make eco-views`` in that
+checkout wrote the 1.1 views, whose abstract equals release 1.0's in pins
+and outline. *Hoist-SYNC runs* has the ECO record and the release run.
 
 Open in this release
 ~~~~~~~~~~~~~~~~~~~~
 
-- The release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean
-  checkout building both releases, has not been run. The ``--release`` run
-  of the ECO configuration on the working build passed (31 checks).
-- The release 1.1 views (``make eco-views``) and the comparison of its
-  abstract with release 1.0's ran on the working build and passed, not yet
-  on a clean checkout.
 - The rule that the first swept period after a core reset is not a code
   change has no visible effect, because a reset leaves the block as a code
   change does. The timed run ``change_strobe`` covers a CTRL write in the

@@ -29,6 +29,9 @@ Date        Commit   Stage reached        WNS (ns)  TNS   Hold      Overflow  DR
 2026-12-24  e62bf99  bench, code change   -         -     -         -         -      -               2026-12-24-code-change-bench.rst
 2026-12-24  77f04a0  ECO 1.1 sign-off     +0.772    0     +0.119    -         0      749,600         2026-12-24-eco-1.1.rst
 2026-12-24  0115754  1.1 mutant proofs    -         -     -         -         -      -               2026-12-24-mutant-survivors-1.1.rst
+2026-12-24  cd99fbb  bench, timed change  -         -     -         -         -      -               2026-12-24-code-change-bench.rst
+2026-12-24  cd99fbb  release PASS, 1.0    +0.778    0     +0.119    0.0%      0      748,538         2026-12-24-release-1.1.rst
+2026-12-24  cd99fbb  release PASS, 1.1    +0.772    0     +0.119    -         0      749,600         2026-12-24-release-1.1.rst
 ==========  =======  ===================  ========  ====  ========  ========  =====  ==============  ================================
 
 The records of 049fbba to 17a5908 give no overflow. Their figures were read
