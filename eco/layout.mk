@@ -8,7 +8,7 @@ ECO_STAGE_INPUTS := flow/settings.tcl flow/common.tcl eco/settings.tcl $(FUNC_SD
 ECO_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	$(foreach kind,$(SRAM_KINDS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_$(kind)_c2_bm_bist.lef)
 
-.PHONY: eco-synth eco-patch eco-route eco-gds eco-equiv
+.PHONY: eco-synth eco-patch eco-route eco-gds eco-equiv eco-picture
 
 # Synthesize the patched RTL as release 1.0 was
 $(ECO_SYNTH_DIR)/synth.stamp: $(ECO_DIR)/src.done FORCE
@@ -70,6 +70,15 @@ $(ECO_PNR_DIR)/final.gds: $(ECO_PNR_DIR)/gds.stamp
 $(ECO_PNR_DIR)/final.png: $(ECO_PNR_DIR)/final.done flow/picture.tcl
 	@QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(ECO_PNR_DIR) PICTURE_STAGE=final $(OPENROAD) -no_init -exit flow/picture.tcl \
 		> $(ECO_PNR_DIR)/logs/picture_final.log 2>&1 || { tail -20 $(ECO_PNR_DIR)/logs/picture_final.log; exit 1; }
+
+# Picture of the ECO cells on the layout, committed as doc/layout_1.1.png
+eco-picture: $(ECO_PNR_DIR)/final.done scripts/eco_picture.py
+	@echo "== picture of the ECO cells: doc/layout_1.1.png"
+	@$(KLAYOUT) -zz -r scripts/eco_picture.py -rd start=$(PNR_DIR)/final.def -rd eco=$(ECO_PNR_DIR)/final.def \
+		-rd added=$(ECO_PNR_DIR)/reports/patch_cells.txt -rd settings=flow/settings.tcl \
+		-rd out=doc/layout_1.1.png -rd width=1200 > $(ECO_PNR_DIR)/logs/eco_picture.log 2>&1 \
+		|| { tail -20 $(ECO_PNR_DIR)/logs/eco_picture.log; exit 1; }
+	@grep '^eco picture:' $(ECO_PNR_DIR)/logs/eco_picture.log
 
 eco-gds: $(ECO_PNR_DIR)/final.gds $(ECO_PNR_DIR)/final.png
 	@echo "== ECO layout: $(ECO_PNR_DIR)/final.gds"
