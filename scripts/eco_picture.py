@@ -1,16 +1,4 @@
-"""Picture of the release 1.1 ECO: where its cells went on the release 1.0 layout.
-
-Run in KLayout, which draws the picture:
-
-    klayout -zz -r scripts/eco_picture.py -rd start=START.def -rd eco=ECO.def \
-        -rd added=patch_cells.txt -rd settings=flow/settings.tcl -rd out=PICTURE.png \
-        [-rd width=1600]
-
-The die's L is light grey, the SRAMs slate, the standard cells of the ECO
-layout grey at their true size, fillers left out. Each cell that the ECO added is a red
-square and each cell that it removed (placed in START, gone from ECO) a
-blue one, both drawn 12 um wide so that they show at the die's scale.
-"""
+"""Picture of the ECO cells"""
 
 import os
 import sys
@@ -21,6 +9,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_floorplan import read_def, read_lef, read_settings  # noqa: E402
 from views_layout import l_points, read_outline  # noqa: E402
 
+# Markers are far larger than the cells, so that they show at the die's scale
 MARK_UM = 12.0
 COLORS = {
     "die": (0xf0f0f0, 0x606060),
@@ -58,6 +47,7 @@ def main(start_def, eco_def, added_file, settings_file, out, width):
     missing = [name for name in added if name not in eco["components"]]
     if not added or missing:
         fail(f"{len(added)} added cells listed, {len(missing)} of them not in {eco_def}, such as {missing[:3]}")
+    # Removed cells are placed in the start layout and gone from the ECO
     removed = [name for name, component in start["components"].items()
                if name not in eco["components"] and component["master"] not in fillers]
 
