@@ -271,6 +271,8 @@ views:
 	@$(PYTHON_EXE) scripts/views_lef.py --lef $(VIEWS_DIR)/$(TOP).lef --def $(PNR_DIR)/final.def \
 		--settings flow/settings.tcl > $(VIEWS_DIR)/logs/lef.log 2>&1 || { cat $(VIEWS_DIR)/logs/lef.log; exit 1; }
 	@cat $(VIEWS_DIR)/logs/lef.log
+	@echo "== views: a neighbour placed in the notch and routed to its pins"
+	@VIEWS_NOTCH_DIR=$(VIEWS_DIR)/logs/notch $(call views_run,views_notch,notch)
 	@echo "== views: fresh timing sessions on the views alone"
 	@for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
 		log=$(VIEWS_DIR)/logs/read_$${mode}_$$corner.log; \

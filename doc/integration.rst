@@ -70,8 +70,18 @@ the decimation block across the notch's inner vertical edge and the two
 blocks abut there. The abstract's obstructions cover the L alone, on
 Metal1 to TopMetal1, so the notch and all of TopMetal2 stay free for the
 chip's own grid and routing. The L is also given as a polygon on the
-technology LEF's OVERLAP layer, so a placer that keeps blocks from
-overlapping can still put the decimation block in the notch.
+technology LEF's OVERLAP layer, for placers that read it.
+
+OpenROAD's ``place_macro`` does not read it. It takes the block as its
+bounding box and refuses any other block in the notch (MPL-0041). Place the
+decimation block through the database instead (``setLocation``,
+``setOrient`` and ``setPlacementStatus FIRM`` on its instance), after which
+``check_placement`` passes and the router treats the notch as free. ``make
+views`` does exactly this with a stand-in block that fills the notch less a
+20 um gap, and routes one net from it to each of the 21 sample pins on the
+notch edge: all 21 route on Metal3 across the gap with no violation and no
+wire outside the notch and the pins, on the layout of the cd99fbb release
+run (*Hoist-SYNC runs*, Neighbour in the notch).
 
 Pins
 ----
@@ -208,8 +218,9 @@ What was not checked
   drop was, with one activity figure for the whole block.
 - Signal integrity (crosstalk on the broadcast and the sync word) was not
   analysed beyond the 5% variation in timing.
-- The abstract has not been read by the chip's placer, so the OVERLAP
-  polygon is checked only by the view script.
+- The abstract was read by OpenROAD with a stand-in neighbour only, not by
+  the chip's own floorplan. No placer was seen to honour the OVERLAP
+  polygon.
 - The SRAM timing at the fast corner uses the kit's -55 C view against the
   cells' -40 C view.
 - DRC and LVS were run on the block's own GDS, not on the view GDS, which

@@ -87,5 +87,9 @@ Known weaknesses
 - The tree builder has no view of the sample banks. The channel clock
   buffers keep the tree's nets from crossing them, but a change of the bank
   stack can bring the detours back.
-- The abstract has not been read by a chip-level placer, so the OVERLAP
-  polygon is checked only by the view script.
+- OpenROAD's ``place_macro`` takes the abstract as its bounding box and
+  refuses a block in the notch. ``make views`` now shows that a stand-in
+  neighbour placed through the database is legal and routes to the 21
+  sample pins (*Hoist-SYNC integration notes*, Placement). No placer was
+  seen to honour the OVERLAP polygon, and the chip's own floorplan has not
+  read the abstract.

@@ -17,7 +17,7 @@ OWN_SOURCE_DIR ?= .
 OWN_STEPS := own-scan own-xcheck-rtl own-xcheck-netlist own-clocks own-utilization-placed \
 	own-utilization-final own-broadcast own-latency own-mutants
 OWN_SELFTESTS := scan_shift_bad xcheck_bad clock_slew_bad clock_skew_bad l_utilization_bad broadcast_bad \
-	broadcast_figures_bad abstract_bad
+	broadcast_figures_bad abstract_bad notch_bad
 
 .PHONY: ownchecks ownchecks-selftest $(OWN_STEPS)
 
@@ -92,7 +92,7 @@ ownchecks-selftest:
 	@mkdir -p $(OWN_DIR)
 	@failed=0; for test in $(OWN_SELFTESTS); do \
 		echo "== $$test"; \
-		XCHECK_SIM='$(XCHECK_SIM)' tests/scripts/$$test.sh || failed=$$((failed + 1)); \
+		XCHECK_SIM='$(XCHECK_SIM)' PNR_TOOL='$(PNR_TOOL)' tests/scripts/$$test.sh || failed=$$((failed + 1)); \
 	done; \
 	echo "$$(( $(words $(OWN_SELFTESTS)) - failed )) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
