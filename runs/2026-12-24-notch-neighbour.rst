@@ -22,7 +22,7 @@ the probe counted those ends as outside the notch, and now accepts points
 inside the pins.
 
 ``scripts/views_notch.tcl`` is that probe, run by ``make views`` after the
-abstract. It fails when a net is unrouted, when the router reports a
+abstract since commit 8879235. It fails when a net is unrouted, when the router reports a
 violation, or when a wire point lies outside both the notch and the sample
 pins. On the views of the cd99fbb layout::
 
@@ -31,6 +31,9 @@ pins. On the views of the cd99fbb layout::
     views: place_macro refused the neighbour in the notch: MPL-0041
     views: neighbour at (1256.48, 731.9) um, placement legal
     views: 21 nets routed from the neighbour to the block's notch pins, no violation, none outside the notch and the pins
+
+``make views`` of 8879235 on the release 1.1 layout of the same run gave the
+same five lines, and its abstract again equalled release 1.0's.
 
 ``tests/scripts/notch_bad.sh`` (in ``make ownchecks-selftest``) widens the
 obstructions of Metal2 to Metal5 over the notch in a copy of the abstract,

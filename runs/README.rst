@@ -32,7 +32,7 @@ Date        Commit   Stage reached        WNS (ns)  TNS   Hold      Overflow  DR
 2026-12-24  cd99fbb  bench, timed change  -         -     -         -         -      -               2026-12-24-code-change-bench.rst
 2026-12-24  cd99fbb  release PASS, 1.0    +0.778    0     +0.119    0.0%      0      748,538         2026-12-24-release-1.1.rst
 2026-12-24  cd99fbb  release PASS, 1.1    +0.772    0     +0.119    -         0      749,600         2026-12-24-release-1.1.rst
-2026-12-24  cd99fbb  notch neighbour      -         -     -         -         0      -               2026-12-24-notch-neighbour.rst
+2026-12-24  8879235  notch neighbour      -         -     -         -         0      -               2026-12-24-notch-neighbour.rst
 ==========  =======  ===================  ========  ====  ========  ========  =====  ==============  ================================
 
 The records of 049fbba to 17a5908 give no overflow. Their figures were read
