@@ -253,6 +253,97 @@ stage, so no chain ends on it and its output reaches no other flop. Each
 ``scan_out`` is driven by a buffer from the last flop of its chain, and
 ``scan_en`` gets a buffer tree in placement repair.
 
+Spare cells
+-----------
+
+Releases 1.0 and 1.1 hold no spare cells. Release 1.2 has the function of
+release 1.1 and is laid out again on all layers, with the same outline,
+floorplan, macros, pins, grid and clock plan, and it adds spare cells so
+that a later fix can be made in metal alone. A fix that needs a gate then
+takes a spare near the registers it changes, and only Metal1 to TopMetal1
+and their vias change.
+
+Each group holds the cells below, one or two of each. The kinds are the
+most used functions of the synthesized netlist (AND-OR-invert, inverter,
+scan flop, OR-AND-invert, XNOR, NAND and NOR lead it) and what a register
+fix of this block needs: a scan flop with reset, two-input NAND, NOR, XOR
+and XNOR, a two-to-one mux and AND-OR-invert gates, inverters and
+buffers, in the drives that synthesis and repair use.
+
+==================  =====  ===========
+Cell                Count  Area (um2)
+==================  =====  ===========
+``sdfrbpq_1``       1      63.5
+``nand2_1``         2      14.5
+``nor2_1``          2      14.5
+``xor2_1``          1      14.5
+``xnor2_1``         1      14.5
+``a22oi_1``         1      10.9
+``mux2_1``          1      18.1
+``a21oi_1``         1      9.1
+``o21ai_1``         1      9.1
+``inv_1``           2      10.9
+``buf_2``           1      9.1
+``buf_4``           1      14.5
+``tielo``           9      65.3
+``tiehi``           1      7.3
+Group               25     275.8
+==================  =====  ===========
+
+Every spare input is on a tie cell of its own group. A tie drives at most
+four inputs of neighbouring spares, so that a fix cuts one short wire and
+no tie net spreads over the group. The flop's clock, data and scan inputs are on a tie-low cell
+and its active-low reset on a tie-high cell, so its clock and reset are
+held inactive. Outputs stay open.
+
+Groups follow the registers. Every register must lie within 200 um
+(Manhattan) of a group that holds every kind, measured to the group's
+farthest cell. At the slow corner such a wire, on Metal2 to Metal5, adds
+well under 0.1 ns to a path. The groups are placed for 175 um from a
+group's anchor, which leaves 25 um for the spread of a group's cells and
+for legalization. On the placed registers of release 1.0 (5,280 flops),
+36 groups reach 188 um and 40 reach 175 um, so release 1.2 needs about 40
+groups: 11,000 um2, or 1.6% of the 682,138 um2 of scan-swapped standard
+cells. That raises the starting utilization by about half a point. The
+figures of the release 1.2 layout are in *Hoist-SYNC runs*, release 1.2
+layout record.
+
+A layout stage of release 1.2 inserts the groups after scan stitching and
+before detailed placement. It reads the placed registers, finds the
+fewest groups that keep every register within 175 um of an anchor (a
+farthest-point start refined by minimax centres in rotated coordinates),
+and puts each anchor on the placed register nearest to its centre, so
+that no group starts under an SRAM, in its halo or in the notch. The
+group's cells are put in the rows at the anchor, and detailed placement
+legalizes them with the rest. The spare gates and ties and their nets are
+marked dont_touch, so that repair and buffer removal leave them. The spare
+flops are not, because the tree builder stops on a dont_touch flop. They
+survive because no stage removes a flop: their clock is on a tie net,
+which the tree builder does not see, and their output has no net, so
+repair has no path through them. They are inserted after the chains are
+stitched, so no chain takes them. The spare check of the final layout
+counts every kind in every group.
+
+Revision byte
+~~~~~~~~~~~~~
+
+Bits 7:0 of the ID register come from tie cells. Each bit has a tie-high
+and a tie-low cell, and the bit's net is on one of them. The spare stage
+puts the unused cell of each bit beside the used one, so that a metal
+revision moves the bit's net to the other cell with one short wire or via
+change in Metal1 or Metal2. The cells are ``u_regs.u_revision.g_bit[N].u_tie_hi``
+and ``u_tie_lo``, and they are marked dont_touch with their nets.
+
+Names
+~~~~~
+
+Spare cells are named ``spare_gNN_KIND_I`` and their ties
+``spare_gNN_tielo_I`` and ``spare_gNN_tiehi_I``, on nets
+``spare_gNN_lo_I`` and ``spare_gNN_hi_I``. The checks that meet them
+(scan shift, floorplan, equivalence and the four-state runs of the final
+netlist) leave spare flops out of the chains by this name, and say so in
+their reports.
+
 Checks
 ------
 
