@@ -1,7 +1,7 @@
 # Layout tool runs
 
 PNR_THREADS ?= 8
-PNR_INPUTS := tools/pnr.mk
+PNR_INPUTS := tools/pnr.mk tools/routed_repair.tcl
 
 # Run one stage script in laypnr, with its log and run time beside the databases
 pnr_run = mkdir -p $(PNR_DIR)/logs; start=$$(date +%s); \
