@@ -95,7 +95,8 @@ writes. Fields not listed read 0.
 =======  ===============  ====  =======================================================  ============
 Address  Name             Type  Fields                                                   Reset
 =======  ===============  ====  =======================================================  ============
-0x00     ID               RO    [31:16] ``0x4853``, [15:8] release, [7:0] revision       0x48530102
+0x00     ID               RO    [31:16] ``0x4853``, [15:8] major release, [7:0]          0x48530102
+                                revision
 0x01     CTRL             RW    [0] capture_enable, [1] est_enable, [3:2] code,          0
                                 [4] page, [10:5] int_len (integration N - 1)
 0x02     STATUS           RO/C  [0] page 0 idle, [1] page 1 idle, [2] tracking,          0x3
@@ -122,9 +123,10 @@ Address  Name             Type  Fields                                          
 =======  ===============  ====  =======================================================  ============
 
 ID reads ``0x48530100`` in release 1.0, ``0x48530101`` in release 1.1 and
-``0x48530102`` in release 1.2. From release 1.2 on, the revision byte is set
-by tie cells that a metal-only revision can change, so a later revision of
-the same base layers can read another value in bits 7:0.
+``0x48530102`` in release 1.2. The revision byte numbers every release in
+order, metal-only revisions included, and from release 1.2 on it is set by
+tie cells that a metal-only revision can change (specification,
+Identification).
 
 A write to CODE_DATA at a busy page is refused: nothing is written, CODE_PTR
 does not move and the response shows ``refused = 1``. Register writes take

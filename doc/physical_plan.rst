@@ -259,20 +259,20 @@ Spare cells
 Releases 1.0 and 1.1 hold no spare cells. Release 1.2 has the function of
 release 1.1 and is laid out again on all layers, with the same outline,
 floorplan, macros, pins, grid and clock plan, and it adds spare cells so
-that a later fix can be made in metal alone. A fix that needs a gate then
-takes a spare near the registers it changes, and only Metal1 to TopMetal1
-and their vias change.
+that a later fix can be made in metal alone. Such a fix changes only
+Metal1 to Metal5 and Via1 to Via4. TopMetal1 carries the supply pins, and
+the base layers and contacts stay as they are.
 
-Each group holds the cells below, one or two of each. The kinds are the
-most used functions of the synthesized netlist (AND-OR-invert, inverter,
-scan flop, OR-AND-invert, XNOR, NAND and NOR lead it) and what a register
-fix of this block needs: a scan flop with reset, two-input NAND, NOR, XOR
-and XNOR, a two-to-one mux and AND-OR-invert gates, inverters and
-buffers, in the drives that synthesis and repair use.
+Each group holds the cells below. The kinds are the most used functions of
+the synthesized netlist (AND-OR-invert, inverter, flop, OR-AND-invert,
+XNOR, NAND and NOR lead it) and what a register fix of this block needs: a
+scan flop with reset, two-input NAND, NOR, XOR and XNOR, a two-to-one mux
+and AND-OR-invert gates, inverters and buffers, in the drives that
+synthesis and repair use.
 
-==================  =====  ===========
-Cell                Count  Area (um2)
-==================  =====  ===========
+==================  =====  ======================
+Cell                Count  Area of the count (um2)
+==================  =====  ======================
 ``sdfrbpq_1``       1      63.5
 ``nand2_1``         2      14.5
 ``nor2_1``          2      14.5
@@ -288,61 +288,73 @@ Cell                Count  Area (um2)
 ``tielo``           9      65.3
 ``tiehi``           1      7.3
 Group               25     275.8
-==================  =====  ===========
+==================  =====  ======================
 
-Every spare input is on a tie cell of its own group. A tie drives at most
-four inputs of neighbouring spares, so that a fix cuts one short wire and
-no tie net spreads over the group. The flop's clock, data and scan inputs are on a tie-low cell
-and its active-low reset on a tie-high cell, so its clock and reset are
-held inactive. Outputs stay open.
+Every spare input is on a tie cell of its own group, and a tie drives at
+most four inputs, so a fix cuts one short wire and no tie net leaves its
+group. The flop's clock, data and scan inputs are on a tie-low cell and its
+active-low reset on a tie-high cell, so its clock and reset are held
+inactive. Outputs stay open.
 
 Groups follow the registers. Every register must lie within 200 um
-(Manhattan) of a group that holds every kind, measured to the group's
-farthest cell. At the slow corner such a wire, on Metal2 to Metal5, adds
-well under 0.1 ns to a path. The groups are placed for 175 um from a
-group's anchor, which leaves 25 um for the spread of a group's cells and
-for legalization. On the placed registers of release 1.0 (5,280 flops),
-36 groups reach 188 um and 40 reach 175 um, so release 1.2 needs about 40
-groups: 11,000 um2, or 1.6% of the 682,138 um2 of scan-swapped standard
-cells. That raises the starting utilization by about half a point. The
-figures of the release 1.2 layout are in *Hoist-SYNC runs*, release 1.2
-layout record.
+(Manhattan, between cell centres) of a group that holds every kind,
+measured to the group's farthest cell. The wire of such a connection has a
+delay of a few ps at the slow corner, but its load of about 35 fF costs a
+``_1`` gate about 0.2 ns, so a fix drives a long wire from the group's
+``buf_4``. The groups are placed so that every register lies within
+170 um of a group's anchor. A group is a block of four rows, 19.2 um wide,
+whose farthest cell lies about 17 um from its anchor, and the remaining
+13 um are kept for registers that legalization and repair move (up to
+30 um in release 1.0, from global placement to the final layout).
 
-A layout stage of release 1.2 inserts the groups after scan stitching and
-before detailed placement. It reads the placed registers, finds the
-fewest groups that keep every register within 175 um of an anchor (a
-farthest-point start refined by minimax centres in rotated coordinates),
-and puts each anchor on the placed register nearest to its centre, so
-that no group starts under an SRAM, in its halo or in the notch. The
-group's cells are put in the rows at the anchor, and detailed placement
-legalizes them with the rest. The spare gates and ties and their nets are
-marked dont_touch, so that repair and buffer removal leave them. The spare
-flops are not, because the tree builder stops on a dont_touch flop. They
-survive because no stage removes a flop: their clock is on a tie net,
-which the tree builder does not see, and their output has no net, so
-repair has no path through them. They are inserted after the chains are
-stitched, so no chain takes them. The spare check of the final layout
-counts every kind in every group.
+The spare stage runs after scan stitching and before detailed placement.
+It reads the placed registers and finds the fewest anchors that keep every
+register within 170 um: centres from a farthest-point start, refined to the
+minimax centre of their registers in rotated coordinates, and then moved
+onto the register from which the farthest register of the same group is
+nearest, so that no anchor lies under an SRAM or in the notch. The count
+rises until the radius holds. On the placed registers of release 1.0, 40
+anchors reach 179 um and 44 reach 170 um, so release 1.2 has about 44
+groups: 12,100 um2, or 1.8% of the 683,773 um2 of scan-swapped standard
+cells, which raises the starting utilization from 46.0% to 46.6%.
+
+Each group is put as one block on the free legal sites nearest to its
+anchor, clear of SRAM halos, cut rows, other groups and the notch, and is
+held there (FIRM), so detailed placement moves other cells round it.
+Every spare cell and tie and every tie net is marked dont_touch, so repair
+and buffer removal leave them. The tree builder does not see the spare
+flops, because their clock is on a tie net, and they are inserted after
+the chains are stitched, so no chain takes them. The figures of the
+release 1.2 layout are in *Hoist-SYNC runs*, release 1.2 layout record.
+
+A fix that uses a spare flop connects its clock to a leaf of the clock tree
+of the right gated domain that has fewer than eight loads, and its reset to
+that domain's reset. It must then meet the 150 ps skew bound (Skew bound
+above), and the flop stays outside the scan chains. A new wire that breaks
+the antenna rule is mended with a jumper to a higher metal layer, because
+no diode can be added without the base layers.
 
 Revision byte
 ~~~~~~~~~~~~~
 
 Bits 7:0 of the ID register come from tie cells. Each bit has a tie-high
 and a tie-low cell, and the bit's net is on one of them. The spare stage
-puts the unused cell of each bit beside the used one, so that a metal
-revision moves the bit's net to the other cell with one short wire or via
-change in Metal1 or Metal2. The cells are ``u_regs.u_revision.g_bit[N].u_tie_hi``
-and ``u_tie_lo``, and they are marked dont_touch with their nets.
+puts the two cells of each bit side by side on free sites nearest to where
+global placement put the used one, holds them there, and keeps Metal2 free
+of other wires over the unused cell. A metal revision then moves the bit's
+net to the other cell with a change in Via1 and Metal2 over the pair. The
+cells are ``u_regs.u_revision.g_bit[N].u_tie_hi`` and ``u_tie_lo``, and they
+are marked dont_touch with the bit's net.
 
 Names
 ~~~~~
 
 Spare cells are named ``spare_gNN_KIND_I`` and their ties
 ``spare_gNN_tielo_I`` and ``spare_gNN_tiehi_I``, on nets
-``spare_gNN_lo_I`` and ``spare_gNN_hi_I``. The checks that meet them
-(scan shift, floorplan, equivalence and the four-state runs of the final
-netlist) leave spare flops out of the chains by this name, and say so in
-their reports.
+``spare_gNN_lo_I`` and ``spare_gNN_hi_I``. The floorplan check and the
+scan shift check leave the spare flops out of the chains by this name, and
+say so in their reports. Equivalence and the four-state runs of the final
+netlist need no exception, because no output depends on a spare.
 
 Checks
 ------

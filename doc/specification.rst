@@ -385,13 +385,14 @@ Identification
 --------------
 
 The ID register (*Hoist-SYNC interface*, Registers) tells software which
-block and release it talks to. Bits 31:16 read ``0x4853``, bits 15:8 the
-release and bits 7:0 the revision. Releases 1.0, 1.1 and 1.2 read
-``0x48530100``, ``0x48530101`` and ``0x48530102``. In release 1.2 and later
-the revision byte comes from tie cells, one pair per bit, and a metal-only
-revision may change it without a change to the base layers. A revision
-byte other than the ones listed here belongs to such a revision, and the
-release notes say what it changes.
+block and release it talks to. Bits 31:16 read ``0x4853`` and bits 15:8 the
+major release (``0x01``). Bits 7:0 are the revision byte, which numbers
+every release of the block in order, whether it changes all layers or only
+the metal layers, so no two releases share a value. Releases 1.0, 1.1 and
+1.2 read ``0x48530100``, ``0x48530101`` and ``0x48530102``. In release 1.2
+and later the revision byte comes from tie cells, one pair per bit, so a
+metal-only revision can set its own value without a change to the base
+layers. The release notes list every value and what it changes.
 
 Throughput and latency
 ----------------------

@@ -14,8 +14,8 @@ ECO_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 $(ECO_SYNTH_DIR)/synth.stamp: $(ECO_DIR)/src.done FORCE
 	@$(STAMP) $@ $(ECO_RTL_FILES) $(FUNC_SDC) $(SYNTH_INPUTS) -- LAGS=$(LAGS) $(ECO_RTL_FILES)
 
-$(ECO_NETLIST): SYNTH_DIR := $(ECO_SYNTH_DIR)
-$(ECO_NETLIST): RTL_FILES := $(ECO_RTL_FILES)
+$(ECO_NETLIST): private SYNTH_DIR := $(ECO_SYNTH_DIR)
+$(ECO_NETLIST): private RTL_FILES := $(ECO_RTL_FILES)
 $(ECO_NETLIST): $(ECO_SYNTH_DIR)/synth.stamp
 	@echo "== synthesis of the patched RTL into $(ECO_SYNTH_DIR)"
 	@mkdir -p $(ECO_SYNTH_DIR)
@@ -85,8 +85,8 @@ eco-gds: $(ECO_PNR_DIR)/final.gds $(ECO_PNR_DIR)/final.png
 	@grep -E '^(cells added|register inputs|dead cells|nets to route)' $(ECO_PNR_DIR)/reports/patch.rpt
 
 # Equivalence of the ECO netlist with the patched RTL
-eco-equiv: SYNTH_DIR := $(ECO_SYNTH_DIR)
-eco-equiv: RTL_FILES := $(ECO_RTL_FILES)
+eco-equiv: private SYNTH_DIR := $(ECO_SYNTH_DIR)
+eco-equiv: private RTL_FILES := $(ECO_RTL_FILES)
 eco-equiv: $(ECO_PNR_DIR)/final.done
 	@echo "== equivalence of the ECO netlist with the patched RTL"
 	$(call equiv_command,$(ECO_DIR)/equiv,$(ECO_PNR_DIR)/final.v,1)

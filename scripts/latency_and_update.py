@@ -28,13 +28,16 @@ def main():
     parser.add_argument("--build", default="build/own")
     parser.add_argument("--limit", type=int, default=250, help="most cycles allowed for the sync update")
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--source", default=".", help="folder holding rtl/, formal/ and tb/")
     args = parser.parse_args()
+    args.build = os.path.abspath(args.build)
     os.makedirs(args.build, exist_ok=True)
+    os.chdir(args.source)
     problems = []
 
     # Formal read-latency property
     prove_log = os.path.join(args.build, "prove.log")
-    status = run("read-latency proof", ["make", "--no-print-directory", "prove"], prove_log, args.timeout)
+    status = run("read-latency proof", ["formal/run.sh"], prove_log, args.timeout)
     if status != 0:
         lines = open(prove_log, errors="replace").read().splitlines()
         print("\n".join(f"  {line}" for line in lines[-8:]))

@@ -80,7 +80,8 @@ own-broadcast:
 own-latency:
 	@echo "== read-latency proof and sync-update figure"
 	@mkdir -p $(OWN_DIR)
-	@python3 scripts/latency_and_update.py --build $(OWN_DIR) 2>&1 | tee $(OWN_DIR)/$@.log
+	@FORMAL_BUILD=$(abspath $(OWN_DIR))/formal python3 scripts/latency_and_update.py --build $(OWN_DIR) \
+		--source $(OWN_SOURCE_DIR) 2>&1 | tee $(OWN_DIR)/$@.log
 
 own-mutants:
 	@echo "== proofs and tests of the mutant survivors"

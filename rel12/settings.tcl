@@ -1,0 +1,49 @@
+# Release 1.2 layout settings, read after flow/settings.tcl
+
+# Spare cells
+# One group holds one cell of each kind below, in the count given. The kinds are
+# the most used functions of the synthesized netlist and what a fix of this design
+# needs, each in the drive that synthesis or repair uses. The plan and its cost
+# are in the physical plan (Spare cells).
+set spare_kinds {
+  sg13g2_sdfrbpq_1 1
+  sg13g2_nand2_1   2
+  sg13g2_nor2_1    2
+  sg13g2_xor2_1    1
+  sg13g2_xnor2_1   1
+  sg13g2_a22oi_1   1
+  sg13g2_mux2_1    1
+  sg13g2_a21oi_1   1
+  sg13g2_o21ai_1   1
+  sg13g2_inv_1     2
+  sg13g2_buf_2     1
+  sg13g2_buf_4     1
+}
+# Every spare input is on a tie cell of its group, and each tie drives at most
+# this many inputs. Inputs named in spare_high_pins go to a tie-high cell (the
+# flop's active-low reset), all others to a tie-low cell (the flop's clock too).
+set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+set spare_tie_fanout 4
+set spare_high_pins {RESET_B}
+# Names: cells spare_gNN_KIND_I (KIND without the sg13g2_ prefix), ties
+# spare_gNN_tielo_I and spare_gNN_tiehi_I, tie nets spare_gNN_lo_I and
+# spare_gNN_hi_I. Outputs stay open.
+set spare_prefix spare_
+# Groups are placed so that every register lies within spare_plan_radius of a
+# group's anchor (Manhattan), which leaves the rest of spare_bound for the
+# spread of a group's block (about 17 um) and for registers that legalization
+# and repair move. The check holds the final layout
+# to spare_bound, measured to the farthest cell of the nearest complete group.
+set spare_plan_radius 170.0
+set spare_bound 200.0
+# A group is one block of rows this wide, held in place (FIRM) from the spare stage on
+set spare_block_width 19.2
+# Register masters, whose placed positions the groups follow
+set spare_register_masters {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2}
+
+# Revision ties
+# The tie-high and tie-low cell of each bit of the ID register's revision byte
+# (instances u_regs.u_revision.g_bit[N].u_tie_hi and .u_tie_lo) are put side by
+# side and held there, and Metal2 is kept clear over the unused one.
+set revision_pattern {u_regs.u_revision.g_bit*}
