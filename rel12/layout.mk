@@ -23,7 +23,7 @@ R12_SOURCES = $(shell find formal -type f | LC_ALL=C sort)
 R12_SIM_MODELS = $(filter-out $(wildcard tb/models/*.v),$(SIM_MODELS)) $(wildcard $(R12_SRC)/tb/models/*.v)
 
 .PHONY: rel12-src rel12-synth rel12-place rel12-route rel12-gds rel12-equiv rel12-placed-equiv \
-	rel12-spare-check rel12-ownchecks rel12-sim-4state rel12-views own-spares
+	rel12-spare-check rel12-ownchecks rel12-sim-4state rel12-views own-spares rel12-spares-selftest
 
 # Sources: release 1.1's patched sources, patched again for release 1.2
 $(R12_DIR)/src.stamp: $(ECO_DIR)/src.done FORCE
@@ -122,6 +122,10 @@ rel12-gds: $(R12_PNR_DIR)/final.gds $(R12_PNR_DIR)/final.png
 # Spare cells of a placed or routed layout against the plan
 rel12-spare-check:
 	$(R12_SPARE_CHECK) --def $(or $(SPARE_DEF),$(R12_PNR_DIR)/final.def)
+
+# The spare check against spoiled copies of the final layout
+rel12-spares-selftest:
+	tests/scripts/spares_bad.sh $(or $(SPARE_DEF),$(R12_PNR_DIR)/final.def)
 
 # Equivalence of the placed and the final netlist with the release 1.2 RTL
 rel12-placed-equiv: private SYNTH_DIR := $(R12_SYNTH_DIR)

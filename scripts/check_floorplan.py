@@ -8,6 +8,8 @@ import os
 import re
 import sys
 
+SPARE_PREFIX = "spare_g"
+
 
 def tcl_words(text):
     """Split a Tcl list, keeping braced words as they are written."""
@@ -516,6 +518,14 @@ def run_checks(def_file, start_def_file, settings_file, lef_args, tolerance):
     scan_flops = {name for name, component in design["components"].items()
                   if "SCD" in masters.get(component["master"], {"pins": {}})["pins"]}
 
+    # Leave the spare flops out of the coverage
+    # They are inserted after stitching, with their scan inputs on tie cells, and belong to no chain.
+    spare_flops = {name for name in scan_flops if name.startswith(SPARE_PREFIX)}
+    if spare_flops:
+        print(f"leaving {len(spare_flops)} spare flops ({SPARE_PREFIX}*) out of the scan coverage, "
+              f"as they are outside every chain by design")
+    scan_flops -= spare_flops
+
     def next_in_chain(net):
         """Scan inputs and ports that a net reaches through buffers and delay cells."""
         found = []
@@ -562,7 +572,8 @@ def run_checks(def_file, start_def_file, settings_file, lef_args, tolerance):
     check.result("scan balance", core_lengths and max(core_lengths) - min(core_lengths) <= 1,
                  f"core chains from {min(core_lengths, default=0)} to {max(core_lengths, default=0)} flops")
     check.result("scan coverage", stitched == scan_flops,
-                 f"{len(stitched)} of {len(scan_flops)} scan flops in a chain")
+                 f"{len(stitched)} of {len(scan_flops)} scan flops in a chain"
+                 + (f", {len(spare_flops)} spare flops left out" if spare_flops else ""))
     impure = []
     for index, chain in enumerate(chains):
         clock = settings["scan_core_clock"] if index < core_count else settings["scan_ring_clock"]

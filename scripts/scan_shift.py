@@ -14,6 +14,7 @@ RING_CHAIN = 8
 CHAINS = 9
 MARGIN_CYCLES = 100
 PASS_CELLS = ("sg13g2_buf_", "sg13g2_dlygate", "sg13g2_inv_")
+SPARE_PREFIX = "spare_g"
 
 
 def fail(message):
@@ -206,6 +207,15 @@ def main():
         fail(f"no model for cells {missing[:5]}")
     chains, scan_flops = trace_chains(instances, assigns, ports)
     lengths = [len(members) for members, inverted in chains]
+
+    # Leave the spare flops out of the coverage
+    # Their clock and scan inputs are on tie cells and no chain may take them.
+    spare_flops = {name for name in scan_flops if name.startswith(SPARE_PREFIX)}
+    if spare_flops:
+        print(f"leaving {len(spare_flops)} spare flops ({SPARE_PREFIX}*) out of the coverage, "
+              f"as they are outside every chain by design")
+    scan_flops -= spare_flops
+    chained_spares = [name for members, inverted in chains for name in members if name in spare_flops]
     for index, (members, inverted) in enumerate(chains):
         print(f"chain {index}: {len(members)} flops{' (inverting)' if inverted else ''}")
     covered = sum(lengths)
@@ -299,7 +309,9 @@ def main():
     print(f"core chains {min(core)} to {max(core)} flops (spread {spread}), ring chain {lengths[RING_CHAIN]}")
     if spread > 1:
         problems.append(f"core chains differ by {spread} flops")
-    if covered != len(scan_flops):
+    if chained_spares:
+        problems.append(f"{len(chained_spares)} spare flops are in a chain, such as {chained_spares[0]}")
+    elif covered != len(scan_flops):
         problems.append(f"{len(scan_flops) - covered} scan flops are in no chain")
     if problems:
         for problem in problems:

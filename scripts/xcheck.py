@@ -2,6 +2,7 @@
 """Unknown outputs after reset"""
 
 import argparse
+import glob
 import json
 import os
 import re
@@ -40,6 +41,7 @@ def main():
         for path in json.load(open("design.json"))["files"]:
             files.append(os.path.join(args.rtl_dir, os.path.relpath(path, "rtl")) if path.startswith("rtl/") else path)
         files.append("tb/models/sg13g2_slgcp_1.v")
+        files += sorted(glob.glob("tb/models/sg13g2_tie*.v"))
     files += [f"{kit}/sg13g2_sram/verilog/RM_IHPSG13_1P_{kind}_c2_bm_bist.v" for kind in SRAM_KINDS]
     files.append(f"{kit}/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v")
     files.append(TESTBENCH)
