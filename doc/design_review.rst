@@ -8,7 +8,9 @@ and the design's own hazards. A second review of the plan added cases R1 to
 R3, and a review of the signed-off layout as a hand-off added L1 to L4.
 The code-change rule of release 1.1 was given, with the specification, to a
 reviewer who had no part in it before the patch was written, and its cases
-are C1 to C6.
+are C1 to C6. The spare cells and revision byte of release 1.2 were given,
+with the specification and the physical plan, to another such reviewer
+before the layout stage was finished, and its cases are S1 to S12.
 Each row gives the failing case as found, its severity, the fix now in the
 specification or the flow, and the test or run that covers it. Run names are those
 of the top-level testbench (``+test=NAME``).
@@ -262,3 +264,110 @@ of the top-level testbench (``+test=NAME``).
        by one cycle.
      - ``change_strobe`` (profile grouping only; with the estimator off no
        sync word shows the estimator's state)
+   * - S1
+     - The 1.2 RTL reads ID 0x48530102, but the model, the testbench, the x-check
+       bench and the periphery unit bench of the 1.1 sources still expect
+       0x48530101, so the ring runs, the gate simulation and the x-check
+       would fail.
+     - Blocks sign-off
+     - rel12/patches also patch the model (ID and the estimator state in its
+       log), the testbench, the x-check bench and the unit benches, and
+       the cases are written again by the 1.2 model.
+     - The bench, gate simulation and mutants of ``hoist_sync-rel12``; ``ring``
+       and ``reset_ring`` read the ID
+   * - S2
+     - The four-state runs and the RTL x-check load only the clock gate's model,
+       so the simulator stops on ``sg13g2_tiehi``.
+     - Blocks a project check
+     - 1.2 has tie models in its own tb/models. Its four-state runs take that
+       folder (``rel12-sim-4state``) and the x-check loads every model of
+       tb/models.
+     - ``make rel12-sim-4state`` (12 runs) and the x-check steps of ``make
+       rel12-ownchecks``
+   * - S3
+     - The unused revision tie was put beside the used one without legalization,
+       and detailed placement moved four pairs 4 to 6 um apart or into
+       other rows. Other nets ran Metal2 over the unused pin, so a
+       revision would have moved them.
+     - Breaks a metal fix
+     - The spare stage puts each pair on two free abutting sites nearest to the
+       used cell, holds both (FIRM), and puts a Metal2 obstruction over
+       the unused cell.
+     - The spare check: each pair abuts in one row with exactly one loaded cell
+   * - S4
+     - Groups were strips of 20 um that legalization spread up to 31 um from
+       their anchor, and anchors on the pinned read registers next to the
+       sample banks pushed strips into the channels. The worst register
+       lay 198 um from its group, close to the 200 um bound.
+     - Fragile
+     - Each group is one block of four rows, 19.2 um wide, put on free legal
+       sites clear of halos and cut rows and held there. The anchors are
+       placed for 170 um, which leaves 13 um for register moves.
+     - The spare check on the placed layout (CI) and on the final layout (``make
+       signoff``)
+   * - S5
+     - The plan said each anchor is the register nearest to its centre. The
+       script picks the register from which its group's farthest register
+       is nearest, and the radius and group counts in the text did not
+       match the settings.
+     - Wrong text
+     - The physical plan describes the script's rule and gives the figures of the
+       1.2 run.
+     - Reading
+   * - S6
+     - A spare flop's clock is a tie, so a later fix needs a free leaf of the
+       right gated domain, the domain's reset and the skew bound. The
+       placement stage's unclocked check had to leave the spare flops out,
+       and a line of another form in its listing could have passed unread.
+     - Metal fix procedure; check
+     - The physical plan gives the fix procedure. The wrapper of the check counts
+       every item that the warnings announce against the items it read,
+       and fails on any other line.
+     - A placement run with one functional flop unclocked fails the stage (run
+       record of release 1.2)
+   * - S7
+     - The spare flops were left without dont_touch on a note that the tree
+       builder stops on such a flop, which the router here does not do, so
+       nothing held them against a repair that rebuilds cells.
+     - Risk
+     - Every spare cell, flops included, is dont_touch. The flops are on no clock
+       net, so the tree builder never meets them.
+     - The spare check on the final layout counts every kind in every group
+   * - S8
+     - The plan said a 200 um wire adds well under 0.1 ns. Its own RC is a few
+       ps, but its 35 fF costs a ``_1`` gate about 0.2 ns.
+     - Wrong text
+     - The physical plan gives both figures and says to drive a long wire from
+       the group's ``buf_4``.
+     - Reading
+   * - S9
+     - Bits 15:8 were called the release and bits 7:0 the revision, while
+       releases 1.0 to 1.2 count in bits 7:0, so a metal revision of 1.2
+       reading 0x03 would look like a release 1.3.
+     - Wrong text
+     - The specification (Identification) and the interface define bits 7:0 as a
+       number that every release takes in order, metal-only revisions
+       included.
+     - Reading
+   * - S10
+     - Text errors: equivalence and the netlist four-state runs need no spare
+       exception, the metal-only layers are Metal1 to Metal5 and Via1 to
+       Via4 (TopMetal1 carries the supply), the synthesized netlist holds
+       plain flops, and the area column was per count.
+     - Wrong text
+     - The physical plan is corrected, and the distance is taken between cell
+       centres.
+     - Reading
+   * - S11
+     - The groups hold no antenna diode, and a new long wire onto a ``_1`` input
+       can break the antenna rule where no diode can be added in metal.
+     - Metal fix procedure
+     - The physical plan says to mend such a wire with a jumper to a higher
+       layer. A diode in each group is not added.
+     - Not covered by a run; listed in the release notes
+   * - S12
+     - The floorplan check of release 1.2 was defined without its DEF, and a
+       phony target had no rule.
+     - Minor
+     - Both are defined in rel12/layout.mk.
+     - ``make check`` and ``make signoff``

@@ -353,8 +353,8 @@ Spare cells are named ``spare_gNN_KIND_I`` and their ties
 ``spare_gNN_tielo_I`` and ``spare_gNN_tiehi_I``, on nets
 ``spare_gNN_lo_I`` and ``spare_gNN_hi_I``. The floorplan check and the
 scan shift check leave the spare flops out of the chains by this name, and
-say so in their reports. Equivalence and the four-state runs of the final
-netlist need no exception, because no output depends on a spare.
+say so in their reports. Equivalence and the four-state runs need no
+exception, because no output depends on a spare.
 
 Checks
 ------
