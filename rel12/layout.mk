@@ -23,7 +23,7 @@ R12_SOURCES = $(shell find formal -type f | LC_ALL=C sort)
 R12_SIM_MODELS = $(filter-out $(wildcard tb/models/*.v),$(SIM_MODELS)) $(wildcard $(R12_SRC)/tb/models/*.v)
 
 .PHONY: rel12-src rel12-synth rel12-place rel12-route rel12-gds rel12-equiv rel12-placed-equiv \
-	rel12-spare-check rel12-ownchecks rel12-sim-4state rel12-views own-spares rel12-spares-selftest
+	rel12-spare-check rel12-ownchecks rel12-sim-4state rel12-views own-spares rel12-spares-selftest rel12-picture route-overflow
 
 # Sources: release 1.1's patched sources, patched again for release 1.2
 $(R12_DIR)/src.stamp: $(ECO_DIR)/src.done FORCE
@@ -174,3 +174,11 @@ OVERFLOW_DB ?= $(ECO_PNR_DIR)/patch.odb
 
 route-overflow:
 	@$(call overflow_run,$(OVERFLOW_DB),$(BUILD)/overflow)
+
+# Picture of the spare groups and revision ties, committed as doc/layout_1.2.png
+rel12-picture: $(R12_PNR_DIR)/final.done scripts/spare_picture.py
+	@echo "== picture of the spare cells: doc/layout_1.2.png"
+	@$(KLAYOUT) -zz -r scripts/spare_picture.py -rd layout=$(R12_PNR_DIR)/final.def -rd settings=flow/settings.tcl \
+		-rd out=doc/layout_1.2.png -rd width=1200 > $(R12_PNR_DIR)/logs/spare_picture.log 2>&1 \
+		|| { tail -20 $(R12_PNR_DIR)/logs/spare_picture.log; exit 1; }
+	@grep '^spare picture:' $(R12_PNR_DIR)/logs/spare_picture.log
