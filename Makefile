@@ -169,10 +169,10 @@ check:
 	@echo "== check 7/9: release 1.2 equivalence of the placed netlist with its RTL"
 	$(MAKE) --no-print-directory rel12-placed-equiv
 	@echo "== check 8/9: release 1.2 early sign-off of the placed design"
-	$(SIGNOFF_TOOL) run $(R12_SIGNOFF_CONFIG) --early $(R12_PNR_DIR)/place.def
+	$(SIGNOFF_TOOL) run $(R12_SIGNOFF_CONFIG) --early $(R12_ROUTE_DIR)/place.def
 	@echo "== check 9/9: release 1.2 floorplan and spare cells of the placed design"
-	$(R12_FLOORPLAN_CHECK) $(R12_PNR_DIR)/place.def
-	$(R12_SPARE_CHECK) --def $(R12_PNR_DIR)/place.def
+	$(R12_FLOORPLAN_CHECK) $(R12_ROUTE_DIR)/place.def
+	$(R12_SPARE_CHECK) --def $(R12_ROUTE_DIR)/place.def
 	@echo "check: 9 passed, 0 failed"
 
 # Whole sign-off of release 1.0, then of the 1.1 ECO on its layout, then of release 1.2

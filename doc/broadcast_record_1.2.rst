@@ -4,10 +4,10 @@ Hoist-SYNC broadcast record
 This page is generated. Do not edit it by hand, but run the command again
 from the repository root::
 
-    python3 scripts/broadcast_record.py --def build/rel12/pnr/final.def --spef build/rel12/pnr/final.spef --output doc/broadcast_record_1.2.rst --origin 'the release 1.2 layout built at commit d4d6d64'
+    python3 scripts/broadcast_record.py --def build/rel12/pnr/final.def --spef build/rel12/pnr/final.spef --output doc/broadcast_record_1.2.rst --origin 'the release 1.2 layout built with its clock skew repair stage'
 
-It was produced from ``build/rel12/pnr/final.def``, written 2026-12-24 17:34 UTC,
-which is the release 1.2 layout built at commit d4d6d64.
+It was produced from ``build/rel12/pnr/final.def``, written 2026-12-24 19:00 UTC,
+which is the release 1.2 layout built with its clock skew repair stage.
 
 ``make ownchecks`` writes a fresh record under ``build/own`` and fails when its
 figures differ from those of the committed one.

@@ -232,6 +232,17 @@ aim and routing adds about 50 ps, so it aims at 80 ps. The routed tree then
 has 134.5 ps of skew, with 1.29 ns of mean insertion delay at the slow
 corner (*Hoist-SYNC runs*, clock tree record).
 
+Release 1.2 builds its tree with the same script, but its routed tree came
+out at 148 ps by the clock report and 153 ps by the sign-off's figure. The
+earliest flops were the correlator's ungated registers, 90 ps before the
+mean, and the latest the sample bank channels' registers. Release 1.2
+therefore has a clock skew repair stage after the routed repair. It times
+the extracted tree and puts a ``buf_1`` ahead of each leaf buffer of ``clk``
+whose flops arrive more than 50 ps before the mean, unless that would make
+them the latest of the tree, legalizes the new buffers alone, routes the
+changed nets and repairs timing again. It delays 30 leaves and leaves the
+tree at 136 ps (*Hoist-SYNC runs*, release 1.2 layout record).
+
 Scan
 ----
 
@@ -313,10 +324,11 @@ register within 170 um: centres from a farthest-point start, refined to the
 minimax centre of their registers in rotated coordinates, and then moved
 onto the register from which the farthest register of the same group is
 nearest, so that no anchor lies under an SRAM or in the notch. The count
-rises until the radius holds. On the placed registers of release 1.0, 40
-anchors reach 179 um and 44 reach 170 um, so release 1.2 has about 44
-groups: 12,100 um2, or 1.8% of the 683,773 um2 of scan-swapped standard
-cells, which raises the starting utilization from 46.0% to 46.6%.
+rises until the radius holds. On the placed registers of release 1.2
+(5,286 flops), 38 anchors reach 181 um and 43 reach 170 um, so release 1.2
+has 43 groups: 11,859 um2, or 1.7% of the 683,773 um2 of scan-swapped
+standard cells and 1.5% of the 765,243 um2 of the final layout. They raise
+the utilization of the L from 46.0% to 46.5% before placement.
 
 Each group is put as one block on the free legal sites nearest to its
 anchor, clear of SRAM halos, cut rows, other groups and the notch, and is

@@ -11,6 +11,7 @@ R12_PATCHES := $(sort $(wildcard rel12/patches/*.patch))
 R12_SYNTH_DIR := $(R12_DIR)/synth
 R12_NETLIST := $(R12_SYNTH_DIR)/$(TOP).v
 R12_PRE_DIR := $(R12_DIR)/pnr/pre
+R12_ROUTE_DIR := $(R12_DIR)/pnr/route
 R12_PNR_DIR := $(R12_DIR)/pnr
 R12_SIGNOFF_CONFIG := signoff/hoist_sync_rel12.toml
 R12_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(R12_DESIGN)"))["files"]))')
@@ -84,21 +85,22 @@ $(eval $(call r12_stage,$(R12_PRE_DIR),pins,rel12/pins.tcl,$(R12_PRE_DIR)/macros
 $(eval $(call r12_stage,$(R12_PRE_DIR),power_grid,flow/power_grid.tcl,$(R12_PRE_DIR)/pins.done))
 $(eval $(call r12_stage,$(R12_PRE_DIR),global_place,flow/global_place.tcl,$(R12_PRE_DIR)/power_grid.done))
 $(eval $(call r12_stage,$(R12_PRE_DIR),scan_stitch,flow/scan_stitch.tcl,$(R12_PRE_DIR)/global_place.done))
-$(eval $(call r12_stage,$(R12_PNR_DIR),spares,rel12/spares.tcl,$(R12_PRE_DIR)/scan_stitch.done scripts/spare_sites.py))
-$(eval $(call r12_stage,$(R12_PNR_DIR),place,rel12/place.tcl,$(R12_PNR_DIR)/spares.done flow/place.tcl))
-$(eval $(call r12_stage,$(R12_PNR_DIR),cts,flow/cts.tcl,$(R12_PNR_DIR)/place.done))
-$(eval $(call r12_stage,$(R12_PNR_DIR),shift_hold,flow/shift_hold.tcl,$(R12_PNR_DIR)/cts.done))
-$(eval $(call r12_stage,$(R12_PNR_DIR),global_route,flow/global_route.tcl,$(R12_PNR_DIR)/shift_hold.done))
-$(eval $(call r12_stage,$(R12_PNR_DIR),detailed_route,flow/detailed_route.tcl,$(R12_PNR_DIR)/global_route.done))
-$(eval $(call r12_stage,$(R12_PNR_DIR),eco,flow/eco.tcl,$(R12_PNR_DIR)/detailed_route.done))
-$(eval $(call r12_stage,$(R12_PNR_DIR),antennas,flow/antennas.tcl,$(R12_PNR_DIR)/eco.done))
+$(eval $(call r12_stage,$(R12_ROUTE_DIR),spares,rel12/spares.tcl,$(R12_PRE_DIR)/scan_stitch.done scripts/spare_sites.py))
+$(eval $(call r12_stage,$(R12_ROUTE_DIR),place,rel12/place.tcl,$(R12_ROUTE_DIR)/spares.done flow/place.tcl))
+$(eval $(call r12_stage,$(R12_ROUTE_DIR),cts,flow/cts.tcl,$(R12_ROUTE_DIR)/place.done))
+$(eval $(call r12_stage,$(R12_ROUTE_DIR),shift_hold,flow/shift_hold.tcl,$(R12_ROUTE_DIR)/cts.done))
+$(eval $(call r12_stage,$(R12_ROUTE_DIR),global_route,flow/global_route.tcl,$(R12_ROUTE_DIR)/shift_hold.done))
+$(eval $(call r12_stage,$(R12_ROUTE_DIR),detailed_route,flow/detailed_route.tcl,$(R12_ROUTE_DIR)/global_route.done))
+$(eval $(call r12_stage,$(R12_ROUTE_DIR),eco,flow/eco.tcl,$(R12_ROUTE_DIR)/detailed_route.done))
+$(eval $(call r12_stage,$(R12_PNR_DIR),clock_eco,rel12/clock_eco.tcl,$(R12_ROUTE_DIR)/eco.done))
+$(eval $(call r12_stage,$(R12_PNR_DIR),antennas,flow/antennas.tcl,$(R12_PNR_DIR)/clock_eco.done))
 $(eval $(call r12_stage,$(R12_PNR_DIR),fill,flow/fill.tcl,$(R12_PNR_DIR)/antennas.done))
 $(eval $(call r12_stage,$(R12_PNR_DIR),final,flow/final.tcl,$(R12_PNR_DIR)/fill.done))
 
-rel12-place: $(R12_PNR_DIR)/place.done
-	@echo "== release 1.2 placed: $(R12_PNR_DIR)/place.def"
+rel12-place: $(R12_ROUTE_DIR)/place.done
+	@echo "== release 1.2 placed: $(R12_ROUTE_DIR)/place.def"
 	@cat $(R12_PRE_DIR)/reports/floorplan.rpt
-	@cat $(R12_PNR_DIR)/reports/spares.rpt
+	@cat $(R12_ROUTE_DIR)/reports/spares.rpt
 
 rel12-route: $(R12_PNR_DIR)/final.done
 
@@ -130,9 +132,9 @@ rel12-spares-selftest:
 # Equivalence of the placed and the final netlist with the release 1.2 RTL
 rel12-placed-equiv: private SYNTH_DIR := $(R12_SYNTH_DIR)
 rel12-placed-equiv: private RTL_FILES := $(R12_RTL_FILES)
-rel12-placed-equiv: $(R12_PNR_DIR)/place.done
+rel12-placed-equiv: $(R12_ROUTE_DIR)/place.done
 	@echo "== equivalence of the release 1.2 placed netlist with its RTL"
-	$(call equiv_command,$(R12_DIR)/equiv/placed,$(R12_PNR_DIR)/place.v,1)
+	$(call equiv_command,$(R12_DIR)/equiv/placed,$(R12_ROUTE_DIR)/place.v,1)
 
 rel12-equiv: private SYNTH_DIR := $(R12_SYNTH_DIR)
 rel12-equiv: private RTL_FILES := $(R12_RTL_FILES)
@@ -150,7 +152,8 @@ own-spares:
 
 rel12-ownchecks:
 	@$(MAKE) --no-print-directory ownchecks OWN_STEPS="$(R12_OWN_STEPS)" OWN_DIR=$(R12_DIR)/own \
-		OWN_LAYOUT_DIR=$(R12_PNR_DIR) OWN_START_DEF=$(R12_PRE_DIR)/floorplan.def OWN_NETLIST=$(R12_NETLIST) \
+		OWN_LAYOUT_DIR=$(R12_PNR_DIR) OWN_START_DEF=$(R12_PRE_DIR)/floorplan.def \
+		OWN_PLACED_DEF=$(R12_ROUTE_DIR)/place.def OWN_NETLIST=$(R12_NETLIST) \
 		OWN_SOURCE_DIR=$(R12_SRC) OWN_MUTANTS_SOURCE=$(R12_SRC) OWN_BROADCAST_RECORD=doc/broadcast_record_1.2.rst
 
 # Four-state runs of the release 1.2 bench, with its own cell models

@@ -47,3 +47,12 @@ set spare_register_masters {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg
 # (instances u_regs.u_revision.g_bit[N].u_tie_hi and .u_tie_lo) are put side by
 # side and held there, and Metal2 is kept clear over the unused one.
 set revision_pattern {u_regs.u_revision.g_bit*}
+
+# Clock skew repair
+# After routing, each leaf of clk whose flops arrive earlier than the mean by
+# more than clock_eco_early gets a buffer ahead of it, unless that would make
+# its flops the latest of the tree. The plan's bound is 150 ps at the slow
+# corner (physical plan, Skew bound).
+set clock_eco_buffer sg13g2_buf_1
+set clock_eco_early 0.05
+set clock_eco_delay 0.09
