@@ -59,6 +59,25 @@ eco-views``, which writes them from the ECO database into
 ``build/eco/views``. The scan chains have 649 to 650 flops (four of each)
 and 91 on ``ring_clk``, six flops more than release 1.0.
 
+Release 1.2
+-----------
+
+Release 1.2 has the function of release 1.1 and changes nothing at the pins
+either. It is laid out again on all layers, with release 1.0's outline,
+pins, pin order, macros, grid and clock plan, which its sign-off's frozen
+check and ``make rel12-views`` hold against release 1.0. The ID register
+reads 0x48530102. Take its views from ``make rel12-views``, which writes
+them from its own database into ``build/rel12/views``. The scan chains have
+649 to 650 flops (three of 650) and 91 on ``ring_clk``.
+
+Release 1.2 holds 43 groups of spare cells and a revision byte on tie cells
+(*Hoist-SYNC physical plan*, Spare cells), so it is the base for metal-only
+changes. Such a change may touch Metal1 to Metal5 and Via1 to Via4 only.
+The base layers, contacts, TopVia1, TopMetal1 (the supply straps and pins)
+and TopMetal2 stay as they are, and so do the pins. A metal-only revision
+gives bits 7:0 of the ID the next free value (*Hoist-SYNC specification*,
+Identification), and its release notes say what it changes.
+
 Placement
 ---------
 
