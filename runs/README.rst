@@ -27,12 +27,14 @@ Date        Commit   Stage reached        WNS (ns)  TNS   Hold      Overflow  DR
 2026-12-24  6df706b  sign-off PASS, all   +0.778    0     +0.119    0.0%      0      748,538         2026-12-24-release-1.0.rst
 2026-12-24  40d9eda  release PASS, all    +0.778    0     +0.119    0.0%      0      748,538         2026-12-24-release-1.0.rst
 2026-12-24  e62bf99  bench, code change   -         -     -         -         -      -               2026-12-24-code-change-bench.rst
-2026-12-24  77f04a0  ECO 1.1 sign-off     +0.772    0     +0.119    -         0      749,600         2026-12-24-eco-1.1.rst
+2026-12-24  77f04a0  ECO 1.1 sign-off     +0.772    0     +0.119    0.0%      0      749,600         2026-12-24-eco-1.1.rst
 2026-12-24  0115754  1.1 mutant proofs    -         -     -         -         -      -               2026-12-24-mutant-survivors-1.1.rst
 2026-12-24  cd99fbb  bench, timed change  -         -     -         -         -      -               2026-12-24-code-change-bench.rst
 2026-12-24  cd99fbb  release PASS, 1.0    +0.778    0     +0.119    0.0%      0      748,538         2026-12-24-release-1.1.rst
-2026-12-24  cd99fbb  release PASS, 1.1    +0.772    0     +0.119    -         0      749,600         2026-12-24-release-1.1.rst
+2026-12-24  cd99fbb  release PASS, 1.1    +0.772    0     +0.119    0.0%      0      749,600         2026-12-24-release-1.1.rst
 2026-12-24  8879235  notch neighbour      -         -     -         -         0      -               2026-12-24-notch-neighbour.rst
+2026-12-24  d4d6d64  1.2 sign-off, first  +0.497    0     +0.114    0.1%      0      765,243         2026-12-24-release-1.2-layout.rst
+2026-12-24  087b0bd  1.2 sign-off PASS    +0.497    0     +0.104    0.1%      0      765,461         2026-12-24-release-1.2-layout.rst
 ==========  =======  ===================  ========  ====  ========  ========  =====  ==============  ================================
 
 The records of 049fbba to 17a5908 give no overflow. Their figures were read
@@ -40,7 +42,13 @@ later from the global routing log of a rebuild of each commit up to global
 routing, with 4 threads where the runs had 8. The rebuilds of 2280b2c and
 17a5908 gave the same figure as the logs of the 6df706b and 40d9eda runs,
 whose layout they share. The ECO routes its changed nets incrementally and
-reports no overflow figure, so its row has none.
+its log has no overflow figure. Its rows give that of ``make route-overflow``
+on the ECO's patched placement (``build/eco/pnr/patch.odb``), routed again
+with the flow's global routing settings after its wires were taken off:
+52 gcell edges over the adjusted capacity by 135 tracks, 0.0% of the die
+above 100% (release 1.0's own global route: 43 edges, 107 tracks, 0.0%).
+Release 1.2's rows give its own global route: 203 edges, 398 tracks, 0.1%
+of the die above 100%, at the west end of a sample bank channel.
 
 The sign-off figures of the last whole run are kept in ``signoff.csv``,
 which ``signoff run --record`` writes.
