@@ -49,7 +49,7 @@ ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_DESIGN := eco/design.json
 ECO_PATCHES := $(sort $(wildcard eco/patches/*.patch))
-ECO_SOURCES = $(shell find rtl tb model tests -type f ! -name '*.pyc' | LC_ALL=C sort)
+ECO_SOURCES = $(shell find rtl tb model tests -type f ! -name '*.pyc' | LC_ALL=C sort) scripts/gen_sincos_rom.py
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
 ECO_PNR_DIR := $(ECO_DIR)/pnr
@@ -173,6 +173,7 @@ check:
 	@echo "== check 9/9: release 1.2 floorplan and spare cells of the placed design"
 	$(R12_FLOORPLAN_CHECK) $(R12_ROUTE_DIR)/place.def
 	$(R12_SPARE_CHECK) --def $(R12_ROUTE_DIR)/place.def
+	$(MAKE) --no-print-directory rel12-spares-selftest SPARE_DEF=$(R12_ROUTE_DIR)/place.def
 	@echo "check: 9 passed, 0 failed"
 
 # Whole sign-off of release 1.0, then of the 1.1 ECO on its layout, then of release 1.2
@@ -238,6 +239,8 @@ $(ECO_DIR)/src.done: $(ECO_DIR)/src.stamp
 	@rm -rf $(ECO_SRC)
 	@mkdir -p $(ECO_SRC)
 	@cp -R rtl tb model tests $(ECO_SRC)/
+	@mkdir -p $(ECO_SRC)/scripts
+	@cp scripts/gen_sincos_rom.py $(ECO_SRC)/scripts/
 	@for patch in $(ECO_PATCHES); do \
 		echo "applying $$patch"; \
 		patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch \
