@@ -67,7 +67,10 @@ either. It is laid out again on all layers, with release 1.0's outline,
 pins, pin order, macros, grid and clock plan, which its sign-off's frozen
 check and ``make rel12-views`` hold against release 1.0. The ID register
 reads 0x48530102. Take its views from ``make rel12-views``, which writes
-them from its own database into ``build/rel12/views``. The scan chains have
+them from its own database into ``build/rel12/views``. The antenna figures
+that its abstract gives for each pin differ from release 1.0's, because
+they follow the wiring inside the block, so run your antenna check with the
+1.2 abstract. The scan chains have
 649 to 650 flops (three of 650) and 91 on ``ring_clk``.
 
 Release 1.2 holds 43 groups of spare cells and a revision byte on tie cells

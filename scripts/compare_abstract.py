@@ -35,6 +35,11 @@ def read_abstract(path):
     return match.group(1), header, pins, overlap
 
 
+def shape_lines(lines):
+    """A pin's direction, use and port shapes, without its antenna figures."""
+    return [line for line in lines if not line.startswith("ANTENNA")]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--released", required=True, help="abstract of the released layout")
@@ -45,6 +50,7 @@ def main():
     released = read_abstract(args.released)
     new = read_abstract(args.new)
     problems = []
+    antenna_changes = []
     if released[0] != new[0]:
         problems.append(f"macro {new[0]} is not {released[0]}")
     if released[1] != new[1]:
@@ -56,9 +62,14 @@ def main():
             problems.append(f"pin {name} is gone")
         elif name not in released[2]:
             problems.append(f"pin {name} is new")
-        elif released[2][name] != new[2][name]:
+        elif shape_lines(released[2][name]) != shape_lines(new[2][name]):
             problems.append(f"pin {name} differs")
+        elif released[2][name] != new[2][name]:
+            antenna_changes.append(name)
     print(f"{len(new[2])} pins, outline {' '.join(new[3])}")
+    if antenna_changes:
+        print(f"note: the antenna figures of {len(antenna_changes)} pins differ, such as {antenna_changes[0]}; "
+              "they follow the wires and gates inside the block, so the chip's antenna check must read this abstract")
     for problem in problems[:20]:
         print(f"  {problem}")
     if problems:
