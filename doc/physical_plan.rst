@@ -375,4 +375,11 @@ Checks
 the starting utilization, read from the floorplan stage's DEF, the placed
 utilization, the empty notch, pin edges, macro orientations, the chains
 (count, balance, coverage, clocks and ends) and the routing layers. It exits with 1 on any failure or on a missing input.
+``scripts/check_spares.py`` holds a placed or routed DEF of release 1.2 to
+the spare plan: every kind in every group, every spare input on a tie of its
+own group with at most four inputs on a tie, no loaded spare output, the
+largest distance from a register to a complete group against 200 um, and
+the two ties of each revision bit side by side with one of them loaded.
+``make check`` runs it on the placed layout with its self-test, and ``make
+signoff`` on the final layout.
 Signals are routed on Metal1 to Metal5 only.

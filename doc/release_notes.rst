@@ -1,6 +1,79 @@
 Hoist-SYNC release notes
 ========================
 
+Each release reads its own value in the ID register (*Hoist-SYNC
+specification*, Identification). A metal-only revision of release 1.2 takes
+the next free value and is listed here.
+
+==============  =======  ==================================================
+ID              Release  Change
+==============  =======  ==================================================
+``0x48530100``  1.0      first release
+``0x48530101``  1.1      code-change rule, as an ECO on the 1.0 layout
+``0x48530102``  1.2      1.1's function on all layers, with spare cells and
+                         the revision byte on tie cells
+==============  =======  ==================================================
+
+Release 1.2
+-----------
+
+Release 1.2 has the function of release 1.1 and is laid out again on all
+layers, with release 1.0's outline, floorplan, macros, pins, grid and clock
+plan. It holds 43 groups of spare cells, each a scan flop with reset and 14
+gates with their inputs on ties, within 200 um of every register, and the
+revision byte of the ID register sits on tie cells that a change in Via1
+and Metal2 can set. It is therefore the base for metal-only changes, which
+may touch Metal1 to Metal5 and Via1 to Via4 (*Hoist-SYNC integration
+notes*, Release 1.2). ID reads 0x48530102. Nothing changes at the pins, and
+the abstract equals release 1.0's in pins and outline.
+
+Its release run is ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+checkout of commit e97f4a1, which built and signed off all three releases
+in 82 minutes: SIGNOFF PASS with 31 checks for release 1.2 (frozen table
+and the record included), 31 for release 1.1 and 30 for release 1.0, each
+with its 19 recorded figures equal, and every project check and the
+four-state runs passing on all three layouts. Release 1.2 has setup
++0.497 ns, hold +0.104 ns, clock skew 0.133 ns at sign-off (0.136 ns by the
+clock report) and 32.35 mW. *Hoist-SYNC runs* has its layout record and
+the release run.
+
+Closed in this release
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Spare cells and a metal-programmable revision byte (*Hoist-SYNC physical
+  plan*, Spare cells). A project check of the layout counts every kind in
+  every group and measures the register distance (181.3 um of 200 um).
+- The estimator's state at a code change with ``est_enable`` at 0 is
+  checked against the model by the testbench run ``change_est_off``, which
+  fails when the estimator keeps its tracking state or its misses.
+- The routed-repair stage no longer calls the router's own repair command
+  from flow/. The call is in tools/, and the final DEFs of releases 1.0 and
+  1.1 stayed the same byte for byte.
+- The unit benches pass again on all three source trees. The datapath lint
+  had stopped on a simulation-only assertion in every release, and the
+  1.1 patch had left the profile accumulator's unit bench without its new
+  port.
+
+Open in this release
+~~~~~~~~~~~~~~~~~~~~
+
+- Setup slack at sign-off is +0.497 ns, 281 ps less than release 1.0's.
+  The worst path runs from the sample buffer's read register
+  ``row_data[146]`` into lag tree 4, whose adder has two ``xnor2_1`` gates
+  driving 61 and 63 fF of wire. The router times that path at +0.784 ns,
+  and the sign-off's maximum-RC extraction adds 0.29 ns to it. A routed
+  repair with a 0.3 ns setup margin changed nothing, because the router
+  sees the path above the margin. Hold is +0.104 ns, 15 ps less than
+  release 1.0's.
+- The groups hold no antenna diode. A long new wire of a metal fix that
+  breaks the antenna rule must be mended with a jumper.
+- A spare flop's clock and reset are on ties. A fix that uses one must tie
+  it into a leaf of the right gated domain that has room and keep the skew
+  bound (*Hoist-SYNC physical plan*, Spare cells).
+- The rule that the first swept period after a core reset is not a code
+  change still has no visible effect and is not tested. Mutant 105
+  survives, as in releases 1.0 and 1.1.
+
 Release 1.1
 -----------
 
@@ -28,15 +101,15 @@ Open in this release
   change does. The timed run ``change_strobe`` covers a CTRL write in the
   strobe's own cycle that changes the code, and a code change with
   ``est_enable`` at 0 for the profile; the estimator's state at such a
-  change shows in no sync word and is not checked.
+  change shows in no sync word and is not checked (release 1.2 checks it).
 - One CTRL write of a new code and a new ``int_len`` can give the new
   length to the last old-code period (*Hoist-SYNC specification*, Profile
   accumulator). The specification tells you to write them apart.
 - Mutant 105 survives, as in release 1.0. Survivors 6, 10, 14, 32 and 94
   are proved equal to the patched RTL by the project's proofs.
 - The routed-repair stage of release 1.0 calls the router's own repair
-  command from flow/, which the tools rule keeps in tools/. The release 1.0
-  flow is frozen, so it stays.
+  command from flow/, which the tools rule keeps in tools/ (moved in
+  release 1.2, with the same layouts).
 
 Release 1.0
 -----------

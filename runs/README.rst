@@ -35,6 +35,9 @@ Date        Commit   Stage reached        WNS (ns)  TNS   Hold      Overflow  DR
 2026-12-24  8879235  notch neighbour      -         -     -         -         0      -               2026-12-24-notch-neighbour.rst
 2026-12-24  d4d6d64  1.2 sign-off, first  +0.497    0     +0.114    0.1%      0      765,243         2026-12-24-release-1.2-layout.rst
 2026-12-24  087b0bd  1.2 sign-off PASS    +0.497    0     +0.104    0.1%      0      765,461         2026-12-24-release-1.2-layout.rst
+2026-12-24  e97f4a1  release PASS, 1.0    +0.778    0     +0.119    0.0%      0      748,538         2026-12-24-release-1.2.rst
+2026-12-24  e97f4a1  release PASS, 1.1    +0.772    0     +0.119    0.0%      0      749,600         2026-12-24-release-1.2.rst
+2026-12-24  e97f4a1  release PASS, 1.2    +0.497    0     +0.104    0.1%      0      765,461         2026-12-24-release-1.2.rst
 ==========  =======  ===================  ========  ====  ========  ========  =====  ==============  ================================
 
 The records of 049fbba to 17a5908 give no overflow. Their figures were read
