@@ -326,13 +326,16 @@ of the top-level testbench (``+test=NAME``).
      - A placement run with one functional flop unclocked fails the stage (run
        record of release 1.2)
    * - S7
-     - The spare flops were left without dont_touch on a note that the tree
-       builder stops on such a flop, which the router here does not do, so
-       nothing held them against a repair that rebuilds cells.
+     - The spare flops are left without dont_touch, on the note that a tree
+       builder stops on such a flop, while the router here built its tree
+       with one. Nothing but the flow's own behaviour keeps a repair from
+       rebuilding them.
      - Risk
-     - Every spare cell, flops included, is dont_touch. The flops are on no clock
-       net, so the tree builder never meets them.
-     - The spare check on the final layout counts every kind in every group
+     - The flops stay free, as planned, and the spare check counts every
+       kind in every group of the final layout. A layout with the flops
+       marked dont_touch as well gave the same placed and final DEF, byte
+       for byte.
+     - The spare check on the final layout (``make signoff``)
    * - S8
      - The plan said a 200 um wire adds well under 0.1 ns. Its own RC is a few
        ps, but its 35 fF costs a ``_1`` gate about 0.2 ns.

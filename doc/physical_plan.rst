@@ -333,10 +333,12 @@ the utilization of the L from 46.0% to 46.5% before placement.
 Each group is put as one block on the free legal sites nearest to its
 anchor, clear of SRAM halos, cut rows, other groups and the notch, and is
 held there (FIRM), so detailed placement moves other cells round it.
-Every spare cell and tie and every tie net is marked dont_touch, so repair
-and buffer removal leave them. The tree builder does not see the spare
-flops, because their clock is on a tie net, and they are inserted after
-the chains are stitched, so no chain takes them. The figures of the
+Every spare gate and tie and every tie net is marked dont_touch, so repair
+and buffer removal leave them. The spare flops are left free, because a
+tree builder may stop on a dont_touch flop. They survive because no stage
+removes a flop: their clock is on a tie net, which no tree reaches, and
+their output has no net, so repair has no path through them. They are
+inserted after the chains are stitched, so no chain takes them. The figures of the
 release 1.2 layout are in *Hoist-SYNC runs*, release 1.2 layout record.
 
 A fix that uses a spare flop connects its clock to a leaf of the clock tree

@@ -195,11 +195,16 @@ foreach anchor $anchors {
     }
   }
 
-  # Place the group as one block at its anchor and hold every cell
+  # Place the group as one block at its anchor and hold every cell there
+  # Gates and ties are dont_touch. The flop is left free for the tree builder,
+  # which stops on a dont_touch flop; it survives because its clock is a tie
+  # net that no tree reaches and its output has no net for repair to follow.
   set shift [place_block $group_cells $block_width [expr {$anchor_x * $dbu}] [expr {$anchor_y * $dbu}]]
   set largest_shift [expr {max($largest_shift, $shift)}]
   foreach inst $group_cells {
-    $inst setDoNotTouch 1
+    if {[[$inst getMaster] getName] ni $spare_register_masters} {
+      $inst setDoNotTouch 1
+    }
   }
 }
 puts [format "spare groups placed, the farthest %.1f um from its anchor" [expr {double($largest_shift) / $dbu}]]
