@@ -62,6 +62,9 @@ ECO_FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --start-def $(PNR_DIR)/
 # Release 1.2, a full-layer layout of the 1.1 function with spare cells
 -include rel12/layout.mk
 
+# Release 1.3, a metal-only revision of release 1.2
+-include rel13/layout.mk
+
 # Checks that need only the sources, coverage from RTL freeze on
 CHECK_GROUPS ?= lock,design,bench,mutants,coverage
 
@@ -77,7 +80,7 @@ help:
 	@echo "  sim-4state   run every testbench run in the four-state simulator"
 	@echo "  prove        run the formal proof of the read pipeline"
 	@echo "  check        the test command: sources, flow through global placement, equivalence, early sign-off"
-	@echo "  signoff      rebuild 1.0, the 1.1 ECO and 1.2 to GDS, run the whole sign-off and own checks of each"
+	@echo "  signoff      rebuild 1.0, the 1.1 ECO, 1.2 and the 1.3 metal revision to GDS, run the whole sign-off and own checks of each"
 	@echo "  views        write and check the hand-off views in $(VIEWS_DIR)"
 	@echo "  pin-table    write the pin table of the integration notes from the final layout"
 	@echo "  eco-src      copy the sources to $(ECO_SRC), patch them for release 1.1 and write its test cases"
@@ -86,6 +89,10 @@ help:
 	@echo "  rel12-place  lay out release 1.2 through placement, spare cells included"
 	@echo "  rel12-gds    lay out release 1.2 to the merged GDS"
 	@echo "  rel12-views  write the hand-off views of release 1.2 and hold its abstract to release 1.0's"
+	@echo "  rel13-src    copy the release 1.2 sources to $(R13_SRC) and patch them for release 1.3"
+	@echo "  rel13-gds    draw release 1.3 in metal on the release 1.2 layout, to the merged GDS"
+	@echo "  rel13-mask-list  list the masks that release 1.3 changes against release 1.2"
+	@echo "  rel13-views  write the hand-off views of release 1.3 and hold its abstract to release 1.0's"
 
 # Tools on the path
 tools-check:
@@ -150,33 +157,39 @@ endif
 
 # Test command
 check:
-	@echo "== check 1/9: $(CHECK_GROUPS) of release 1.0"
+	@echo "== check 1/11: $(CHECK_GROUPS) of release 1.0"
 	$(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG) --only $(CHECK_GROUPS)
-	@echo "== check 2/9: $(CHECK_GROUPS) of release 1.1, on the patched sources"
+	@echo "== check 2/11: $(CHECK_GROUPS) of release 1.1, on the patched sources"
 	$(MAKE) --no-print-directory eco-src
 	$(SIGNOFF_TOOL) run $(ECO_SIGNOFF_CONFIG) --only $(CHECK_GROUPS)
-	@echo "== check 3/9: $(CHECK_GROUPS) of release 1.2, on its sources"
+	@echo "== check 3/11: $(CHECK_GROUPS) of release 1.2, on its sources"
 	$(MAKE) --no-print-directory rel12-src
 	$(SIGNOFF_TOOL) run $(R12_SIGNOFF_CONFIG) --only $(CHECK_GROUPS)
-	@echo "== check 4/9: release 1.0 flow through placement"
+	@echo "== check 4/11: release 1.0 flow through placement"
 	$(MAKE) --no-print-directory place
-	@echo "== check 5/9: release 1.0 equivalence of the placed netlist, early sign-off and floorplan"
+	@echo "== check 5/11: release 1.0 equivalence of the placed netlist, early sign-off and floorplan"
 	$(call equiv_command,$(BUILD)/equiv/placed,$(PNR_PLACED_NETLIST),1)
 	$(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG) --early $(PNR_PLACED_DEF)
 	$(FLOORPLAN_CHECK)
-	@echo "== check 6/9: release 1.2 flow through placement, with the spare cells"
+	@echo "== check 6/11: release 1.2 flow through placement, with the spare cells"
 	$(MAKE) --no-print-directory rel12-place
-	@echo "== check 7/9: release 1.2 equivalence of the placed netlist with its RTL"
+	@echo "== check 7/11: release 1.2 equivalence of the placed netlist with its RTL"
 	$(MAKE) --no-print-directory rel12-placed-equiv
-	@echo "== check 8/9: release 1.2 early sign-off of the placed design"
+	@echo "== check 8/11: release 1.2 early sign-off of the placed design"
 	$(SIGNOFF_TOOL) run $(R12_SIGNOFF_CONFIG) --early $(R12_ROUTE_DIR)/place.def
-	@echo "== check 9/9: release 1.2 floorplan and spare cells of the placed design"
+	@echo "== check 9/11: release 1.2 floorplan and spare cells of the placed design"
 	$(R12_FLOORPLAN_CHECK) $(R12_ROUTE_DIR)/place.def
 	$(R12_SPARE_CHECK) --def $(R12_ROUTE_DIR)/place.def
 	$(MAKE) --no-print-directory rel12-spares-selftest SPARE_DEF=$(R12_ROUTE_DIR)/place.def
-	@echo "check: 9 passed, 0 failed"
+	@echo "== check 10/11: lock, design and bench of release 1.3, on its sources"
+	$(MAKE) --no-print-directory rel13-src
+	$(SIGNOFF_TOOL) run $(R13_SIGNOFF_CONFIG) --only lock,design,bench
+	@echo "== check 11/11: mask list of a metal-only revision against spoiled layouts"
+	$(MAKE) --no-print-directory rel13-mask-list-selftest
+	@echo "check: 11 passed, 0 failed"
 
-# Whole sign-off of release 1.0, then of the 1.1 ECO on its layout, then of release 1.2
+# Whole sign-off of release 1.0, then of the 1.1 ECO on its layout, then of release 1.2 and of
+# its metal-only revision 1.3
 # Each configuration has its own name, so each run keeps its own folder in build/signoff.
 signoff:
 	@echo "== layout to GDS"
@@ -226,6 +239,24 @@ signoff:
 	$(MAKE) --no-print-directory rel12-ownchecks
 	@echo "== release 1.2: four-state testbench runs"
 	$(MAKE) --no-print-directory rel12-sim-4state
+	@echo "== release 1.3: sources"
+	$(MAKE) --no-print-directory rel13-src
+	@echo "== release 1.3: metal-only revision of the release 1.2 layout, to GDS"
+	$(MAKE) --no-print-directory rel13-gds
+	@echo "== release 1.3: supply feed points of the layout against the committed ones"
+	python3 scripts/write_feeds.py --results $(R13_PNR_DIR) --check
+	@echo "== release 1.3: equivalence of the final netlist with its RTL"
+	$(MAKE) --no-print-directory rel13-equiv
+	@echo "== release 1.3: mask list against release 1.2"
+	$(MAKE) --no-print-directory rel13-mask-list
+	@echo "== release 1.3: sign-off"
+	$(SIGNOFF_TOOL) run $(R13_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+	@echo "== release 1.3: floorplan check"
+	$(R12_FLOORPLAN_CHECK) $(R13_PNR_DIR)/final.def
+	@echo "== release 1.3: project checks, used spares included"
+	$(MAKE) --no-print-directory rel13-ownchecks
+	@echo "== release 1.3: four-state testbench runs"
+	$(MAKE) --no-print-directory rel13-sim-4state
 
 # Patched sources of release 1.1
 # The copy also gets a design.json with paths inside it, so that scripts which
