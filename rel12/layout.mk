@@ -16,7 +16,7 @@ R12_PNR_DIR := $(R12_DIR)/pnr
 R12_SIGNOFF_CONFIG := signoff/hoist_sync_rel12.toml
 R12_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(R12_DESIGN)"))["files"]))')
 R12_STAGE_INPUTS := flow/settings.tcl flow/common.tcl rel12/settings.tcl $(FUNC_SDC) $(PNR_SHIFT_SDC) tools/rel12.mk tools/routed_repair.tcl
-R12_SPARE_CHECK = python3 scripts/check_spares.py --settings rel12/settings.tcl
+R12_SPARE_CHECK = python3 scripts/check_spares.py --settings rel12/settings.tcl --revision 0x02
 R12_FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --start-def $(R12_PRE_DIR)/floorplan.def \
 	--settings flow/settings.tcl --self-test --def
 

@@ -227,6 +227,11 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
     parser.add_argument("--lef", action="append", default=[],
                         help="LEF views; default the standard cells of the platform and the SRAMs of the PDK")
+    parser.add_argument("--revision", required=True, type=lambda value: int(value, 0),
+                        help="revision byte that the ties must give, such as 0x02")
+    parser.add_argument("--used", action="store_true",
+                        help="a metal-only revision: spares joined to the design are listed and checked as used, "
+                             "and the distance to the complete groups left is reported, not held")
     args = parser.parse_args()
     try:
         return check(args)
@@ -251,7 +256,7 @@ def check(args):
         raise InputError("no standard-cell LEF; set FLOW_HOME or give --lef")
     print(f"reading {args.settings}")
     plan = spare_settings(read_settings(args.settings), args.settings)
-    print(f"  {len(plan['kinds'])} kinds, {sum(plan['kinds'].values())} cells a group, "
+    print(f"  {len(plan['kinds'])} kinds, {sum(plan['kinds'].values())} gates a group (ties not counted), "
           f"at most {plan['fanout']} inputs a tie, bound {plan['bound']:.1f} um")
     print(f"reading {len(lef_files)} LEF files")
     masters = read_lef(lef_files)
@@ -343,14 +348,20 @@ def check(args):
             faults.add("kinds", f"group {group:02d} holds {', '.join(wrong + unplanned)}")
         if not any(held.get(master, 0) < count for master, count in plan["kinds"].items()):
             complete.append(group)
-    print(f"checked the kinds of {len(groups)} groups, {len(complete)} complete")
+    print(f"checked the kinds of {len(groups)} groups")
 
-    # Spare inputs on their own group's ties
+    # Spare inputs on their own group's ties, outputs open
+    # In a metal-only revision a spare that drives a load or reads a design net
+    # is used: it must then drive something and have no open input.
     tie_masters = {plan["tie_low"], plan["tie_high"]}
     inputs_checked = 0
+    used = {}
     for group, members in sorted(groups.items()):
         for name in members["cells"]:
             master = masters[components[name]["master"]]
+            problems = []
+            driving = False
+            open_inputs = []
             for pin, view in sorted(master["pins"].items()):
                 if view["use"] not in ("SIGNAL", "CLOCK"):
                     continue
@@ -358,23 +369,39 @@ def check(args):
                 if view["direction"] == "OUTPUT":
                     if net is not None and loads(net, (name, pin)):
                         count = len(loads(net, (name, pin)))
-                        faults.add("outputs", f"{name} {pin} drives net {unescape(net)} with {count} loads")
+                        problems.append(("outputs", f"{name} {pin} drives net {unescape(net)} with {count} loads"))
+                        driving = True
                     continue
                 inputs_checked += 1
                 wanted = plan["tie_high"] if pin in plan["high_pins"] else plan["tie_low"]
                 drivers = [connection for connection in nets.get(net, []) if direction(*connection) == "OUTPUT"]
-                if net is None:
-                    faults.add("inputs", f"{name} {pin} has no net")
+                ports = [connection for connection in nets.get(net, []) if connection[0] == "PIN"]
+                if net is None or not (drivers or ports):
+                    open_inputs.append(pin)
+                    problems.append(("inputs", f"{name} {pin} has no net" if net is None else
+                                     f"{name} {pin} is on net {unescape(net)}, which nothing drives"))
                 elif len(drivers) != 1 or drivers[0][0] == "PIN" or group_of(drivers[0][0]) != group \
                         or components[drivers[0][0]]["master"] not in tie_masters:
-                    ports = [connection for connection in nets[net] if connection[0] == "PIN"]
                     found = drivers or ports
-                    source = " ".join(unescape(word) for word in found[0]) if found else "nothing"
-                    faults.add("inputs", f"{name} {pin} is on net {unescape(net)}, driven by {source}, "
-                                         f"not a tie of group {group:02d}")
+                    source = " ".join(unescape(word) for word in found[0])
+                    problems.append(("inputs", f"{name} {pin} is on net {unescape(net)}, driven by {source}, "
+                                               f"not a tie of group {group:02d}"))
                 elif components[drivers[0][0]]["master"] != wanted:
-                    faults.add("inputs", f"{name} {pin} is on {drivers[0][0]}, not on a {wanted}")
-    print(f"checked {inputs_checked} spare inputs")
+                    problems.append(("inputs", f"{name} {pin} is on {drivers[0][0]}, not on a {wanted}"))
+            if args.used and problems:
+                used.setdefault(group, []).append(name)
+                for pin in open_inputs:
+                    faults.add("used", f"{name} is used and its input {pin} is open")
+                if not driving:
+                    faults.add("used", f"{name} reads the design and drives nothing")
+                continue
+            for category, detail in problems:
+                faults.add(category, detail)
+    complete = [group for group in complete if group not in used]
+    print(f"checked {inputs_checked} spare inputs, {sum(len(names) for names in used.values())} spares used "
+          f"in {len(used)} groups, {len(complete)} groups complete")
+    for group, names in sorted(used.items()):
+        print(f"  group {group:02d} gave {', '.join(name[len(prefix):] for name in names)}")
 
     # Ties drive only their own group, within the fanout
     tie_loads = []
@@ -429,12 +456,17 @@ def check(args):
         if nearest[0] > plan["bound"]:
             over += 1
             label = f" {nearest[1]:02d}" if nearest[1] is not None else ""
-            faults.add("distance", f"register {unescape(name)} is {nearest[0]:.1f} um from the farthest cell "
-                                   f"of its nearest complete group{label}")
+            detail = (f"register {unescape(name)} is {nearest[0]:.1f} um from the farthest cell "
+                      f"of its nearest complete group{label}")
+            if args.used:
+                if over <= SHOWN:
+                    print(f"  over the bound: {detail}")
+            else:
+                faults.add("distance", detail)
         if nearest[0] > worst[0]:
             worst = (nearest[0], name, nearest[1])
     print(f"measured {len(registers)} registers against {len(complete)} complete groups, {over} over "
-          f"{plan['bound']:.1f} um")
+          f"{plan['bound']:.1f} um" + (" (reported, not held, once spares are used)" if args.used else ""))
 
     # Revision ties
     revision = tcl_match(plan["revision"])
@@ -455,7 +487,7 @@ def check(args):
             lacking = [f"tie-{level}" for key, level in (("hi", "high"), ("lo", "low")) if key not in ties]
             faults.add("revision", f"bit {bit} has no {' and no '.join(lacking)} cell")
             continue
-        used = []
+        loaded = []
         for level, name in sorted(ties.items()):
             if components[name]["location"] is None:
                 raise InputError(f"revision tie {unescape(name)} is not placed")
@@ -463,9 +495,13 @@ def check(args):
                        if view["direction"] == "OUTPUT"]
             net = pin_net.get((name, outputs[0])) if outputs else None
             if net and loads(net, (name, outputs[0])):
-                used.append(level)
-        if len(used) != 1:
-            faults.add("revision", f"bit {bit} has {len(used)} loaded ties, not one")
+                loaded.append(level)
+        wanted = "hi" if args.revision >> bit & 1 else "lo"
+        if len(loaded) != 1:
+            faults.add("revision", f"bit {bit} has {len(loaded)} loaded ties, not one")
+        elif loaded[0] != wanted:
+            faults.add("revision", f"bit {bit} is on its tie-{'high' if loaded[0] == 'hi' else 'low'} cell, "
+                                   f"and the revision byte {args.revision:#04x} wants {args.revision >> bit & 1}")
         left, right = sorted((ties["hi"], ties["lo"]), key=lambda name: components[name]["location"][0])
         (left_x, left_y), (right_x, right_y) = components[left]["location"], components[right]["location"]
         gap = right_x - left_x - size(left)[0]
@@ -480,7 +516,8 @@ def check(args):
     extra_bits = sorted(set(bits) - set(range(REVISION_BITS)))
     if extra_bits:
         faults.add("revision", f"bits {extra_bits} beyond the byte")
-    print(f"checked {len(bits)} revision bits, {side_by_side} with their ties side by side")
+    print(f"checked {len(bits)} revision bits against {args.revision:#04x}, {side_by_side} with their ties "
+          f"side by side")
 
     # Area of the spares against the standard cells
     spare_area = 0.0
@@ -502,7 +539,7 @@ def check(args):
 
     # Figures
     print("figures")
-    print(f"  {'groups':<34} {len(groups)} ({len(complete)} complete)")
+    print(f"  {'groups':<34} {len(groups)} ({len(complete)} complete, {len(used)} gave cells)")
     totals = {}
     for members in groups.values():
         for name in members["cells"] + members["ties"]:
@@ -510,7 +547,9 @@ def check(args):
             totals[kind] = totals.get(kind, 0) + 1
     for kind, count in sorted(totals.items(), key=lambda item: (item[0] in tie_kinds, item[0])):
         planned = plan["kinds"].get("sg13g2_" + kind)
-        print(f"  {kind:<34} {count}" + (f" ({planned} a group)" if planned else ""))
+        taken = sum(1 for names in used.values() for name in names if components[name]["master"] == "sg13g2_" + kind)
+        print(f"  {kind:<34} {count}" + (f" ({planned} a group)" if planned else "")
+              + (f", {taken} used" if taken else ""))
     print(f"  {'spare area (um2)':<34} {spare_area:.1f}")
     print(f"  {'standard-cell area (um2)':<34} {cell_area:.1f}, leaving out "
           + ", ".join(f"{count} {label}" for label, count in left_out.items()))
@@ -527,8 +566,9 @@ def check(args):
     if faults.count():
         print(f"spares: FAIL {faults.count()} faults ({', '.join(faults.found)}) in {args.def_file}")
         return 1
-    print(f"spares: PASS {len(groups)} groups, registers within {worst[0]:.1f} um, "
-          f"{side_by_side} revision bits side by side in {args.def_file}")
+    print(f"spares: PASS {len(groups)} groups ({len(complete)} complete), registers within {worst[0]:.1f} um "
+          f"of a complete group, revision {args.revision:#04x}, {side_by_side} revision bits side by side "
+          f"in {args.def_file}")
     return 0
 
 

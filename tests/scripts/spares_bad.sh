@@ -6,7 +6,10 @@ cd "$(dirname "$0")/../.."
 
 layout=${1:-build/rel12/pnr/final.def}
 settings=${2:-rel12/settings.tcl}
-work=build/rel12/own_spares/bad_spares
+revision=${3:-0x02}
+mode=${4:-}
+work=$(dirname "$layout")/own_spares/bad_spares
+check=(python3 scripts/check_spares.py --settings "$settings" --revision "$revision" $mode)
 mkdir -p "$work"
 [ -f "$layout" ] || { echo "FAIL spare check: no layout $layout, run make rel12-route first"; exit 1; }
 copies=$(mktemp -d)
@@ -14,7 +17,7 @@ trap 'rm -rf "$copies"' EXIT
 
 # The check must pass on the layout itself
 echo "checking the unmodified $layout"
-python3 scripts/check_spares.py --settings "$settings" --def "$layout" > "$work/unmodified.log" 2>&1
+"${check[@]}" --def "$layout" > "$work/unmodified.log" 2>&1
 status=$?
 tail -n 1 "$work/unmodified.log"
 failed=0
@@ -24,13 +27,16 @@ if [ $status -ne 0 ] || ! tail -n 1 "$work/unmodified.log" | grep -q '^spares: P
   failed=$((failed + 1))
 fi
 
-# Spoil four copies: a kind taken out, an input moved, a register moved away, a revision tie moved
+# Spoil copies: a kind taken out, an input moved, a register moved away, a revision tie moved, and in a
+# revision with used spares an input of a used spare left open. A revision reports the register distance
+# and does not hold it, so the far register is left out there.
 echo "writing spoiled copies in $copies"
-python3 - "$layout" "$settings" "$copies" > "$work/expected.txt" <<'PY'
+python3 - "$layout" "$settings" "$copies" "$mode" > "$work/expected.txt" <<'PY'
 import re
 import sys
 
-source, settings, folder = sys.argv[1:]
+source, settings, folder, mode = sys.argv[1:]
+revision = mode == "--used"
 lines = open(source).read().split("\n")
 bound = float(re.search(r"^set spare_bound (\S+)", open(settings).read(), re.M).group(1))
 component = re.compile(r"^\s*- (\S+) (\S+) \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+) ;$")
@@ -83,7 +89,10 @@ changed[tie_line] = changed[tie_line].replace(moved.group(0), "", 1)
 words = changed[design_line].split(" ( ", 1)
 changed[design_line] = f"{words[0]} ( {moved.group(1)} {moved.group(2)} ) ( {words[1]}"
 write("input_moved", changed)
-print(f"input_moved FAIL inputs: {moved.group(1)} {moved.group(2)} is on net")
+if revision:
+    print(f"input_moved FAIL used: {moved.group(1)} reads the design and drives nothing")
+else:
+    print(f"input_moved FAIL inputs: {moved.group(1)} {moved.group(2)} is on net")
 
 # Move a register to the die corner farthest from every group
 die = re.search(r"^DIEAREA (.*) ;", "\n".join(lines[:50]), re.M).group(1)
@@ -105,8 +114,9 @@ register = next(name for name in sorted(places)
 changed = lines[:]
 index = places[register][0]
 changed[index] = re.sub(r"\( -?\d+ -?\d+ \)", f"( {corner[0]} {corner[1]} )", changed[index], count=1)
-write("register_far", changed)
-print(f"register_far FAIL distance: register {register.replace(chr(92), '')} is")
+if not revision:
+    write("register_far", changed)
+    print(f"register_far FAIL distance: register {register.replace(chr(92), '')} is")
 sys.stderr.write(f"register {register} moved to ({corner[0] / units:.2f}, {corner[1] / units:.2f}) um, "
                  f"{reach[corner]:.0f} um from the nearest group\n")
 
@@ -119,8 +129,27 @@ index, _, x, y = places[tie]
 changed[index] = re.sub(r"\( -?\d+ -?\d+ \)", f"( {x} {y + round(10 * 3.78 * units)} )", changed[index], count=1)
 write("revision_apart", changed)
 print("revision_apart FAIL revision: bit 0 ")
+
+# Leave one input of a used spare open
+if revision:
+    used_pin = None
+    for index in range(nets_start, len(lines)):
+        if re.match(r"^\s*- (?!spare_)", lines[index]):
+            found = re.search(r" \( (spare_g\d+_(?!tie)\S+) (A|B|A1|A2|B1|B2|S|A0) \)", lines[index])
+            if found:
+                used_pin = (index, found)
+                break
+    if used_pin is None:
+        fail("no used spare input on a design net")
+    changed = lines[:]
+    index, found = used_pin
+    changed[index] = changed[index].replace(found.group(0), "", 1)
+    write("used_open", changed)
+    print(f"used_open FAIL used: {found.group(1)} is used and its input {found.group(2)} is open")
 PY
-if [ $? -ne 0 ] || [ "$(wc -l < "$work/expected.txt")" -ne 4 ]; then
+status=$?
+expected_count=4
+if [ $status -ne 0 ] || [ "$(wc -l < "$work/expected.txt")" -ne "$expected_count" ]; then
   echo "FAIL spare check: the spoiled copies could not be written"
   exit 1
 fi
@@ -128,7 +157,7 @@ fi
 # The check must fail on each copy, for the reason spoiled
 while read -r copy expected; do
   echo "checking $copy"
-  python3 scripts/check_spares.py --settings "$settings" --def "$copies/$copy.def" > "$work/$copy.log" 2>&1
+  "${check[@]}" --def "$copies/$copy.def" > "$work/$copy.log" 2>&1
   status=$?
   grep -F -m 1 "$expected" "$work/$copy.log"
   tail -n 1 "$work/$copy.log"
@@ -139,9 +168,22 @@ while read -r copy expected; do
   fi
 done < "$work/expected.txt"
 
+# The check must fail with any other revision byte
+wrong=$(printf '0x%02x' $(( revision ^ 1 )))
+echo "checking the unmodified layout against revision $wrong"
+"${check[@]/$revision/$wrong}" --def "$layout" > "$work/revision_wrong.log" 2>&1
+status=$?
+grep -m 1 '^FAIL revision' "$work/revision_wrong.log"
+tail -n 1 "$work/revision_wrong.log"
+if [ $status -eq 0 ] || ! grep -q '^FAIL revision: bit 0 is on its' "$work/revision_wrong.log"; then
+  echo "the check did not fail on revision $wrong (exit $status)"
+  failed=$((failed + 1))
+fi
+
+runs=$(( $(wc -l < "$work/expected.txt") + 2 ))
 if [ $failed -eq 0 ]; then
-  echo "PASS spare check: it passed the layout and failed each of 4 spoiled copies as it must"
+  echo "PASS spare check: it passed the layout and failed each of $(( runs - 1 )) spoiled inputs as it must"
   exit 0
 fi
-echo "FAIL spare check: $failed of 5 runs went the wrong way"
+echo "FAIL spare check: $failed of $runs runs went the wrong way"
 exit 1
