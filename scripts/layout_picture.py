@@ -15,6 +15,7 @@ COLORS = {
     "blue": (0x1f5fff, 0x1f5fff),
     "red": (0xff2020, 0xa00000),
     "green": (0x10b040, 0x006020),
+    "orange": (0xff9000, 0xc06000),
 }
 
 
@@ -27,9 +28,11 @@ def kit_masters():
     return read_lef(lef_files)
 
 
-def draw(def_file, design, masters, fillers, marks, out, width, top_name):
+def draw(def_file, design, masters, fillers, marks, out, width, top_name, shapes=(), window=None):
     """Draw the design's cells and macros, then a marker of size mark_um at each
-    marked cell; marks is a list of (design, names, color, mark_um)."""
+    marked cell; marks is a list of (design, names, color, mark_um). shapes adds
+    (color, DBox) pairs, and window is a DBox that the picture shows in place of
+    the whole die."""
     view = pya.LayoutView()
     index = view.create_layout(False)
     layout = view.cellview(index).layout()
@@ -63,6 +66,9 @@ def draw(def_file, design, masters, fillers, marks, out, width, top_name):
             y = component["location"][1] / units + h / 2
             top.shapes(layers[color]).insert(pya.DBox(x - size / 2, y - size / 2, x + size / 2, y + size / 2))
 
+    for color, box in shapes:
+        top.shapes(layers[color]).insert(box)
+
     view.select_cell(top.cell_index(), index)
     view.add_missing_layers()
     view.max_hier()
@@ -79,6 +85,9 @@ def draw(def_file, design, masters, fillers, marks, out, width, top_name):
         view.set_config(key, value)
     view.zoom_fit()
     box = top.dbbox()
+    if window is not None:
+        view.zoom_box(window)
+        box = window
     height = int(round(width * box.height() / box.width()))
     view.save_image(out, width, height)
     return cells, height
