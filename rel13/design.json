@@ -64,11 +64,11 @@
     "plusargs": [
       "+test=workload +cases=build/rel13/src/tests/cases",
       "+test=integrate64 +cases=build/rel13/src/tests/cases",
-      "+test=track,change_mid +cases=build/rel13/src/tests/cases",
+      "+test=track,change_mid,miss_hold +cases=build/rel13/src/tests/cases",
       "+test=zero,int_len_latch,change_strobe,change_est_off +cases=build/rel13/src/tests/cases",
       "+test=edge,change_last,change_back +cases=build/rel13/src/tests/cases",
       "+test=periods,change_overrun +cases=build/rel13/src/tests/cases",
-      "+test=overrun,change_single +cases=build/rel13/src/tests/cases",
+      "+test=overrun,change_single,miss_disable +cases=build/rel13/src/tests/cases",
       "+test=ring,change_page +cases=build/rel13/src/tests/cases",
       "+test=reset_core +cases=build/rel13/src/tests/cases",
       "+test=reset_ring +cases=build/rel13/src/tests/cases",

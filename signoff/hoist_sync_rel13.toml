@@ -76,10 +76,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# Only the 19 nets whose connections change are routed again.
+# Only the 18 nets whose connections change are routed again (one of them,
+# the revision tie's open net, has no wire).
 [[goal]]
 figure = "nets_rerouted"
-max = 19
+max = 18
 
 # Slack within 10 ps of release 1.2's sign-off (+0.497 ns setup, +0.104 ns hold),
 # and the clock tree's skew that of release 1.2 (0.133 ns).
