@@ -10,7 +10,10 @@ The code-change rule of release 1.1 was given, with the specification, to a
 reviewer who had no part in it before the patch was written, and its cases
 are C1 to C6. The spare cells and revision byte of release 1.2 were given,
 with the specification and the physical plan, to another such reviewer
-before the layout stage was finished, and its cases are S1 to S12.
+before the layout stage was finished, and its cases are S1 to S12. The
+metal-only change of release 1.3, with the specification and the spare plan,
+went to a fresh reviewer before its patch and stage were written, and its
+cases are M1 to M13.
 Each row gives the failing case as found, its severity, the fix now in the
 specification or the flow, and the test or run that covers it. Run names are those
 of the top-level testbench (``+test=NAME``).
@@ -374,3 +377,119 @@ of the top-level testbench (``+test=NAME``).
      - Minor
      - Both are defined in rel12/layout.mk.
      - ``make check`` and ``make signoff``
+   * - M1
+     - Bit 2 of the miss limit resets to 1 (the limit resets to 4), so its
+       register resets to 0 and holds the complement. With bit 2 taken from
+       its Q, limit 4 would never end tracking and limit 0 would still end it
+       at the first miss: 61 of the 16,384 input cases of the patched cone
+       disagree with the 1.3 rule.
+     - Blocks the fix
+     - The patch takes bit 2 through the group's second inverter. The stage
+       takes a register's Q for a bit only where the register's name marks
+       its reset value as 0, and stops otherwise.
+     - Equivalence of the 1.3 final netlist with the 1.3 RTL (the project's
+       and the sign-off's), and the bench runs with limits 0 and 4
+   * - M2
+     - Once group 23 gives cells it is no longer complete, and 120 registers
+       lie over 200 um from a complete group (the farthest 270 um). No group
+       can be used without breaking the bound.
+     - Plan
+     - The 200 um rule holds release 1.2's spare plan. From release 1.3 on
+       the spare check reports the distance to the complete groups that
+       remain and does not hold it (physical plan, Spares left).
+     - The spare check of the 1.3 layout, which reports 42 complete groups
+       and 270.0 um
+   * - M3
+     - The spare check fails any spare that drives a load or reads a design
+       net, so make signoff would fail on 1.3, and it counts a group from
+       which cells were taken as complete.
+     - Blocks sign-off
+     - With ``--used`` the check lists used spares, fails one with an open
+       input or no load, and counts only untouched groups as complete. Idle
+       ties are reported.
+     - ``own-spares-used`` and its self-test (a used spare with an open
+       input fails)
+   * - M4
+     - Four of the five limit nets have Metal4 and Via3 in their wiring, so
+       routing them anew in Metal1 to Metal3 would change held layers. The
+       router did so when the nets were bounded to Metal2-Metal3, and routed
+       their branches through Metal4 when left free.
+     - Breaks the mask rule
+     - A net that only gains a pin keeps its wiring whole, held, and is
+       joined by a branch from its driver, which is routed in Metal2-Metal3.
+     - The stage's wiring check (new shapes only in the patch layers), the
+       frozen check of the sign-off (Via3 up held) and the mask list
+   * - M5
+     - A branch tapped on a piece of the net that reaches the driver only
+       through Metal4 could break the antenna rule at Metal2 or Metal3,
+       where no jumper through a held layer can mend it.
+     - Antenna
+     - Each branch starts at the driver's pin, so it reaches diffusion
+       through Metal1 to Metal3 alone. Violations are repaired by jumpers
+       only.
+     - The stage's antenna check of the routed nets, the final stage's check
+       of the whole layout and the sign-off's antenna check
+   * - M6
+     - The tie nets of group 23 run Metal2 over the pins that the fix uses;
+       cutting only their Via1 would short a tie-low onto a design net.
+     - Breaks the fix
+     - The four tie nets that lose a pin are routed anew as whole nets, and
+       ``spare_g23_lo_3``, which loses all its loads, keeps no wire.
+     - The sign-off's routing and LVS checks, and the spare check of the
+       spares left on those ties
+   * - M7
+     - The Metal2 keep-out covers the tie-high cell of bit 0, so the move
+       cannot be drawn, and afterwards the unused tie-low would lie under
+       wire.
+     - Blocks the revision byte
+     - The stage moves the keep-out from the newly used cell to the newly
+       unused one before routing, and the splice carries the blockages.
+     - The stage's router check (no violation on the routed nets) and the
+       spare check (ties side by side, bit 0 on its tie-high cell)
+   * - M8
+     - The spare check never looked at which tie a bit uses, so a bit left
+       on the wrong tie passes.
+     - Test gap
+     - The check takes the revision byte and fails a bit on the other tie.
+     - Its self-test runs the check with the wrong byte, which fails
+   * - M9
+     - Special wiring has no end extensions or relative patches, and the
+       clock nets' wider spacing would not hold against new wires.
+     - Layout
+     - The held shapes are taken from the wire's own shapes, with their
+       extensions and patches, and clock nets get their extra spacing as a
+       halo. Held nets are never written back: the splice keeps their
+       release 1.2 text.
+     - The splice's checks (held entries equal, connections equal) and the
+       sign-off's DRC of the merged GDS
+   * - M10
+     - New vias and wires next to held ones can break cut spacing or
+       end-of-line rules that the router's own check does not see.
+     - Layout
+     - The merged GDS goes through the kit's DRC deck in the sign-off.
+     - The sign-off's DRC
+   * - M11
+     - The 1.2 model, unit bench and cases take a limit of 0 as 1 and
+       expect ID 0x48530102, and one run uses limit 0 to test a drop.
+     - Blocks sign-off
+     - rel13/patches change the model, the unit bench and the cases; the
+       run that tested a drop with limit 0 uses limit 1.
+     - The bench, gate simulation and mutants of ``hoist_sync-rel13``
+   * - M12
+     - A LOOP write between a period's start and its end was not defined,
+       and the model refused it.
+     - Wrong text
+     - The specification says in which cycle the limit is read,
+       the interface gives the case of a write in the deciding cycle, and the
+       model takes a write of the limit during a period.
+     - The estimator unit bench's ``limit write`` scenario (writes one cycle
+       before, in and after the commit cycle) and ``miss_hold`` (a write
+       during a period)
+   * - M13
+     - With limit 0 the filter predicts nothing through a blockage of any
+       length, and tracking ends only when software clears ``est_enable``
+       or changes the code.
+     - Wrong text
+     - The specification (Drift estimator) says so and tells firmware to
+       restore the limit after a hit.
+     - ``miss_hold`` and ``miss_disable``

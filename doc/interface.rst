@@ -95,7 +95,7 @@ writes. Fields not listed read 0.
 =======  ===============  ====  =======================================================  ============
 Address  Name             Type  Fields                                                   Reset
 =======  ===============  ====  =======================================================  ============
-0x00     ID               RO    [31:16] ``0x4853``, [15:8] major release, [7:0]          0x48530102
+0x00     ID               RO    [31:16] ``0x4853``, [15:8] major release, [7:0]          0x48530103
                                 revision
 0x01     CTRL             RW    [0] capture_enable, [1] est_enable, [3:2] code,          0
                                 [4] page, [10:5] int_len (integration N - 1)
@@ -105,6 +105,8 @@ Address  Name             Type  Fields                                          
                                 [23:16] bin
 0x03     THRESHOLD        RW    [17:0] prompt magnitude threshold                        0x00400
 0x04     LOOP             RW    [3:0] kp_shift, [7:4] ki_shift, [12:8] miss_limit        0x000004FB
+                                (0: misses never end tracking; 1 to 31: misses that
+                                end it)
 0x05     NCO_FREQ         RW    [23:0] NCO frequency shadow word                         0
 0x06     DELAY            RW    [24:0] delay shadow word                                 0
 0x07     KF_Q0            RW    process noise of u, 2^-30 sample^2                       0x00000400
@@ -122,11 +124,22 @@ Address  Name             Type  Fields                                          
                                 increments CODE_PTR by 1, modulo 256
 =======  ===============  ====  =======================================================  ============
 
-ID reads ``0x48530100`` in release 1.0, ``0x48530101`` in release 1.1 and
-``0x48530102`` in release 1.2. The revision byte numbers every release in
-order, metal-only revisions included, and from release 1.2 on it is set by
-tie cells that a metal-only revision can change (specification,
-Identification).
+=======  ========  ==========  ================================================
+Release  ID        Layers      Change
+=======  ========  ==========  ================================================
+1.0      48530100  all         first release
+1.1      48530101  all         code-change rule
+1.2      48530102  all         spare cells, revision byte on tie cells
+1.3      48530103  metal only  miss limit 0 holds tracking
+=======  ========  ==========  ================================================
+
+The revision byte numbers every release in order, metal-only revisions
+included, and from release 1.2 on it is set by tie cells that a metal-only
+revision can change (specification, Identification).
+
+Releases 1.0 to 1.2 take a miss limit of 0 as 1: the first miss ends
+tracking. From release 1.3 a limit of 0 holds tracking through misses
+(specification, Drift estimator).
 
 A write to CODE_DATA at a busy page is refused: nothing is written, CODE_PTR
 does not move and the response shows ``refused = 1``. Register writes take
@@ -185,6 +198,9 @@ swept periods of one code
 First swept period after a core reset          not a code change
 CTRL write in the strobe's cycle that changes  the strobe latches the old value; the new one applies
 code or page                                   from the next strobe, whose period is compared
+Ring write of ``LOOP.miss_limit`` in the       the decision takes the old limit; a write made in a
+cycle in which the estimator decides a miss    cycle before that one applies to it, and a write in
+                                               it or later applies from the next period's decision
 =============================================  ======================================================
 
 Resets

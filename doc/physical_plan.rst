@@ -370,6 +370,73 @@ scan shift check leave the spare flops out of the chains by this name, and
 say so in their reports. Equivalence and the four-state runs need no
 exception, because no output depends on a spare.
 
+Metal-only revision
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is drawn on the final database of release 1.2 by the stage
+``rel13/metal_eco.tcl``. Every cell keeps its place and master, and only
+Metal1 to Metal3 and Via1 to Via2 change, so the chip re-cuts at most five
+masks. The stage finds every object by query and stops on anything it does
+not find exactly once.
+
+The comparison of ``misses`` with the miss limit is the gate in the fan-in
+of the tracking register that reads bit 4 of the limit register. Its one
+load is moved to the comparison gated with "the limit is not 0", built from
+six spare gates of the nearest complete group (group 23, 7 to 22 um from
+that load)::
+
+    limit_2    = inv(Q of cfg_miss_limit[2])     the register resets to 1 and holds the complement
+    zero_01    = nor2(limit0, limit1)
+    zero_34    = nor2(limit3, limit4)
+    set_0134   = nand2(zero_01, zero_34)
+    drop_n     = o21ai(set_0134, limit_2, compare)
+    drop       = inv(drop_n)                     to the comparison's old load
+
+A register that resets to 1 is built as one that resets to 0 and holds the
+complement, which synthesis marks in its name (``$_DFFE_PP1P_``), so the
+stage takes its Q net only for a role marked as the complement. Revision
+bit 0 moves from its tie-low to its tie-high cell, and the Metal2 keep-out
+moves with it to the cell that is now unused.
+
+Routing
+^^^^^^^
+
+The nets whose connections change are routed in a session of the patched
+database in which every other net's wiring is turned into special wiring,
+which the router neither moves nor routes again. Nets of the clock tree
+keep their wider spacing there as a halo round their held shapes. The
+routers' top layer stays Metal5, because a net with wire above the top
+layer would be routed anew, and the routed nets are held to Metal2 and
+Metal3 by net (pins are reached in Metal1). A net that loses a pin (the
+comparison, four tie nets of group 23, revision bit 0's net) is routed
+anew. A net that only gains a pin keeps its wiring whole and is joined by a
+branch from its driver: four of the five limit nets have Metal4 and Via3
+in their wiring, which must not change, and a branch from the driver
+reaches diffusion through Metal1 to Metal3 alone, so it needs no diode.
+The router calls the branch's overlap with its own net's wire at the
+driver's pin a short between two nets, and the stage counts those joints
+apart from violations. The routed wiring is then spliced into the text of
+release 1.2's DEF (``scripts/splice_nets.py``), so every held net keeps
+its release 1.2 statement byte for byte. The layout has no metal fill, only
+filler cells, so there is no fill to redo.
+
+Spares left
+^^^^^^^^^^^
+
+The 200 um rule holds the spare plan of release 1.2. Once a revision takes
+spares, their group is no longer complete and the registers round it lie
+farther from one, so from release 1.3 on the spare check reports the
+distance to the complete groups that remain and does not hold it. After
+release 1.3, 42 groups are complete. 120 registers lie over 200 um from
+one, the farthest 270.0 um (``u_regs.cfg_int_len[5]``), and a fix there
+drives its long wire from a ``buf_4``. Group 23 keeps a ``sdfrbpq_1``, a
+``nand2_1``, the ``xor2_1``, ``xnor2_1``, ``a22oi_1``, ``mux2_1``,
+``a21oi_1``, ``buf_2`` and ``buf_4``, each still on its ties, and its
+tie-low ``spare_g23_tielo_3`` now drives nothing.
+
+The spare stage's report (``spares.rpt``) gives "cells a group" as 15: it
+counts the gates. With its ten ties a group holds 25 cells.
+
 Checks
 ------
 
@@ -381,7 +448,13 @@ utilization, the empty notch, pin edges, macro orientations, the chains
 the spare plan: every kind in every group, every spare input on a tie of its
 own group with at most four inputs on a tie, no loaded spare output, the
 largest distance from a register to a complete group against 200 um, and
-the two ties of each revision bit side by side with one of them loaded.
-``make check`` runs it on the placed layout with its self-test, and ``make
-signoff`` on the final layout.
+the two ties of each revision bit side by side, with the tie of the bit's
+value in the revision byte loaded. For a metal-only revision (``--used``)
+it lists the spares that drive the design, fails one with an open input or
+with no load, counts only untouched groups as complete and reports the
+distance. ``make check`` runs it on the placed layout of release 1.2 with
+its self-test, and ``make signoff`` on the final layouts of releases 1.2
+and 1.3. ``scripts/mask_list.py`` compares the GDS of release 1.3 with
+release 1.2's layer by layer, lists the layers that differ and fails on any
+layer outside the metal stack or held by the frozen table.
 Signals are routed on Metal1 to Metal5 only.

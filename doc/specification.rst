@@ -263,11 +263,24 @@ loads no word in that period. A peak at bin 0 or 255 never starts tracking.
 **Tracking.** With ``E = mag[b-1]``, ``M = mag[b]``, ``L = mag[b+1]`` and the
 prompt ``(I, Q) = R[b]``, the update runs when ``M > THRESHOLD`` and
 ``E + M + L != 0`` (the guard). Otherwise ``misses`` counts up (saturating at
-31), the words hold, and when ``misses >= LOOP.miss_limit`` the estimator
-returns to acquisition. A miss limit of 0 acts as 1. When the guard holds,
-``misses`` returns to 0 and the update below runs. With
+31), the words hold, and when ``LOOP.miss_limit`` is 1 to 31 and
+``misses >= LOOP.miss_limit`` the estimator returns to acquisition. When the
+guard holds, ``misses`` returns to 0 and the update below runs. With
 ``CTRL.est_enable = 0`` the estimator returns to acquisition at the end of
-the period.
+the period. The miss limit is read in the cycle in which the estimator
+commits the period, the cycle before its sync word is valid, so a write
+performed before that cycle applies to the period's decision and a later
+one to the next period's.
+
+A miss limit of 0 holds tracking through any number of misses (release 1.3
+and later; in releases 1.0 to 1.2 it acts as 1). Firmware uses it to ride
+through a known blockage. ``misses`` still counts and stays at 31 once it
+gets there, and the sync word shows the count. Tracking then ends only when
+``CTRL.est_enable`` is cleared or the code changes. The filter predicts
+nothing while the periods miss, so the first hit after a long blockage
+updates from the state of the last hit. A limit written back to 1 to 31
+while ``misses`` already reaches it ends tracking at the next miss, and a
+hit first clears the count, so restore the limit after a hit.
 
 Update, in this order:
 
@@ -388,11 +401,12 @@ The ID register (*Hoist-SYNC interface*, Registers) tells software which
 block and release it talks to. Bits 31:16 read ``0x4853`` and bits 15:8 the
 major release (``0x01``). Bits 7:0 are the revision byte, which numbers
 every release of the block in order, whether it changes all layers or only
-the metal layers, so no two releases share a value. Releases 1.0, 1.1 and
-1.2 read ``0x48530100``, ``0x48530101`` and ``0x48530102``. In release 1.2
-and later the revision byte comes from tie cells, one pair per bit, so a
-metal-only revision can set its own value without a change to the base
-layers. The release notes list every value and what it changes.
+the metal layers, so no two releases share a value. Releases 1.0, 1.1, 1.2
+and 1.3 read ``0x48530100``, ``0x48530101``, ``0x48530102`` and
+``0x48530103``. In release 1.2 and later the revision byte comes from tie
+cells, one pair per bit, so a metal-only revision can set its own value
+without a change to the base layers. Release 1.3 is such a revision. The
+release notes list every value and what it changes.
 
 Throughput and latency
 ----------------------
