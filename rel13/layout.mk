@@ -151,15 +151,15 @@ rel13-sim-4state: $(R13_DIR)/src.done
 	@$(MAKE) --no-print-directory sim-4state DESIGN_JSON=$(R13_DESIGN) SIM4_DIR=$(R13_DIR)/sim4 \
 		SIM_MODELS="$(R13_SIM_MODELS)"
 
-# Hand-off views of release 1.3, with its abstract held to release 1.0's
+# Hand-off views of release 1.3, with its abstract held to release 1.2's
 R13_VIEWS_DIR ?= $(R13_DIR)/views
 
 rel13-views:
-	@test -f $(VIEWS_DIR)/$(TOP).lef || $(MAKE) --no-print-directory views
+	@test -f $(R12_VIEWS_DIR)/$(TOP).lef || $(MAKE) --no-print-directory rel12-views
 	@$(MAKE) --no-print-directory views PNR_DIR=$(R13_PNR_DIR) SIGNOFF_DIR=$(BUILD)/signoff/hoist_sync-rel13 \
 		VIEWS_DIR=$(R13_VIEWS_DIR)
-	@echo "== views: abstract of release 1.3 against release 1.0"
-	python3 scripts/compare_abstract.py --released $(VIEWS_DIR)/$(TOP).lef --new $(R13_VIEWS_DIR)/$(TOP).lef
+	@echo "== views: abstract of release 1.3 against release 1.2"
+	python3 scripts/compare_abstract.py --released $(R12_VIEWS_DIR)/$(TOP).lef --new $(R13_VIEWS_DIR)/$(TOP).lef
 
 # Pictures of the used spares and the new wires, committed as doc/layout_1.3.png
 # (the whole die) and doc/layout_1.3_patch.png (the patch's window)
