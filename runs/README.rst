@@ -38,6 +38,8 @@ Date        Commit   Stage reached        WNS (ns)  TNS   Hold      Overflow  DR
 2026-12-24  e97f4a1  release PASS, 1.0    +0.778    0     +0.119    0.0%      0      748,538         2026-12-24-release-1.2.rst
 2026-12-24  e97f4a1  release PASS, 1.1    +0.772    0     +0.119    0.0%      0      749,600         2026-12-24-release-1.2.rst
 2026-12-24  e97f4a1  release PASS, 1.2    +0.497    0     +0.104    0.1%      0      765,461         2026-12-24-release-1.2.rst
+2026-12-24  863f8b3  1.3 metal, stage     +0.784    0     +0.114    0.0%      0      765,461         2026-12-24-release-1.3-metal.rst
+2026-12-24  226ac5e  1.3 sign-off PASS    +0.497    0     +0.104    0.0%      0      765,461         2026-12-24-release-1.3-metal.rst
 ==========  =======  ===================  ========  ====  ========  ========  =====  ==============  ================================
 
 The records of 049fbba to 17a5908 give no overflow. Their figures were read
@@ -51,7 +53,10 @@ with the flow's global routing settings after its wires were taken off:
 52 gcell edges over the adjusted capacity by 135 tracks, 0.0% of the die
 above 100% (release 1.0's own global route: 43 edges, 107 tracks, 0.0%).
 Release 1.2's rows give its own global route: 203 edges, 398 tracks, 0.1%
-of the die above 100%, at the west end of a sample bank channel.
+of the die above 100%, at the west end of a sample bank channel. Release
+1.3's rows give the global route of its 16 routed nets, with every other
+net held (741 um, 0.0% of the die above 100%); the stage row's slack is the
+flow's nominal extraction and the sign-off row's the sign-off's.
 
 The sign-off figures of the last whole run are kept in ``signoff.csv``,
 which ``signoff run --record`` writes.

@@ -50,3 +50,20 @@ hoist_sync-rel12,sweep_margin_cycles,4
 hoist_sync-rel12,synth_cells,41334
 hoist_sync-rel12,timed_endpoints,24746
 hoist_sync-rel12,wire_length_um,2.51044e+06
+hoist_sync-rel13,bench_lag_groups,32
+hoist_sync-rel13,bench_sweep_cycles,1052
+hoist_sync-rel13,bench_sync_update_cycles,95
+hoist_sync-rel13,cell_area_um2,765461
+hoist_sync-rel13,core_area_um2,2.98244e+06
+hoist_sync-rel13,die_area_um2,3.06004e+06
+hoist_sync-rel13,excepted_endpoints,2628
+hoist_sync-rel13,exceptions,12
+hoist_sync-rel13,hold_slack_ns,0.104492
+hoist_sync-rel13,max_delays_ns,7.5
+hoist_sync-rel13,period_ns,7.5
+hoist_sync-rel13,power_mw,32.3542
+hoist_sync-rel13,setup_slack_ns,0.497447
+hoist_sync-rel13,sweep_margin_cycles,4
+hoist_sync-rel13,synth_cells,41358
+hoist_sync-rel13,timed_endpoints,24746
+hoist_sync-rel13,wire_length_um,2.51096e+06
