@@ -81,6 +81,27 @@ and TopMetal2 stay as they are, and so do the pins. A metal-only revision
 gives bits 7:0 of the ID the next free value (*Hoist-SYNC specification*,
 Identification), and its release notes say what it changes.
 
+Release 1.3
+-----------
+
+Release 1.3 is a metal-only revision of release 1.2. A miss limit of 0 now
+holds tracking through misses (*Hoist-SYNC specification*, Drift
+estimator), and the ID register reads 0x48530103. Nothing changes at the
+pins, and every cell of release 1.2 stays where it is with the same master,
+so the scan chains are those of release 1.2. Only Metal2, Metal3, Via1 and
+Via2 differ from release 1.2's GDS (``make rel13-mask-list``), so the chip
+re-cuts these four masks. Take the views from ``make rel13-views``
+(``build/rel13/views``).
+
+The revision used six gates of spare group 23 (two ``inv_1``, two
+``nor2_1``, a ``nand2_1`` and the ``o21ai_1``). The other 42 groups are
+complete, and group 23 keeps its flop, a ``nand2_1``, the ``xor2_1``,
+``xnor2_1``, ``a22oi_1``, ``mux2_1``, ``a21oi_1``, ``buf_2`` and
+``buf_4``. Revision bit 0 is on its tie-high cell, so its tie-low cell is
+the free one, under a Metal2 keep-out. A later fix measures its distance to
+the complete groups that remain: 120 registers lie over 200 um from one,
+the farthest 270 um (*Hoist-SYNC physical plan*, Spares left).
+
 Placement
 ---------
 

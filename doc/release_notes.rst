@@ -3,7 +3,7 @@ Hoist-SYNC release notes
 
 Each release reads its own value in the ID register (*Hoist-SYNC
 specification*, Identification). A metal-only revision of release 1.2 takes
-the next free value and is listed here.
+the next free value and is listed here, with the masks that it re-cuts.
 
 ==============  =======  ==================================================
 ID              Release  Change
@@ -12,7 +12,66 @@ ID              Release  Change
 ``0x48530101``  1.1      code-change rule, as an ECO on the 1.0 layout
 ``0x48530102``  1.2      1.1's function on all layers, with spare cells and
                          the revision byte on tie cells
+``0x48530103``  1.3      miss limit 0 holds tracking, in metal on 1.2
 ==============  =======  ==================================================
+
+Release 1.3
+-----------
+
+Release 1.3 is a metal-only revision of release 1.2. A miss limit of 0
+holds tracking through any number of misses, where releases 1.0 to 1.2
+take it as 1 (*Hoist-SYNC specification*, Drift estimator), and ID reads
+0x48530103. The fix uses six spare gates of group 23 and moves revision
+bit 0 to its tie-high cell. Every cell of release 1.2 keeps its place and
+master, and only these masks are re-cut:
+
+=======  ===========  ==================================================
+Mask     GDS layer    Change
+=======  ===========  ==================================================
+Metal2   10/0         new wires of the changed nets
+Via1     19/0         new pin vias, and those taken off the spares' ties
+Via2     29/0         vias between the new Metal2 and Metal3 wires
+Metal3   30/0         new wires of the changed nets
+=======  ===========  ==================================================
+
+Metal1, every base layer and every layer from Via3 up are unchanged
+(*Hoist-SYNC runs*, Release 1.3 metal revision). Nothing changes at the
+pins, and the abstract equals release 1.0's in pins and outline.
+
+Closed in this release
+~~~~~~~~~~~~~~~~~~~~~~
+
+- A miss limit of 0 no longer drops the lock at the first miss.
+- The spare check holds each revision bit to the revision byte, and checks
+  used spares in a metal revision.
+- The scan shift check's self-test breaks a chained flop of the netlist
+  that it guards; release 1.3's own checks run it on the 1.3 netlist.
+- The stage report of the spare cells gives "cells a group" as 15, the
+  gates; with its ten ties a group holds 25 cells. The spare check now
+  says that it counts gates.
+
+Open in this release
+~~~~~~~~~~~~~~~~~~~~
+
+- 120 registers now lie over 200 um from a complete spare group, the
+  farthest 270 um, because group 23 gave cells (*Hoist-SYNC physical
+  plan*, Spares left).
+- The clock nets' wider spacing is held against the new wires in the
+  routing session, but nothing judges it on the final layout.
+- Open items of release 1.2 stand, apart from those closed above.
+
+For the next full-layer release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The flow times and repairs its own nominal extraction, while the
+  sign-off scales the same rules' capacitance by 1.12 at its maximum-RC
+  corner and by 0.88 at its minimum-RC corner. That is why release 1.2's
+  worst path reads +0.784 ns in the flow and +0.497 ns at sign-off. The
+  flow should time and repair with the same scale.
+- The constraints of releases 1.0 to 1.2 set no ``set_max_transition`` on
+  data, and two ``xnor2_1`` gates of lag tree 4 run at about 0.8 ns of
+  slew. Releases 1.0 to 1.3 keep their constraints, and the next
+  full-layer release should set a data slew limit.
 
 Release 1.2
 -----------
