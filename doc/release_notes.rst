@@ -36,7 +36,16 @@ Metal3   30/0         new wires of the changed nets
 
 Metal1, every base layer and every layer from Via3 up are unchanged
 (*Hoist-SYNC runs*, Release 1.3 metal revision). Nothing changes at the
-pins, and the abstract equals release 1.0's in pins and outline.
+pins, and the abstract equals release 1.2's in pins and outline.
+
+Its release run is ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+checkout of commit ff9ea05, which built and signed off all four releases
+in 110 minutes: SIGNOFF PASS with 31 checks for release 1.3 (frozen table,
+13 goals and the record included), 31 for releases 1.1 and 1.2 and 30 for
+release 1.0, each with its 19 recorded figures equal, and every project
+check and the four-state runs passing on all four layouts. Release 1.3
+keeps release 1.2's setup +0.497 ns, hold +0.104 ns, skew 0.133 ns and
+32.35 mW.
 
 Closed in this release
 ~~~~~~~~~~~~~~~~~~~~~~

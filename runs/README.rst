@@ -41,6 +41,10 @@ Date        Commit   Stage reached        WNS (ns)  TNS   Hold      Overflow  DR
 2026-12-24  05a5602  bench, miss limit 0  -         -     -         -         -      -               2026-12-24-miss-limit-bench.rst
 2026-12-24  863f8b3  1.3 metal, stage     +0.784    0     +0.114    0.0%      0      765,461         2026-12-24-release-1.3-metal.rst
 2026-12-24  226ac5e  1.3 sign-off PASS    +0.497    0     +0.104    0.0%      0      765,461         2026-12-24-release-1.3-metal.rst
+2026-12-24  ff9ea05  release PASS, 1.0    +0.778    0     +0.119    0.0%      0      748,538         2026-12-24-release-1.3.rst
+2026-12-24  ff9ea05  release PASS, 1.1    +0.772    0     +0.119    0.0%      0      749,600         2026-12-24-release-1.3.rst
+2026-12-24  ff9ea05  release PASS, 1.2    +0.497    0     +0.104    0.1%      0      765,461         2026-12-24-release-1.3.rst
+2026-12-24  ff9ea05  release PASS, 1.3    +0.497    0     +0.104    0.0%      0      765,461         2026-12-24-release-1.3.rst
 ==========  =======  ===================  ========  ====  ========  ========  =====  ==============  ================================
 
 The records of 049fbba to 17a5908 give no overflow. Their figures were read
