@@ -36,6 +36,7 @@ include tools/synth.mk
 include tools/equiv.mk
 include tools/views.mk
 include tools/sim.mk
+include tools/loop.mk
 
 # Layout stages
 -include tools/pnr.mk
@@ -64,6 +65,7 @@ ECO_FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --start-def $(PNR_DIR)/
 
 # Release 1.3, a metal-only revision of release 1.2
 -include rel13/layout.mk
+-include rel14/layout.mk
 
 # Checks that need only the sources, coverage from RTL freeze on
 CHECK_GROUPS ?= lock,design,bench,mutants,coverage
@@ -93,6 +95,10 @@ help:
 	@echo "  rel13-gds    draw release 1.3 in metal on the release 1.2 layout, to the merged GDS"
 	@echo "  rel13-mask-list  list the masks that release 1.3 changes against release 1.2"
 	@echo "  rel13-views  write the hand-off views of release 1.3 and hold its abstract to release 1.0's"
+	@echo "  rel14-src    copy the release 1.3 sources to $(R14_SRC) and patch them for release 1.4"
+	@echo "  rel14-gds    lay out release 1.4 to the merged GDS"
+	@echo "  rel14-views  write the hand-off views of release 1.4 and hold its abstract to release 1.0's"
+	@echo "  loop-commit  run the bench that writes LOOP in the estimator's commit cycle"
 
 # Tools on the path
 tools-check:
@@ -157,39 +163,46 @@ endif
 
 # Test command
 check:
-	@echo "== check 1/11: $(CHECK_GROUPS) of release 1.0"
+	@echo "== check 1/13: $(CHECK_GROUPS) of release 1.0"
 	$(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG) --only $(CHECK_GROUPS)
-	@echo "== check 2/11: $(CHECK_GROUPS) of release 1.1, on the patched sources"
+	@echo "== check 2/13: $(CHECK_GROUPS) of release 1.1, on the patched sources"
 	$(MAKE) --no-print-directory eco-src
 	$(SIGNOFF_TOOL) run $(ECO_SIGNOFF_CONFIG) --only $(CHECK_GROUPS)
-	@echo "== check 3/11: $(CHECK_GROUPS) of release 1.2, on its sources"
+	@echo "== check 3/13: $(CHECK_GROUPS) of release 1.2, on its sources"
 	$(MAKE) --no-print-directory rel12-src
 	$(SIGNOFF_TOOL) run $(R12_SIGNOFF_CONFIG) --only $(CHECK_GROUPS)
-	@echo "== check 4/11: release 1.0 flow through placement"
+	@echo "== check 4/13: release 1.0 flow through placement"
 	$(MAKE) --no-print-directory place
-	@echo "== check 5/11: release 1.0 equivalence of the placed netlist, early sign-off and floorplan"
+	@echo "== check 5/13: release 1.0 equivalence of the placed netlist, early sign-off and floorplan"
 	$(call equiv_command,$(BUILD)/equiv/placed,$(PNR_PLACED_NETLIST),1)
 	$(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG) --early $(PNR_PLACED_DEF)
 	$(FLOORPLAN_CHECK)
-	@echo "== check 6/11: release 1.2 flow through placement, with the spare cells"
+	@echo "== check 6/13: release 1.2 flow through placement, with the spare cells"
 	$(MAKE) --no-print-directory rel12-place
-	@echo "== check 7/11: release 1.2 equivalence of the placed netlist with its RTL"
+	@echo "== check 7/13: release 1.2 equivalence of the placed netlist with its RTL"
 	$(MAKE) --no-print-directory rel12-placed-equiv
-	@echo "== check 8/11: release 1.2 early sign-off of the placed design"
+	@echo "== check 8/13: release 1.2 early sign-off of the placed design"
 	$(SIGNOFF_TOOL) run $(R12_SIGNOFF_CONFIG) --early $(R12_ROUTE_DIR)/place.def
-	@echo "== check 9/11: release 1.2 floorplan and spare cells of the placed design"
+	@echo "== check 9/13: release 1.2 floorplan and spare cells of the placed design"
 	$(R12_FLOORPLAN_CHECK) $(R12_ROUTE_DIR)/place.def
 	$(R12_SPARE_CHECK) --def $(R12_ROUTE_DIR)/place.def
 	$(MAKE) --no-print-directory rel12-spares-selftest SPARE_DEF=$(R12_ROUTE_DIR)/place.def
-	@echo "== check 10/11: lock, design and bench of release 1.3, on its sources"
+	@echo "== check 10/13: lock, design and bench of release 1.3, on its sources"
 	$(MAKE) --no-print-directory rel13-src
 	$(SIGNOFF_TOOL) run $(R13_SIGNOFF_CONFIG) --only lock,design,bench
-	@echo "== check 11/11: mask list of a metal-only revision against spoiled layouts"
+	@echo "== check 11/13: mask list of a metal-only revision against spoiled layouts"
 	$(MAKE) --no-print-directory rel13-mask-list-selftest
-	@echo "check: 11 passed, 0 failed"
+	@echo "== check 12/13: lock, design and bench of release 1.4, on its sources"
+	$(MAKE) --no-print-directory rel14-src
+	$(SIGNOFF_TOOL) run $(R14_SIGNOFF_CONFIG) --only lock,design,bench
+	@echo "== check 13/13: LOOP written in the commit cycle, on the 1.3 and 1.4 sources, and its self-test"
+	$(MAKE) --no-print-directory loop-commit
+	$(MAKE) --no-print-directory loop-commit LOOP_SRC=$(R14_SRC) LOOP_DIR=$(BUILD)/loop14
+	$(MAKE) --no-print-directory loop-commit-selftest
+	@echo "check: 13 passed, 0 failed"
 
-# Whole sign-off of release 1.0, then of the 1.1 ECO on its layout, then of release 1.2 and of
-# its metal-only revision 1.3
+# Whole sign-off of release 1.0, then of the 1.1 ECO on its layout, then of release 1.2, of
+# its metal-only revision 1.3 and of the power release 1.4
 # Each configuration has its own name, so each run keeps its own folder in build/signoff.
 signoff:
 	@echo "== layout to GDS"
@@ -257,6 +270,23 @@ signoff:
 	$(MAKE) --no-print-directory rel13-ownchecks
 	@echo "== release 1.3: four-state testbench runs"
 	$(MAKE) --no-print-directory rel13-sim-4state
+	@echo "== release 1.4: sources"
+	$(MAKE) --no-print-directory rel14-src
+	@echo "== release 1.4: layout to GDS"
+	$(MAKE) --no-print-directory rel14-gds
+	@echo "== release 1.4: supply feed points of the layout against the committed ones"
+	python3 scripts/write_feeds.py --results $(R14_PNR_DIR) --check
+	@echo "== release 1.4: equivalence of the final netlist with its RTL and with release 1.3's function"
+	$(MAKE) --no-print-directory rel14-equiv
+	$(MAKE) --no-print-directory rel14-equiv-function
+	@echo "== release 1.4: sign-off"
+	$(SIGNOFF_TOOL) run $(R14_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+	@echo "== release 1.4: floorplan check"
+	$(R14_FLOORPLAN_CHECK) $(R14_PNR_DIR)/final.def
+	@echo "== release 1.4: project checks, spare cells included"
+	$(MAKE) --no-print-directory rel14-ownchecks
+	@echo "== release 1.4: four-state testbench runs"
+	$(MAKE) --no-print-directory rel14-sim-4state
 
 # Patched sources of release 1.1
 # The copy also gets a design.json with paths inside it, so that scripts which

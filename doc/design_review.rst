@@ -13,7 +13,14 @@ with the specification and the physical plan, to another such reviewer
 before the layout stage was finished, and its cases are S1 to S12. The
 metal-only change of release 1.3, with the specification and the spare plan,
 went to a fresh reviewer before its patch and stage were written, and its
-cases are M1 to M13.
+cases are M1 to M13. The power plan of release 1.4 (physical plan, Power)
+went to a fresh reviewer together with its RTL patch, which was drafted
+first, before the layout was signed off, and its cases are P1 to P8. That
+reviewer found no change of function: the 1.3 and 1.4 RTL ran side by side
+on all 12 testbench runs with every output, every gated register and the
+read row compared on every edge (X included), six module benches compared
+the changed units on random stimulus, and the sweep's measure registers
+were compared with 1.3 over all 1,728 input cases.
 Each row gives the failing case as found, its severity, the fix now in the
 specification or the flow, and the test or run that covers it. Run names are those
 of the top-level testbench (``+test=NAME``).
@@ -493,3 +500,62 @@ of the top-level testbench (``+test=NAME``).
      - The specification (Drift estimator) says so and tells firmware to
        restore the limit after a hit.
      - ``miss_hold`` and ``miss_disable``
+   * - P1
+     - The datapath unit bench fails on 1.4 in 8 of 14 steps. Its lint stops
+       on Verilator's MULTIDRIVEN for ``lanes``, ``hold`` and ``row_data``,
+       whose elements are each written by one gated block of a generate loop.
+       Its simulations drive their stimulus on the clock edge, so registers
+       on gated clocks see inputs changed at that edge, and it leaves the new
+       ``scan_en`` ports open.
+     - Breaks a test
+     - The 1.4 test patch connects ``scan_en``, drives the stimulus after the
+       edge and waives MULTIDRIVEN for those three signals alone.
+     - ``tests/unit/datapath/run.sh`` on the 1.4 sources
+   * - P2
+     - The periphery unit bench instantiates ``hs_ring`` without its new
+       ``scan_en`` port and fails to build.
+     - Breaks a test
+     - The 1.4 test patch connects it.
+     - ``tests/unit/periphery/run_tests.py`` on the 1.4 sources
+   * - P3
+     - The latency proof still models release 1.3: its clock gate passes
+       every edge and the only enable it checks is the correlator's, so it
+       shows nothing about the read-row gate or any new gate.
+     - Weak proof
+     - The 1.4 proof patch asserts the enables that the proof relies on,
+       the read-row gate's ``read_done`` among them.
+     - ``own-latency`` on the 1.4 sources
+   * - P4
+     - The plan gave 31 gates and 650 um2. The RTL adds 37 gates, about
+       1,140 um2.
+     - Wrong text
+     - Corrected in the physical plan.
+     - The 1.4 netlist (46 gates)
+   * - P5
+     - The plan said the tree builder copies each gate for its clusters. No
+       gate was copied.
+     - Wrong text
+     - The plan now says that a routed tree repair evens the gated branches
+       out.
+     - ``clock_repair.rpt`` of the 1.4 layout
+   * - P6
+     - The plan put a gate's enable check half a period early. The gate's
+       enable is checked for setup at the next rising edge at the gate.
+     - Wrong text
+     - Reworded.
+     - The sign-off's setup check of the gate pins
+   * - P7
+     - The estimate overstated the read row (it loads on 33.5% of cycles,
+       0.77 mW saved), miscounted the ring and sweep words, gave the tree
+       1.0 mW where its own rates give 1.4 mW, and left out the new gates'
+       clock pins.
+     - Wrong figure
+     - Table corrected. The saving stays above the 10% target.
+     - The 1.4 sign-off's power (*Hoist-SYNC runs*, release 1.4 power
+       record)
+   * - P8
+     - The data slew derivation gave the setup tables a point at 0.64 ns.
+       Their points are 0.52, 1.26 and 2.51 ns.
+     - Wrong text
+     - Corrected. The limit of 1.0 ns stands.
+     - The sign-off's slew check with the 1.4 constraints

@@ -243,6 +243,21 @@ them the latest of the tree, legalizes the new buffers alone, routes the
 changed nets and repairs timing again. It delays 30 leaves and leaves the
 tree at 136 ps (*Hoist-SYNC runs*, release 1.2 layout record).
 
+Release 1.4 has 37 more clock gates, and its routed tree came out at
+207 ps on the flow's extraction. The latest registers sit behind the new
+gates of the sample buffer, whose branches are deeper than the free ones.
+Release 1.2's leaf delays took it to 167 ps only, and they delay the
+launch of setup-critical paths. Release 1.4 therefore evens the routed
+tree out with the router's own tree repair, aimed at 110 ps and judged by
+skew alone, and repairs timing after it with a setup margin of 0.65 ns on
+the flow's nominal extraction, since the sign-off's maximum-RC corner
+takes up to 0.25 ns more from the broadcast paths into the lag trees. The
+tree then has 132 ps by the stage's measure and 135 ps by the midpoint
+latency of the constraints' own helper at the sign-off's slow RC corner.
+The sign-off's figure is 194 ps: it reads the held-row registers 66 to
+78 ps later than the layout's timing does (*Hoist-SYNC runs*, release 1.4
+power record), and the bound is not met there.
+
 Scan
 ----
 
@@ -436,6 +451,106 @@ tie-low ``spare_g23_tielo_3`` now drives nothing.
 
 The spare stage's report (``spares.rpt``) gives "cells a group" as 15: it
 counts the gates. With its ten ties a group holds 25 cells.
+
+Power
+-----
+
+Release 1.4 keeps the function of release 1.3 and cuts its workload power.
+Release 1.3 takes 32.35 mW on the workload at the typical corner by the
+sign-off's power check (10 periods, 30,604 cycles). The figures below come
+from that run and from ``scripts/power_breakdown.py``, which splits the
+sign-off's instance power by unit and reads the clock pins' activity.
+
+==============  =====  =====
+Part            mW     Share
+==============  =====  =====
+Registers       16.00  49.5%
+Clock tree       7.18  22.2%
+Logic            6.24  19.3%
+SRAMs            2.94   9.1%
+==============  =====  =====
+
+The registers take half of the power, and most of it is the clock pin. A
+register that receives every clock edge takes about 5 uW however rarely its
+data change. In release 1.3, 1,420 registers receive every edge and take
+7.9 mW. Most of them load on a known condition: the sample buffer's lane
+and held-row registers (512 bits) a few times a row, its read-row
+registers (256 bits) after each of the 1,024 reads of a period, and the
+ring's command and read data, the code store's request, the sweep's delay
+words and measures and the shadow NCO and delay words a few times a
+period. The sample buffer's three words alone take 4.33 mW. Over
+all registers of ``clk``, 52.4% of the clock edges are gated off by the
+nine gates of release 1.0.
+
+The SRAMs are not the large part. The four sample banks take 2.59 mW
+(8%). Each makes exactly the fewest accesses a period, 32 row writes and
+1,024 sweep reads, and the profile banks make exactly their 256 writes and
+the reads of accumulation and read-out. The code store reads 1,012 words a
+sweep where 1,010 would do, which costs about 10 pJ a period. An SRAM
+takes no internal power in a cycle without an enable, so its idle clock
+costs only its pin load on the tree.
+
+Measures
+^^^^^^^^
+
+Each register word that loads on a known condition gets a clock gate
+(``hs_clock_gate``, test enable on ``scan_en``) whose enable is exactly
+that condition, and its multiplexer goes. The register then loads in the
+same cycles as before and holds its value otherwise.
+
+======================================  =======  =====  ==============  ===========
+Registers                               Bits     Gates  Edges before    Saving (mW)
+======================================  =======  =====  ==============  ===========
+Sample lanes, a gate a lane             256      16     100%            1.1
+Held row, a gate a bank                 256      4      100%            1.1
+Read row, a gate a bank                 256      4      100%            0.8
+Correlator holding bank                 288      1      35%             0.4
+Ring command and read data              74       2      100%            0.3
+Sweep delay words, measures, counters   171      7      100%            0.6
+Code store request, shadow words        74       3      100%            0.3
+Clock tree behind the new gates                                         1.4
+The new gates' own clock pins                                           -0.2
+Total                                            37                     5.8
+======================================  =======  =====  ==============  ===========
+
+The read row loads only in the cycle after a bank read (``read_done``),
+which is the cycle in which ``row_valid`` rises, so no reader sees a row
+that was not read. Outside reads the row holds, and the lag trees'
+broadcast inputs stop toggling with it. The held row loads on
+``hold_load`` only, one cycle before the write that takes it. The
+estimate takes 4.5 uW a register for a gated-off edge and 1.3 uW a sink of
+the tree, from the release 1.3 figures. The 37 gates add about 1,140 um2.
+
+Not taken:
+
+- SRAM enables: they are already set only on accesses whose data are used.
+- Operand isolation of the lag trees: the gated read row holds their
+  inputs outside reads already.
+- Gates for each front-end stage on its own valid bit: the pipeline's gate
+  is open in 45% of cycles because it opens on any stage's valid bit.
+  A gate a stage would save about 0.8 mW, but each stage carries the
+  strobe's side information too, and the change is left for a later release.
+- Downsizing and the tree's buffers: setup has 0.12 ns over the target in
+  release 1.3, and the tree follows the gates.
+
+A gate's enable is checked for setup at the gate's clock pin against the
+next rising edge, which reaches the gate earlier than its registers by the
+gated branch's insertion delay. The gated branches come out deeper than
+the free ones, and a routed repair evens the tree out (Skew bound).
+
+Data slew
+---------
+
+Release 1.4 limits the slew of every data pin to 1.0 ns. The slow corner's
+delay tables have their last points at 0.64, 1.26 and 2.51 ns of input
+slew, and its setup tables at 0.52, 1.26 and 2.51 ns, so above 1.26 ns
+both are interpolated over 1.24 ns, and a slower edge is timed by a
+coarse line. The limit keeps every data edge
+below 1.26 ns with room for the sign-off's 12% of added wire capacitance at
+the slow corner, and an edge of 1.0 ns is 13% of the period. Release 1.3
+has 442 data pins over 1.0 ns (worst 1.92 ns on a lag-tree stage input) at
+the sign-off's corners, and the layout's repair sizes or buffers those
+nets. Clock pins keep the tree's own slew aim (150 ps at the typical corner).
 
 Checks
 ------

@@ -1,6 +1,11 @@
 # Placement of release 1.2
 
-source rel12/settings.tcl
+# A later full-layer release names its own settings
+if {[info exists ::env(RELEASE_SETTINGS)]} {
+  source $::env(RELEASE_SETTINGS)
+} else {
+  source rel12/settings.tcl
+}
 
 # Leave the spare flops out of the check for unclocked registers
 # Their clock is held on a tie cell by design, so the check of release 1.0's

@@ -2,7 +2,12 @@
 
 source flow/settings.tcl
 source flow/common.tcl
-source rel12/settings.tcl
+# A later full-layer release names its own settings
+if {[info exists ::env(RELEASE_SETTINGS)]} {
+  source $::env(RELEASE_SETTINGS)
+} else {
+  source rel12/settings.tcl
+}
 
 # Open the stitched database of the stages before the spares
 read_corners
