@@ -68,6 +68,13 @@ set signoff_capacitance_scale {slow 1.12 fast 0.88}
 # extraction. The plan's bound is 150 ps, and the sign-off's added wire
 # capacitance at the slow corner spreads the gated branches further.
 set clock_repair_skew 0.11
+# The sign-off reads the tree at its slow RC corner, where the routed tree
+# spreads further, so leaves that arrive more than clock_repair_window before
+# the latest register get a buffer of about clock_repair_step ahead of them.
+set clock_repair_buffer sg13g2_buf_1
+set clock_repair_window 0.125
+set clock_repair_step 0.1
+set clock_repair_launch_slack 0.55
 
 # Routed repair after the skew repair
 # The sign-off's added wire capacitance takes up to 0.25 ns from the broadcast

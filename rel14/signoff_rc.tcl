@@ -7,6 +7,9 @@ set ::clock_tree_built 1
 read_corners
 read_db $results_dir/final.odb
 read_constraints
+
+# Hold the test inputs by case analysis, as the sign-off's functional mode does
+read_sdc constraints/hoist_sync_func_case.sdc
 set report [open $reports_dir/signoff_rc.rpt w]
 
 proc note {text} {
