@@ -67,3 +67,20 @@ hoist_sync-rel13,sweep_margin_cycles,4
 hoist_sync-rel13,synth_cells,41358
 hoist_sync-rel13,timed_endpoints,24746
 hoist_sync-rel13,wire_length_um,2.51096e+06
+hoist_sync-rel14,bench_lag_groups,32
+hoist_sync-rel14,bench_sweep_cycles,1052
+hoist_sync-rel14,bench_sync_update_cycles,95
+hoist_sync-rel14,cell_area_um2,763011
+hoist_sync-rel14,core_area_um2,2.98244e+06
+hoist_sync-rel14,die_area_um2,3.06004e+06
+hoist_sync-rel14,excepted_endpoints,2628
+hoist_sync-rel14,exceptions,12
+hoist_sync-rel14,hold_slack_ns,0.128696
+hoist_sync-rel14,max_delays_ns,7.5
+hoist_sync-rel14,period_ns,7.5
+hoist_sync-rel14,power_mw,25.505
+hoist_sync-rel14,setup_slack_ns,0.407202
+hoist_sync-rel14,sweep_margin_cycles,4
+hoist_sync-rel14,synth_cells,39279
+hoist_sync-rel14,timed_endpoints,24824
+hoist_sync-rel14,wire_length_um,2.49145e+06
