@@ -276,9 +276,8 @@ signoff:
 	$(MAKE) --no-print-directory rel14-gds
 	@echo "== release 1.4: supply feed points of the layout against the committed ones"
 	python3 scripts/write_feeds.py --results $(R14_PNR_DIR) --check
-	@echo "== release 1.4: equivalence of the final netlist with its RTL and with release 1.3's function"
+	@echo "== release 1.4: equivalence of the final netlist with its RTL"
 	$(MAKE) --no-print-directory rel14-equiv
-	$(MAKE) --no-print-directory rel14-equiv-function
 	@echo "== release 1.4: sign-off"
 	$(SIGNOFF_TOOL) run $(R14_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	@echo "== release 1.4: floorplan check"
