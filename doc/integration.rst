@@ -102,6 +102,22 @@ the free one, under a Metal2 keep-out. A later fix measures its distance to
 the complete groups that remain: 120 registers lie over 200 um from one,
 the farthest 270 um (*Hoist-SYNC physical plan*, Spares left).
 
+Release 1.4
+-----------
+
+Release 1.4 has release 1.3's function and ID 0x48530104. It takes
+25.50 mW on the workload at the typical corner (release 1.3: 32.35 mW), so
+budget the block's supply at that figure with the chip's own activity. It
+is a new layout on all layers, so its timing views, scan chains and
+abstract are its own: take the views from ``make rel14-views``
+(``build/rel14/views``). Its ports, pin shapes, pin order and outline
+equal release 1.2's, which are release 1.0's, so the block drops into the
+same place in the chip's floorplan. The 9 chains have the lengths of
+release 1.2 (4 of 650, 4 of 649 and 91 on the ring clock), with other flops
+in them. The block's clock arrives later than in release 1.3: the mean
+latency of ``clk`` at the slow corner is 1.87 ns by the sign-off's figure
+(release 1.3: 1.36 ns), which the chip's clock tree must allow for.
+
 Placement
 ---------
 

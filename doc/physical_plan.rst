@@ -246,17 +246,23 @@ tree at 136 ps (*Hoist-SYNC runs*, release 1.2 layout record).
 Release 1.4 has 37 more clock gates, and its routed tree came out at
 207 ps on the flow's extraction. The latest registers sit behind the new
 gates of the sample buffer, whose branches are deeper than the free ones.
-Release 1.2's leaf delays took it to 167 ps only, and they delay the
-launch of setup-critical paths. Release 1.4 therefore evens the routed
-tree out with the router's own tree repair, aimed at 110 ps and judged by
-skew alone, and repairs timing after it with a setup margin of 0.65 ns on
-the flow's nominal extraction, since the sign-off's maximum-RC corner
-takes up to 0.25 ns more from the broadcast paths into the lag trees. The
-tree then has 132 ps by the stage's measure and 135 ps by the midpoint
-latency of the constraints' own helper at the sign-off's slow RC corner.
-The sign-off's figure is 194 ps: it reads the held-row registers 66 to
-78 ps later than the layout's timing does (*Hoist-SYNC runs*, release 1.4
-power record), and the bound is not met there.
+Release 1.2's leaf delays took it to 167 ps only, and they delayed the
+launch of setup-critical paths. Release 1.4 therefore evens the routed tree
+out with the router's own tree repair, aimed at 110 ps and judged by skew
+alone, which leaves 150 ps on the flow's extraction. The sign-off reads the
+tree at its slow RC corner, where the wire capacitance is 1.12 times the
+flow's, and there the tree spread 177 ps. The stage therefore measures each
+register's latency as the constraints' helper does (midway between early
+and late) on the final extraction scaled to that corner, and puts a
+``buf_1`` ahead of each leaf whose registers come more than 125 ps before
+the latest, unless that makes them the latest or a path that they launch
+has less than 0.55 ns of setup slack. In release 1.4 it delays 237 leaves
+and takes the measure from 169 to 128 ps. The sign-off reads 138 ps, and
+the clock report 149 ps on the same scaled extraction. The last repair
+then aims at a setup slack of 0.65 ns on the flow's nominal extraction,
+since the sign-off's slow RC corner takes up to 0.25 ns more from the
+broadcast paths into the lag trees (*Hoist-SYNC runs*, release 1.4 power
+record).
 
 Scan
 ----
@@ -435,6 +441,13 @@ release 1.2's DEF (``scripts/splice_nets.py``), so every held net keeps
 its release 1.2 statement byte for byte. The layout has no metal fill, only
 filler cells, so there is no fill to redo.
 
+Release 1.4 keeps this plan and adds an antenna diode (``antennanp``,
+1.44 by 3.78 um) to each group, so that a metal fix with a long new wire
+has a diode at hand where a jumper can't serve. Its input is on a tie-low
+cell of the group like every spare input. On release 1.4's placed
+registers 42 groups keep every register within 187.3 um of a complete
+group, and the spares take 1.5% of the standard cells.
+
 Spares left
 ^^^^^^^^^^^
 
@@ -568,8 +581,8 @@ value in the revision byte loaded. For a metal-only revision (``--used``)
 it lists the spares that drive the design, fails one with an open input or
 with no load, counts only untouched groups as complete and reports the
 distance. ``make check`` runs it on the placed layout of release 1.2 with
-its self-test, and ``make signoff`` on the final layouts of releases 1.2
-and 1.3. ``scripts/mask_list.py`` compares the GDS of release 1.3 with
+its self-test, and ``make signoff`` on the final layouts of releases 1.2,
+1.3 and 1.4. ``scripts/mask_list.py`` compares the GDS of release 1.3 with
 release 1.2's layer by layer, lists the layers that differ and fails on any
 layer outside the metal stack or held by the frozen table.
 Signals are routed on Metal1 to Metal5 only.

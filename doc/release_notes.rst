@@ -13,7 +13,62 @@ ID              Release  Change
 ``0x48530102``  1.2      1.1's function on all layers, with spare cells and
                          the revision byte on tie cells
 ``0x48530103``  1.3      miss limit 0 holds tracking, in metal on 1.2
+``0x48530104``  1.4      1.3's function with clock gates, 21% less power,
+                         on all layers
 ==============  =======  ==================================================
+
+Release 1.4
+-----------
+
+Release 1.4 has the function of release 1.3 and takes 25.50 mW on the
+workload at the typical corner, 21% below release 1.3's 32.35 mW. It adds
+37 clock gates to the registers that load on a known condition: the sample
+buffer's lanes, held row and read row, the correlator's holding bank, the
+ring's command and read data, the code store's request, the sweep's delay
+words and measures, and the shadow NCO and delay words (*Hoist-SYNC
+physical plan*, Power). ID reads 0x48530104. The block is laid out again on
+all layers with release 1.2's outline, pins, pin order and floorplan. Its
+spare plan is release 1.2's with an antenna diode in each of the 42 groups.
+
+Its sign-off configuration holds power, setup slack and skew as goals and
+freezes ports, pins, pin order and outline against release 1.2. The whole
+sign-off at a05add7 with ``--record`` gave SIGNOFF PASS with 30 checks:
+setup +0.407 ns, hold +0.129 ns, skew 0.138 ns, IR 0.05%, 763,011 um2 of
+cells.
+
+Changed in this release
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- Clock gates cut the registers' power by 31% and the clock tree's by 30%.
+  Of the clock edges at the registers of ``clk``, 73% are gated off (52%
+  in release 1.3).
+- The constraints of release 1.4 limit the slew of every data pin to
+  1.0 ns (*Hoist-SYNC physical plan*, Data slew). No pin is over it.
+- The flow times its final layout at the sign-off's RC corners, and its
+  worst setup path is 15 ps from the sign-off's.
+- The skew stage evens the routed tree with the router's tree repair and
+  then delays early leaves by the latency that the sign-off reads at its
+  slow RC corner.
+- A top-level run writes LOOP in the estimator's commit cycle
+  (``make loop-commit``). It fails on an RTL that takes the new limit in
+  that cycle and on writes moved by one cycle.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- The skew holds by 12 ps at the sign-off and by 1 ps in the project's own
+  clock report at the sign-off's slow RC corner.
+- Function against release 1.3 rests on the locked testbench, which passes
+  unchanged, and on a side-by-side simulation of both RTLs that the plan's
+  review made and that is not kept. An equivalence proof of the 1.4 netlist
+  against release 1.3's RTL ended inconclusive.
+- The latency proof still passes every clock edge through its gate model.
+  It asserts the enables it relies on, but leaves the correlator's new gate,
+  the sweep's gates and the ring's gates to simulation.
+- The front end's pipeline gate still opens on any stage's valid bit.
+- Nothing judges the clock nets' wider spacing (non-default rule) on the
+  final layouts of releases 1.2 to 1.4. The router holds it while routing,
+  and the sign-off checks the LEF spacing only.
 
 Release 1.3
 -----------

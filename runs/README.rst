@@ -45,6 +45,11 @@ Date        Commit   Stage reached        WNS (ns)  TNS   Hold      Overflow  DR
 2026-12-24  ff9ea05  release PASS, 1.1    +0.772    0     +0.119    0.0%      0      749,600         2026-12-24-release-1.3.rst
 2026-12-24  ff9ea05  release PASS, 1.2    +0.497    0     +0.104    0.1%      0      765,461         2026-12-24-release-1.3.rst
 2026-12-24  ff9ea05  release PASS, 1.3    +0.497    0     +0.104    0.0%      0      765,461         2026-12-24-release-1.3.rst
+2026-12-25  20c17d5  loop commit bench    -         -     -         -         -      -               2026-12-25-loop-commit-bench.rst
+2026-12-25  -        1.4 first layout     +0.351    0     +0.091    -         -      -               2026-12-25-release-1.4-power.rst
+2026-12-25  -        1.4 margin 0.65      +0.442    0     +0.115    -         -      -               2026-12-25-release-1.4-power.rst
+2026-12-25  bc4be53  1.4 whole sign-off   +0.407    0     +0.128    0.1%      0      761,081         2026-12-25-release-1.4-power.rst
+2026-12-25  a05add7  1.4 sign-off PASS    +0.407    0     +0.129    0.1%      0      763,011         2026-12-25-release-1.4-power.rst
 ==========  =======  ===================  ========  ====  ========  ========  =====  ==============  ================================
 
 The records of 049fbba to 17a5908 give no overflow. Their figures were read
@@ -62,6 +67,14 @@ of the die above 100%, at the west end of a sample bank channel. Release
 1.3's rows give the global route of its 16 routed nets, with every other
 net held (741 um, 0.0% of the die above 100%); the stage row's slack is the
 flow's nominal extraction and the sign-off row's the sign-off's.
+
+Release 1.4's rows are sign-off figures. Its first two layouts ran on a
+working tree that no commit holds (the stages and settings before bc4be53),
+and their rows give the sign-off's power, slack and clock checks alone
+(25.34 and 24.81 mW). The bc4be53 row is a whole sign-off that failed the
+skew goal (0.177 ns). Its global route has 273 gcell edges over the adjusted
+capacity by 489 tracks, 0.1% of the die above 100%, at the west end of a
+sample bank channel as in release 1.2.
 
 The sign-off figures of the last whole run are kept in ``signoff.csv``,
 which ``signoff run --record`` writes.
