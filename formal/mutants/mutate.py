@@ -181,6 +181,11 @@ RELEASE_1_1 = {
     ],
 }
 
+# Release 1.4 numbers two survivors of its own draw differently, for the same changes
+RENUMBERED = {
+    "1.4": {"93": "94", "103": "105"},
+}
+
 # Synchronizer whose first stage has lost its reset, for mutant 10 alone
 OPEN_META = """
 // Two-flop synchronizer, first stage without reset
@@ -226,6 +231,7 @@ def main():
     parser.add_argument("--rtl", type=pathlib.Path, required=True)
     parser.add_argument("--out", type=pathlib.Path, required=True)
     parser.add_argument("--also", type=pathlib.Path, nargs="*", default=[], help="harness units to rename as well")
+    parser.add_argument("--release", default="", help="release whose draw numbers the mutants")
     parser.add_argument("names", nargs="*", default=sorted(MUTANTS))
     args = parser.parse_args()
 
@@ -238,10 +244,12 @@ def main():
     modules.add("hs_sync_2ff_open_meta")
     renamed = re.compile(r"\b(" + "|".join(sorted(modules)) + r")\b")
 
+    numbers = RENUMBERED.get(args.release, {})
     for name in args.names:
-        if name not in MUTANTS:
+        change = numbers.get(name, name)
+        if change not in MUTANTS:
             sys.exit(f"unknown mutant {name}")
-        target, changes = MUTANTS[name]
+        target, changes = MUTANTS[change]
         folder = args.out / name
         shutil.rmtree(folder, ignore_errors=True)
         (folder / "rtl").mkdir(parents=True)
@@ -251,8 +259,8 @@ def main():
         for path in sources:
             text = path.read_text()
             if path.name == target:
-                text = mutate(text, changes, name)
-            if name == "10" and path.name == "hs_sync_2ff.sv":
+                text = mutate(text, changes, change)
+            if change == "10" and path.name == "hs_sync_2ff.sv":
                 text += OPEN_META
             (folder / "rtl" / path.name).write_text(text)
 

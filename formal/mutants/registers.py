@@ -48,14 +48,15 @@ def main():
     parser.add_argument("--untied", nargs="*", default=[], help="registers left free at the first step")
     parser.add_argument("--own", nargs="*", default=[], help="registers that the harness treats itself")
     parser.add_argument("--ties-only", action="store_true", help="tie the pairs, but check only the outputs")
+    parser.add_argument("--defines", default="", help="read_slang defines, such as -D CLOCK_GATES")
     parser.add_argument("--json", type=pathlib.Path, required=True)
     parser.add_argument("--out", type=pathlib.Path, required=True)
     parser.add_argument("files", nargs="+")
     args = parser.parse_args()
 
-    # Elaborate the original unit once and list its state
-    script = (f"read_slang -D SYNTHESIS --top {args.top} {' '.join(args.files)}; proc; memory_collect; "
-              f"opt_clean; write_json {args.json}")
+    # Elaborate the original unit once and list its state, clock gates folded into enables
+    script = (f"read_slang -D SYNTHESIS {args.defines} --top {args.top} {' '.join(args.files)}; proc; "
+              f"formalff -declockgate; memory_collect; opt_clean; write_json {args.json}")
     result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True)
     if result.returncode != 0:
         sys.exit(f"yosys failed:\n{result.stdout}{result.stderr}")

@@ -53,6 +53,9 @@ module hs_ring_slice (
     .ring_rst_n      (ring_rst_sync_n),
     .ring_xing_rst_n (ring_xing_rst_n),
     .clk             (clk),
+`ifdef CLOCK_GATES
+    .scan_en         (1'b0),
+`endif
     .core_xing_rst_n (core_xing_rst_n),
     .ring_si         (ring_si),
     .ring_shift      (ring_shift),

@@ -30,17 +30,27 @@ fi
 mkdir -p "$build"
 cd "$repo"
 
-# Release 1.1 carries a code change flag beside the swept delay, and its own survivors
-if grep -q swept_change "$src/rtl/hs_sweep_ctrl.sv"; then
+# Release 1.1 carries a code change flag beside the swept delay, and its own survivors.
+# Release 1.4 adds clock gates with a scan_en port, and its draw calls mutant 94 of the
+# earlier releases 93 and their mutant 105 103.
+if grep -q u_lane_gate "$src/rtl/hs_sample_buffer.sv"; then
+  release=1.4
+  defines="-D CODE_CHANGE -D CLOCK_GATES"
+  mutants=(6 10 14 32 93 103)
+  visible=(row_valid_reset taken_reset acknowledge_early res_valid_reset short_count gate_short)
+  sweep_tau_mutant=93
+elif grep -q swept_change "$src/rtl/hs_sweep_ctrl.sv"; then
   release=1.1
   defines="-D CODE_CHANGE"
   mutants=(6 10 14 32 94 105)
   visible=(row_valid_reset taken_reset acknowledge_early res_valid_reset short_count gate_short)
+  sweep_tau_mutant=94
 else
   release=1.0
   defines=""
   mutants=(6 10 14 94 103 105)
   visible=(row_valid_reset taken_reset acknowledge_early res_valid_reset short_count)
+  sweep_tau_mutant=94
 fi
 echo "== release $release sources in $src, build in $build"
 
@@ -60,7 +70,7 @@ elapsed() {
 
 # Copy the RTL once for each mutant and each visible mutation
 echo "== mutated copies in $build/copies"
-python3 "$here/mutate.py" --rtl "$src/rtl" --out "$build/copies" "${mutants[@]}" "${visible[@]}" \
+python3 "$here/mutate.py" --rtl "$src/rtl" --out "$build/copies" --release "$release" "${mutants[@]}" "${visible[@]}" \
   --also "$here/ring_slice.sv" "$here/track_slice.sv" || { echo "0 passed, 1 failed"; exit 1; }
 
 # Run one sby task in its own folder
@@ -73,7 +83,7 @@ prove() {
   fi
 
   # Point the job at the other sources and build folder, and read it from stdin
-  (cd "$here" && sed -e "s|\.\./\.\./rtl/|$src/rtl/|" -e "s|\.\./\.\./build/mutants/|$build/|" \
+  (cd "$here" && sed -e "s|\.\./\.\./rtl/|$src/rtl/|" -e "s|\.\./\.\./tb/|$src/tb/|" -e "s|\.\./\.\./build/mutants/|$build/|" \
                      -e "s|-D SYNTHESIS|-D SYNTHESIS $defines|" "$file" \
      | timeout "$time_limit" sby -f -d "$build/$task" -T "$task" > "$build/$task.log" 2>&1)
 }
@@ -131,10 +141,11 @@ judge_control() {
 # Sweep control: mutant 6 and a lost reset on row_valid
 start=$(date +%s)
 echo "== sweep control miter"
-sweep_files=("$src/rtl/hs_sweep_ctrl.sv")
-python3 "$here/registers.py" --top hs_sweep_ctrl --own marks_addr --json "$build/sweep_ctrl.json" \
+gate_files=("$src/rtl/hs_clock_gate.sv" "$src/tb/models/sg13g2_slgcp_1.v")
+sweep_files=("$src/rtl/hs_sweep_ctrl.sv" "${gate_files[@]}")
+python3 "$here/registers.py" --top hs_sweep_ctrl --own marks_addr --defines="$defines" --json "$build/sweep_ctrl.json" \
   --out "$build/sweep_ctrl_marks_addr.svh" "${sweep_files[@]}"
-python3 "$here/registers.py" --top hs_sweep_ctrl --own marks_addr --untied row_valid --ties-only \
+python3 "$here/registers.py" --top hs_sweep_ctrl --own marks_addr --untied row_valid --ties-only --defines="$defines" \
   --json "$build/sweep_ctrl.json" --out "$build/sweep_ctrl_row_valid.svh" "${sweep_files[@]}"
 prove_all sweep_ctrl.sby marks_addr row_valid
 judge_proof marks_addr "mutant 6"
@@ -144,14 +155,15 @@ echo "sweep control miter took $(elapsed "$start")"
 # Ring crossing: mutants 10 and 14, a lost reset on taken and an early acknowledge
 start=$(date +%s)
 echo "== ring crossing miter"
-ring_files=("$src/rtl/hs_sync_2ff.sv" "$src/rtl/hs_reset_sync.sv" "$src/rtl/hs_ring.sv" "$here/ring_slice.sv")
-python3 "$here/registers.py" --top hs_ring_slice --own u_ring.u_request_sync.meta --json "$build/ring.json" \
+ring_files=("$src/rtl/hs_sync_2ff.sv" "$src/rtl/hs_reset_sync.sv" "$src/rtl/hs_ring.sv" "${gate_files[@]}"
+            "$here/ring_slice.sv")
+python3 "$here/registers.py" --top hs_ring_slice --defines="$defines" --own u_ring.u_request_sync.meta --json "$build/ring.json" \
   --out "$build/ring_meta_reset.svh" "${ring_files[@]}"
-python3 "$here/registers.py" --top hs_ring_slice --json "$build/ring.json" \
+python3 "$here/registers.py" --top hs_ring_slice --defines="$defines" --json "$build/ring.json" \
   --out "$build/ring_request_seen.svh" "${ring_files[@]}"
-python3 "$here/registers.py" --top hs_ring_slice --untied u_ring.taken --ties-only --json "$build/ring.json" \
+python3 "$here/registers.py" --top hs_ring_slice --defines="$defines" --untied u_ring.taken --ties-only --json "$build/ring.json" \
   --out "$build/ring_taken_reset.svh" "${ring_files[@]}"
-python3 "$here/registers.py" --top hs_ring_slice --ties-only --json "$build/ring.json" \
+python3 "$here/registers.py" --top hs_ring_slice --defines="$defines" --ties-only --json "$build/ring.json" \
   --out "$build/ring_acknowledge_early.svh" "${ring_files[@]}"
 prove_all ring.sby meta_reset request_seen taken_reset acknowledge_early
 judge_proof meta_reset "mutant 10"
@@ -160,13 +172,22 @@ judge_control taken_reset "ring_miter.sv"
 judge_control acknowledge_early "ring_miter.sv"
 echo "ring crossing miter took $(elapsed "$start")"
 
-# Sweep, correlator and estimator: mutant 94 in two steps, and a lost reset on res_valid.
+# Sweep, correlator and estimator: mutant 94 (93 of release 1.4) in two steps, and a lost reset on res_valid.
 # Each mutant register reads the original one in the first step, so both copies start from
 # one state, whatever the registers without reset hold.
 start=$(date +%s)
 echo "== sweep, correlator and estimator miter"
 track="$build/track"
 mkdir -p "$track"
+
+# Unmap the enables that the gate folding leaves on release 1.4's gated registers. A first-step
+# tie only changes what a register reads, so an enable flop that is not loaded in the first
+# step would keep its own start value.
+if [[ "$release" == 1.4 ]]; then
+  unmap_enables="dffunmap"
+else
+  unmap_enables=""
+fi
 
 prepare_track() {
   local task="$1" define="$2" copy="$3" own="$4"
@@ -194,6 +215,7 @@ read_verilog -formal $here/formal_steps.v
 read_slang -D SYNTHESIS ${defines:+$defines }$define -I $here -I $folder --top track_miter ${sources[*]}
 prep -top track_miter
 formalff -declockgate
+$unmap_enables
 memory_map
 opt_clean
 write_json $folder/base.json
@@ -213,19 +235,19 @@ EOF
   echo "prepared $task: $(head -1 "$folder/ties.log")"
 }
 
-prepare_track sweep_tau_guard "-D READ_GUARD" 94 mutant_sweep_tau || fail "sweep_tau_guard: miter not prepared"
-prepare_track sweep_tau "-D GUARDED_READ" 94 mutant_sweep_tau || fail "sweep_tau: miter not prepared"
+prepare_track sweep_tau_guard "-D READ_GUARD" "$sweep_tau_mutant" mutant_sweep_tau || fail "sweep_tau_guard: miter not prepared"
+prepare_track sweep_tau "-D GUARDED_READ" "$sweep_tau_mutant" mutant_sweep_tau || fail "sweep_tau: miter not prepared"
 prepare_track res_valid "" res_valid_reset mutant_front.res_valid || fail "res_valid: miter not prepared"
 prepare_track short_count "" short_count "" || fail "short_count: miter not prepared"
 prove_all track.sby sweep_tau_guard sweep_tau sweep_tau_start res_valid short_count
-judge_proof sweep_tau_guard "the read guard of mutant 94"
-judge_proof sweep_tau "mutant 94 from the second step on, with the read guard"
-judge_start sweep_tau_start "mutant 94 in the first three steps"
+judge_proof sweep_tau_guard "the read guard of mutant $sweep_tau_mutant"
+judge_proof sweep_tau "mutant $sweep_tau_mutant from the second step on, with the read guard"
+judge_start sweep_tau_start "mutant $sweep_tau_mutant in the first three steps"
 judge_control res_valid "track_miter.sv"
 judge_control short_count "track_miter.sv"
 echo "sweep, correlator and estimator miter took $(elapsed "$start")"
 
-# Correlator: mutant 32 of release 1.1, and a clock gate that misses the tree stage
+# Correlator: mutant 32 of release 1.1 on, and a clock gate that misses the tree stage
 prepare_correlator() {
   local task="$1" define="$2" copy="$3"
   local folder="$build/correlator/$task"
@@ -261,7 +283,7 @@ EOF
   echo "prepared $task: $(head -1 "$folder/ties.log")"
 }
 
-if [[ "$release" == 1.1 ]]; then
+if [[ "$release" != 1.0 ]]; then
   start=$(date +%s)
   echo "== correlator miter"
   prepare_correlator gate_enable "-D GATE_INVARIANTS" 32 || fail "gate_enable: miter not prepared"
@@ -273,8 +295,9 @@ if [[ "$release" == 1.1 ]]; then
 fi
 
 # Top-level testbench: the CTRL.int_len write in the latch cycle, on the original and on mutant 103.
-# The sign-off of release 1.1 catches mutant 103 itself.
-if [[ "$release" == 1.1 ]]; then
+# The sign-off catches this change itself from release 1.1 on. Mutant 103 of release 1.4 is
+# another change, mutant 105 of the earlier releases, which is copied and listed only.
+if [[ "$release" != 1.0 ]]; then
   echo "$passed passed, $failed failed"
   [[ $failed -eq 0 ]]
   exit

@@ -59,6 +59,9 @@ module sweep_ctrl_miter #(
   hs_sweep_ctrl #(.LAGS(LAGS)) gold (
     .clk, .rst_n, .fe_valid, .fe_first, .fe_strobe, .fe_strobe_en, .fe_code, .fe_page, .fe_tau,
     .primed, .acc_done, .sync_valid,
+`ifdef CLOCK_GATES
+    .scan_en            (1'b0),
+`endif
     .sample_we          (gold_out.sample_we),
     .sample_lane        (gold_out.sample_lane),
     .hold_load          (gold_out.hold_load),
@@ -96,6 +99,9 @@ module sweep_ctrl_miter #(
   hs_sweep_ctrl_mutant #(.LAGS(LAGS)) mutant (
     .clk, .rst_n, .fe_valid, .fe_first, .fe_strobe, .fe_strobe_en, .fe_code, .fe_page, .fe_tau,
     .primed, .acc_done, .sync_valid,
+`ifdef CLOCK_GATES
+    .scan_en            (1'b0),
+`endif
     .sample_we          (mutant_out.sample_we),
     .sample_lane        (mutant_out.sample_lane),
     .hold_load          (mutant_out.hold_load),

@@ -73,6 +73,10 @@ module hs_track_front #(
   ) u_sweep_ctrl (
     .clk                (clk),
     .rst_n              (rst_n),
+`ifdef CLOCK_GATES
+    // Hold scan_en low, because a scan shift reloads the swept delay during a sweep
+    .scan_en            (1'b0),
+`endif
     .fe_valid           (fe_valid),
     .fe_first           (fe_first),
     .fe_strobe          (fe_strobe),
