@@ -1,16 +1,6 @@
-# Directed top-level run: a ring write of LOOP.miss_limit performed in the estimator's commit
-# (deciding) cycle, which must leave that decision to the old limit (tests/loop/).
-#
-# Include after tools/sim.mk, whose SIM_TOOL and SIM_MODELS it takes:
-#     include tools/loop.mk
-# or run it without that line: make -f Makefile -f tools/loop.mk loop-commit
-#
-#   LOOP_SRC    source folder with rtl/, tb/models/ and a design.json whose file list is
-#               relative to it, as make rel13-src writes it (default build/rel13/src)
-#   LOOP_DIR    build folder (default build/loop)
-#   LOOP_ARGS   extra plusargs, such as +write_shift=1
-#   LOOP_LOG    log of loop-commit (default $(LOOP_DIR)/loop_commit.log)
+# LOOP write in the commit cycle
 
+# Source folder as make rel13-src or rel14-src writes it
 LOOP_SRC ?= build/rel13/src
 LOOP_DIR ?= build/loop
 LOOP_ARGS ?=
