@@ -65,6 +65,10 @@ Known weaknesses
 - The latency proof still passes every clock edge through its gate model.
   It asserts the enables it relies on, but leaves the correlator's new gate,
   the sweep's gates and the ring's gates to simulation.
+- The mutant proofs of release 1.4 hold the new ``scan_en`` ports at 0 in
+  the sweep control and ring miters, and survivor 103 (the code store's
+  prime request, 105 in releases 1.1 to 1.3) is listed and not proved, as
+  before.
 - The front end's pipeline gate still opens on any stage's valid bit.
 - Nothing judges the clock nets' wider spacing (non-default rule) on the
   final layouts of releases 1.2 to 1.4. The router holds it while routing,
