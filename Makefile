@@ -67,6 +67,9 @@ ECO_FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --start-def $(PNR_DIR)/
 -include rel13/layout.mk
 -include rel14/layout.mk
 
+# Releases 1.3 and 1.4 compared at the ports through the release testbench runs
+include tests/lockstep/lockstep.mk
+
 # Checks that need only the sources, coverage from RTL freeze on
 CHECK_GROUPS ?= lock,design,bench,mutants,coverage
 
@@ -99,6 +102,8 @@ help:
 	@echo "  rel14-gds    lay out release 1.4 to the merged GDS"
 	@echo "  rel14-views  write the hand-off views of release 1.4 and hold its abstract to release 1.0's"
 	@echo "  loop-commit  run the bench that writes LOOP in the estimator's commit cycle"
+	@echo "  lockstep     run releases 1.3 and 1.4 through the release testbench runs and compare every port each cycle"
+	@echo "  lockstep-selftest  show the lockstep check failing on spoiled traces and on a changed clock gate"
 
 # Tools on the path
 tools-check:
