@@ -51,6 +51,7 @@ Date        Commit   Stage reached        WNS (ns)  TNS   Hold      Overflow  DR
 2026-12-25  bc4be53  1.4 whole sign-off   +0.407    0     +0.128    0.1%      0      761,081         2026-12-25-release-1.4-power.rst
 2026-12-25  a05add7  1.4 sign-off PASS    +0.407    0     +0.129    0.1%      0      763,011         2026-12-25-release-1.4-power.rst
 2026-12-25  9769fdb  release, disk full   +0.407    0     +0.129    0.1%      0      763,011         2026-12-25-release-1.4-run.rst
+2026-12-25  08a4cc6  lockstep 1.3, 1.4    -         -     -         -         -      -               2026-12-25-lockstep-1.3-1.4.rst
 ==========  =======  ===================  ========  ====  ========  ========  =====  ==============  ================================
 
 The records of 049fbba to 17a5908 give no overflow. Their figures were read
