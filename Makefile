@@ -168,43 +168,46 @@ endif
 
 # Test command
 check:
-	@echo "== check 1/13: $(CHECK_GROUPS) of release 1.0"
+	@echo "== check 1/14: $(CHECK_GROUPS) of release 1.0"
 	$(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG) --only $(CHECK_GROUPS)
-	@echo "== check 2/13: $(CHECK_GROUPS) of release 1.1, on the patched sources"
+	@echo "== check 2/14: $(CHECK_GROUPS) of release 1.1, on the patched sources"
 	$(MAKE) --no-print-directory eco-src
 	$(SIGNOFF_TOOL) run $(ECO_SIGNOFF_CONFIG) --only $(CHECK_GROUPS)
-	@echo "== check 3/13: $(CHECK_GROUPS) of release 1.2, on its sources"
+	@echo "== check 3/14: $(CHECK_GROUPS) of release 1.2, on its sources"
 	$(MAKE) --no-print-directory rel12-src
 	$(SIGNOFF_TOOL) run $(R12_SIGNOFF_CONFIG) --only $(CHECK_GROUPS)
-	@echo "== check 4/13: release 1.0 flow through placement"
+	@echo "== check 4/14: release 1.0 flow through placement"
 	$(MAKE) --no-print-directory place
-	@echo "== check 5/13: release 1.0 equivalence of the placed netlist, early sign-off and floorplan"
+	@echo "== check 5/14: release 1.0 equivalence of the placed netlist, early sign-off and floorplan"
 	$(call equiv_command,$(BUILD)/equiv/placed,$(PNR_PLACED_NETLIST),1)
 	$(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG) --early $(PNR_PLACED_DEF)
 	$(FLOORPLAN_CHECK)
-	@echo "== check 6/13: release 1.2 flow through placement, with the spare cells"
+	@echo "== check 6/14: release 1.2 flow through placement, with the spare cells"
 	$(MAKE) --no-print-directory rel12-place
-	@echo "== check 7/13: release 1.2 equivalence of the placed netlist with its RTL"
+	@echo "== check 7/14: release 1.2 equivalence of the placed netlist with its RTL"
 	$(MAKE) --no-print-directory rel12-placed-equiv
-	@echo "== check 8/13: release 1.2 early sign-off of the placed design"
+	@echo "== check 8/14: release 1.2 early sign-off of the placed design"
 	$(SIGNOFF_TOOL) run $(R12_SIGNOFF_CONFIG) --early $(R12_ROUTE_DIR)/place.def
-	@echo "== check 9/13: release 1.2 floorplan and spare cells of the placed design"
+	@echo "== check 9/14: release 1.2 floorplan and spare cells of the placed design"
 	$(R12_FLOORPLAN_CHECK) $(R12_ROUTE_DIR)/place.def
 	$(R12_SPARE_CHECK) --def $(R12_ROUTE_DIR)/place.def
 	$(MAKE) --no-print-directory rel12-spares-selftest SPARE_DEF=$(R12_ROUTE_DIR)/place.def
-	@echo "== check 10/13: lock, design and bench of release 1.3, on its sources"
+	@echo "== check 10/14: lock, design and bench of release 1.3, on its sources"
 	$(MAKE) --no-print-directory rel13-src
 	$(SIGNOFF_TOOL) run $(R13_SIGNOFF_CONFIG) --only lock,design,bench
-	@echo "== check 11/13: mask list of a metal-only revision against spoiled layouts"
+	@echo "== check 11/14: mask list of a metal-only revision against spoiled layouts"
 	$(MAKE) --no-print-directory rel13-mask-list-selftest
-	@echo "== check 12/13: lock, design and bench of release 1.4, on its sources"
+	@echo "== check 12/14: lock, design and bench of release 1.4, on its sources"
 	$(MAKE) --no-print-directory rel14-src
 	$(SIGNOFF_TOOL) run $(R14_SIGNOFF_CONFIG) --only lock,design,bench
-	@echo "== check 13/13: LOOP written in the commit cycle, on the 1.3 and 1.4 sources, and its self-test"
+	@echo "== check 13/14: LOOP written in the commit cycle, on the 1.3 and 1.4 sources, and its self-test"
 	$(MAKE) --no-print-directory loop-commit
 	$(MAKE) --no-print-directory loop-commit LOOP_SRC=$(R14_SRC) LOOP_DIR=$(BUILD)/loop14
 	$(MAKE) --no-print-directory loop-commit-selftest
-	@echo "check: 13 passed, 0 failed"
+	@echo "== check 14/14: releases 1.3 and 1.4 in lockstep through the release testbench runs, and its self-test"
+	$(MAKE) --no-print-directory lockstep
+	$(MAKE) --no-print-directory lockstep-selftest
+	@echo "check: 14 passed, 0 failed"
 
 # Whole sign-off of release 1.0, then of the 1.1 ECO on its layout, then of release 1.2, of
 # its metal-only revision 1.3 and of the power release 1.4
