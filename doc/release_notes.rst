@@ -52,16 +52,21 @@ Changed in this release
 - A top-level run writes LOOP in the estimator's commit cycle
   (``make loop-commit``). It fails on an RTL that takes the new limit in
   that cycle and on writes moved by one cycle.
+- ``make lockstep`` runs releases 1.3 and 1.4 through the twelve testbench
+  runs and compares every port in every cycle. Only the ID reads differ
+  (*Hoist-SYNC runs*, lockstep of releases 1.3 and 1.4). It fails on a
+  ring read data gate that stays shut after a write.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
 - The skew holds by 12 ps at the sign-off and by 1 ps in the project's own
   clock report at the sign-off's slow RC corner.
-- Function against release 1.3 rests on the locked testbench, which passes
-  unchanged, and on a side-by-side simulation of both RTLs that the plan's
-  review made and that is not kept. An equivalence proof of the 1.4 netlist
-  against release 1.3's RTL ended inconclusive.
+- An equivalence proof of the 1.4 netlist against release 1.3's RTL ended
+  inconclusive. Function against release 1.3 rests on the locked testbench,
+  which passes unchanged, and on ``make lockstep``, which compares every
+  port of both RTLs in every cycle of the twelve testbench runs. It
+  compares no internal register, no unknown value and no scan-mode cycle.
 - The latency proof still passes every clock edge through its gate model.
   It asserts the enables it relies on, but leaves the correlator's new gate,
   the sweep's gates and the ring's gates to simulation.

@@ -4,7 +4,7 @@ Releases 1.3 and 1.4 in lockstep
 Release 1.4 adds 37 clock gates to release 1.3's RTL and must keep its
 function, with the ID register (0x48530103 in 1.3, 0x48530104 in 1.4) as
 the one intended change. The equivalence proof of 1.4 against 1.3 ended
-inconclusive (2026-12-25-release-1.4-power.rst, Checks), and the
+inconclusive (*Hoist-SYNC runs*, release 1.4 power record, Checks), and the
 side-by-side simulation that the plan's review made was not kept. ``make
 lockstep`` is now that comparison as a project check. It runs both
 releases' RTL through the 12 runs of the release testbench, with a trace

@@ -208,7 +208,9 @@ Checks
   ungated one. Function against release 1.3 therefore rests on the
   testbench and on a side-by-side run of both RTLs on all 12 bench runs,
   every output and gated register compared on every edge, which the plan's
-  reviewer made and which is not kept as a project check.
+  reviewer made and which is not kept as a project check. The kept check
+  that followed, ``make lockstep``, compares every port of both RTLs in
+  every cycle of the same runs (lockstep record of 08a4cc6).
 - The LOOP commit-cycle bench passes on the 1.4 sources.
 - Unit benches and the latency proof: the datapath (14 of 14), periphery (11 of 11) and estimator (3,840 cases) benches and the latency proof pass on the 1.4 sources with the 1.4 test and proof patches, and still on 1.3.
 
