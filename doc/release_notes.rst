@@ -35,6 +35,10 @@ freezes ports, pins, pin order and outline against release 1.2. The whole
 sign-off at a05add7 with ``--record`` gave SIGNOFF PASS with 30 checks:
 setup +0.407 ns, hold +0.129 ns, skew 0.138 ns, IR 0.05%, 763,011 um2 of
 cells.
+Its release run is ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+checkout of 2e97c34, which built and signed off releases 1.0 to 1.4 with
+SIGNOFF PASS for each, every record equal, and whose final 1.4 DEF is the
+recorded one.
 
 Changed in this release
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -52,6 +52,11 @@ Date        Commit   Stage reached        WNS (ns)  TNS   Hold      Overflow  DR
 2026-12-25  a05add7  1.4 sign-off PASS    +0.407    0     +0.129    0.1%      0      763,011         2026-12-25-release-1.4-power.rst
 2026-12-25  9769fdb  release, disk full   +0.407    0     +0.129    0.1%      0      763,011         2026-12-25-release-1.4-run.rst
 2026-12-25  08a4cc6  lockstep 1.3, 1.4    -         -     -         -         -      -               2026-12-25-lockstep-1.3-1.4.rst
+2026-12-25  2e97c34  release PASS, 1.0    +0.778    0     +0.119    0.0%      0      748,538         2026-12-25-release-1.4.rst
+2026-12-25  2e97c34  release PASS, 1.1    +0.772    0     +0.119    0.0%      0      749,600         2026-12-25-release-1.4.rst
+2026-12-25  2e97c34  release PASS, 1.2    +0.497    0     +0.104    0.1%      0      765,461         2026-12-25-release-1.4.rst
+2026-12-25  2e97c34  release PASS, 1.3    +0.497    0     +0.104    0.0%      0      765,461         2026-12-25-release-1.4.rst
+2026-12-25  2e97c34  release PASS, 1.4    +0.407    0     +0.129    0.1%      0      763,011         2026-12-25-release-1.4.rst
 ==========  =======  ===================  ========  ====  ========  ========  =====  ==============  ================================
 
 The records of 049fbba to 17a5908 give no overflow. Their figures were read
