@@ -21,6 +21,44 @@ netlist with its RTL (EQUIVALENT for 1.1 to 1.4), every project check and
 its twelve four-state runs. The 1.3 mask list gave Metal2, Metal3, Via1 and
 Via2 and passed.
 
+The sign-off of release 1.4 in that run::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 1 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 11 s
+    PASS  bench        16 of 16 items passed, 31 s
+    PASS  placement    3 of 3 items passed, 38 s
+    PASS  structure    6 of 6 items passed, 43 s
+    PASS  antenna      1 of 1 items passed, 59 s
+    PASS  grid         7 of 7 items passed, 61 s
+    PASS  parasitics   3 of 3 items passed, 92 s
+    PASS  crossings    5 of 5 items passed, 94 s
+    PASS  electrical   19 of 19 items passed, 94 s
+    PASS  slack        39 of 39 items passed, 95 s
+    PASS  corners      12 of 12 items passed, 96 s
+    PASS  equiv        6 of 6 items passed, 114 s
+    PASS  clocks       16 of 16 items passed, 151 s
+    PASS  exceptions   3 of 3 items passed, 151 s
+    PASS  constrained  19 of 19 items passed, 151 s
+    PASS  sdc          23 of 23 items passed, 153 s
+    PASS  macros       15 of 15 items passed, 173 s
+    PASS  frozen       4 of 4 items passed, 199 s
+    PASS  coverage     3 of 3 items passed, 207 s
+    PASS  gatesim      24 of 24 items passed, 222 s
+    PASS  mutants      2 of 2 items passed, 290 s
+    PASS  power        4 of 4 items passed, 301 s
+    PASS  routing      6 of 6 items passed, 326 s
+    PASS  rtl          7 of 7 items passed, 396 s
+    PASS  ir           2 of 2 items passed, 464 s
+    PASS  lvs          12 of 12 items passed, 542 s
+    PASS  drc          3 of 3 items passed, 557 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS hoist_sync-rel14: 31 passed; not applicable: rebuilt, levels, faults
+
 The project checks of release 1.4 all passed::
 
     own-scan                 PASS scan shift: 9 chains, lengths [650, 650, 650, 650, 649, 649, 649, 649, 91], core spread 1
