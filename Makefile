@@ -101,6 +101,7 @@ help:
 	@echo "  rel14-src    copy the release 1.3 sources to $(R14_SRC) and patch them for release 1.4"
 	@echo "  rel14-gds    lay out release 1.4 to the merged GDS"
 	@echo "  rel14-views  write the hand-off views of release 1.4 and hold its abstract to release 1.0's"
+	@echo "  rel14-latency-selftest  show the latency proof failing on a cut clock gate enable in release 1.4"
 	@echo "  loop-commit  run the bench that writes LOOP in the estimator's commit cycle"
 	@echo "  lockstep     run releases 1.3 and 1.4 through the release testbench runs and compare every port each cycle"
 	@echo "  lockstep-selftest  show the lockstep check failing on spoiled traces and on a changed clock gate"

@@ -25,7 +25,8 @@ R14_FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --start-def $(R14_PRE_D
 R14_SIM_MODELS = $(filter-out $(wildcard tb/models/*.v),$(SIM_MODELS)) $(wildcard $(R14_SRC)/tb/models/*.v)
 
 .PHONY: rel14-src rel14-synth rel14-place rel14-route rel14-gds rel14-equiv rel14-placed-equiv \
-	rel14-spare-check rel14-ownchecks rel14-spares-selftest rel14-sim-4state rel14-views rel14-picture
+	rel14-spare-check rel14-ownchecks rel14-spares-selftest rel14-sim-4state rel14-views rel14-picture \
+	rel14-latency-selftest
 
 # Sources: release 1.3's sources, patched again for release 1.4
 $(R14_DIR)/src.stamp: $(R13_DIR)/src.done FORCE
@@ -165,6 +166,10 @@ rel14-ownchecks:
 		OWN_PLACED_DEF=$(R14_ROUTE_DIR)/place.def OWN_NETLIST=$(R14_NETLIST) \
 		OWN_SOURCE_DIR=$(R14_SRC) OWN_MUTANTS_SOURCE=$(R14_SRC) OWN_BROADCAST_RECORD=doc/broadcast_record_1.4.rst \
 		OWN_CLOCK_SPEF=$(R14_PNR_DIR)/final_slow.spef
+
+# Latency proof on a copy of the sources whose hold gate misses the final group
+rel14-latency-selftest: $(R14_DIR)/src.done
+	@cd $(R14_SRC) && FORMAL_BUILD=$(abspath $(R14_DIR))/own/formal formal/bad_gate.sh
 
 # Four-state runs of the release 1.4 bench, with its own cell models
 rel14-sim-4state: $(R14_DIR)/src.done
