@@ -49,12 +49,14 @@ Task             Result                      Before (s)      After (s)
 ``lags12``       PASS, k-induction           334             1,048
 ``repeat``       PASS, k-induction           687             1,746
 ``tree``         PASS, k-induction           555             645
-``short_bound``  no result with z3           354             over 900
+``short_bound``  no result with z3           354             over 1,440
 ===============  ==========================  ==============  ==============
 
 ``short_bound`` must fail by an induction counterexample at the
-accumulator checks. With z3 its induction step found none in the first 15
-minutes, so that run gave no verdict on it, which counts as a failure.
+accumulator checks. With z3 it took 22 minutes to find a counterexample of
+two steps, and the third step was still open after 24 minutes, when the run
+was stopped. That run therefore gave no verdict on it, which counts as a
+failure.
 Commit bd91625 runs this task with yices, and the proofs stay with z3. On
 the same formal files it failed as it should in 19 s, at the same
 checks as in the release run (``hs_formal_top.sv`` lines 205 and 206,
