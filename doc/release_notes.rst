@@ -71,9 +71,15 @@ Known weaknesses
   which passes unchanged, and on ``make lockstep``, which compares every
   port of both RTLs in every cycle of the twelve testbench runs. It
   compares no internal register, no unknown value and no scan-mode cycle.
-- The latency proof still passes every clock edge through its gate model.
-  It asserts the enables it relies on, but leaves the correlator's new gate,
-  the sweep's gates and the ring's gates to simulation.
+- The latency proof models each clock gate as the kit cell, so the
+  registers behind the correlator's hold gate and the sweep's gates take
+  only the edges that their gates pass, and it checks those registers
+  against release 1.3's loads (*Hoist-SYNC runs*, latency proof with the
+  clock gates of release 1.4). The gate timing rests on Yosys's
+  ``formalff -declockgate`` pass rather than on a toggling clock,
+  ``scan_en`` is held at 0, and the ring's gates, which are outside the
+  proof's harness, stay with simulation. The release run of 2e97c34 ran
+  the earlier proof, whose gate model passed every edge.
 - The mutant proofs of release 1.4 hold the new ``scan_en`` ports at 0 in
   the sweep control and ring miters, and survivor 103 (the code store's
   prime request, 105 in releases 1.1 to 1.3) is listed and not proved, as

@@ -67,8 +67,34 @@ no lag may change without an address load)::
     summary:   failed assertion hs_formal_top._witness_.check_2797 at hs_formal_top.sv:206.11-206.63
     DONE (UNKNOWN, rc=4)
 
-That task ran alone through ``sby``. ``formal/run.sh`` as a whole has not
-been run at bd91625.
+That task ran alone through ``sby``.
+
+The whole ``formal/run.sh`` then ran on a clean clone of 280b108, in
+``build/rel14/src`` after ``make rel14-src``, with four jobs, and passed
+all five tasks in 1,412 s::
+
+    pass lags8
+    pass lags12
+    pass repeat
+    pass tree
+    pass short_bound: a four-edge bound is refused (UNKNOWN)
+    5 passed, 0 failed
+
+===============  =======  ==================
+Task             Status   Time (s)
+===============  =======  ==================
+``lags8``        PASS     93
+``lags12``       PASS     880
+``repeat``       PASS     1,411
+``tree``         PASS     692
+``short_bound``  UNKNOWN  16, as required
+===============  =======  ==================
+
+``make rel14-latency-selftest`` in the same clone passed in 56 s. The
+project check ``own-latency`` runs the script with two jobs inside a limit
+of 3,600 s for the whole run. With the times above that is about 2,100 s,
+so the check is slower than before but within its limit. The release run of
+2e97c34 ran the earlier form of this proof, which passed.
 
 The pipeline tasks carry 102 assertions for LAGS 8, 25 more than before
 (16 hold words, three delay words and six counters). The new assertions
