@@ -109,5 +109,9 @@ UTC on the same day, was ended with the working session during release
 
 The commits after 2e97c34 add the lockstep check of releases 1.3 and 1.4
 to ``make check`` (its files under tests/ and scripts/, a make include and
-the check target) and change documents. They change no RTL, testbench,
-constraint, setting or layout script.
+the check target), give release 1.4's latency proof the kit cell's gate
+model (its formal patch and a self-test target, *Hoist-SYNC runs*, latency
+proof with the clock gates of release 1.4) and change documents. They
+change no RTL, testbench, constraint, setting or layout script. The
+release run ran the earlier latency proof, whose gate model passed every
+edge.
