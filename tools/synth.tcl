@@ -42,7 +42,11 @@ set_reset_inputs {rst_n ring_rst_n}
 
 # Design and constraints
 read_rtl -top hoist_sync -parameter LAGS=$lags {*}$rtl_files
-read_sdc -read_dir /opt/signoff constraints/hoist_sync_func.sdc
+set sdc_file constraints/hoist_sync_func.sdc
+if {[info exists ::env(SYNTH_SDC)]} {
+    set sdc_file $::env(SYNTH_SDC)
+}
+read_sdc -read_dir /opt/signoff $sdc_file
 
 # Build
 set_thread_count $threads
