@@ -65,7 +65,11 @@ ECO_FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --start-def $(PNR_DIR)/
 
 # Release 1.3, a metal-only revision of release 1.2
 -include rel13/layout.mk
+
+# Full-layer releases 1.4 and 1.5, on release 1.2's floorplan
+include flow/release.mk
 -include rel14/layout.mk
+-include rel15/layout.mk
 
 # Releases 1.3 and 1.4 compared at the ports through the release testbench runs
 include tests/lockstep/lockstep.mk

@@ -56,7 +56,7 @@ own-clocks:
 	@echo "== clock report of $(OWN_FINAL_DEF)"
 	@mkdir -p $(OWN_DIR)
 	@python3 scripts/clock_report.py --def $(OWN_FINAL_DEF) --out $(OWN_DIR)/clock --threads $(OWN_THREADS) \
-		$(if $(OWN_CLOCK_SPEF),--spef $(OWN_CLOCK_SPEF)) --openroad $(OPENROAD) 2>&1 | tee $(OWN_DIR)/$@.log
+		$(if $(OWN_CLOCK_SPEF),--spef $(OWN_CLOCK_SPEF)) $(if $(OWN_CLOCK_SETTINGS),--settings $(OWN_CLOCK_SETTINGS)) --openroad $(OPENROAD) 2>&1 | tee $(OWN_DIR)/$@.log
 
 own-utilization-placed:
 	@echo "== L utilization of $(OWN_PLACED_DEF)"
