@@ -71,7 +71,8 @@ include flow/release.mk
 -include rel14/layout.mk
 -include rel15/layout.mk
 
-# Releases 1.3 and 1.4 compared at the ports through the release testbench runs
+# Releases 1.3 and 1.4, and 1.4 and 1.5 at 150 MHz, compared at the ports through
+# the release testbench runs
 include tests/lockstep/lockstep.mk
 
 # Checks that need only the sources, coverage from RTL freeze on
@@ -89,7 +90,7 @@ help:
 	@echo "  sim-4state   run every testbench run in the four-state simulator"
 	@echo "  prove        run the formal proof of the read pipeline"
 	@echo "  check        the test command: sources, flow through global placement, equivalence, early sign-off"
-	@echo "  signoff      rebuild 1.0, the 1.1 ECO, 1.2 and the 1.3 metal revision to GDS, run the whole sign-off and own checks of each"
+	@echo "  signoff      rebuild releases 1.0 to 1.5 (the 1.1 ECO and the 1.3 metal revision included) to GDS, run the whole sign-off and own checks of each"
 	@echo "  views        write and check the hand-off views in $(VIEWS_DIR)"
 	@echo "  pin-table    write the pin table of the integration notes from the final layout"
 	@echo "  eco-src      copy the sources to $(ECO_SRC), patch them for release 1.1 and write its test cases"
@@ -106,9 +107,17 @@ help:
 	@echo "  rel14-gds    lay out release 1.4 to the merged GDS"
 	@echo "  rel14-views  write the hand-off views of release 1.4 and hold its abstract to release 1.0's"
 	@echo "  rel14-latency-selftest  show the latency proof failing on a cut clock gate enable in release 1.4"
+	@echo "  rel15-src    copy the release 1.4 sources to $(R15_SRC) and patch them for release 1.5"
+	@echo "  rel15-gds    lay out release 1.5 (150 MHz) to the merged GDS"
+	@echo "  rel15-classes  sort the setup endpoints of release 1.5 by timing class"
+	@echo "  rel15-measure-classes  lay out release 1.4's RTL at 150 MHz and sort its endpoints by class"
+	@echo "  rel15-views  write the hand-off views of release 1.5 and hold its abstract to release 1.0's"
 	@echo "  loop-commit  run the bench that writes LOOP in the estimator's commit cycle"
 	@echo "  lockstep     run releases 1.3 and 1.4 through the release testbench runs and compare every port each cycle"
 	@echo "  lockstep-selftest  show the lockstep check failing on spoiled traces and on a changed clock gate"
+	@echo "  lockstep-15  run releases 1.4 and 1.5 at 6.667 ns through the release testbench runs, compare every"
+	@echo "               port each cycle and each run's testbench verdict"
+	@echo "  lockstep-15-selftest  show that check failing on spoiled traces and logs and on a changed clock gate"
 
 # Tools on the path
 tools-check:
@@ -173,49 +182,55 @@ endif
 
 # Test command
 check:
-	@echo "== check 1/14: $(CHECK_GROUPS) of release 1.0"
+	@echo "== check 1/16: $(CHECK_GROUPS) of release 1.0"
 	$(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG) --only $(CHECK_GROUPS)
-	@echo "== check 2/14: $(CHECK_GROUPS) of release 1.1, on the patched sources"
+	@echo "== check 2/16: $(CHECK_GROUPS) of release 1.1, on the patched sources"
 	$(MAKE) --no-print-directory eco-src
 	$(SIGNOFF_TOOL) run $(ECO_SIGNOFF_CONFIG) --only $(CHECK_GROUPS)
-	@echo "== check 3/14: $(CHECK_GROUPS) of release 1.2, on its sources"
+	@echo "== check 3/16: $(CHECK_GROUPS) of release 1.2, on its sources"
 	$(MAKE) --no-print-directory rel12-src
 	$(SIGNOFF_TOOL) run $(R12_SIGNOFF_CONFIG) --only $(CHECK_GROUPS)
-	@echo "== check 4/14: release 1.0 flow through placement"
+	@echo "== check 4/16: release 1.0 flow through placement"
 	$(MAKE) --no-print-directory place
-	@echo "== check 5/14: release 1.0 equivalence of the placed netlist, early sign-off and floorplan"
+	@echo "== check 5/16: release 1.0 equivalence of the placed netlist, early sign-off and floorplan"
 	$(call equiv_command,$(BUILD)/equiv/placed,$(PNR_PLACED_NETLIST),1)
 	$(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG) --early $(PNR_PLACED_DEF)
 	$(FLOORPLAN_CHECK)
-	@echo "== check 6/14: release 1.2 flow through placement, with the spare cells"
+	@echo "== check 6/16: release 1.2 flow through placement, with the spare cells"
 	$(MAKE) --no-print-directory rel12-place
-	@echo "== check 7/14: release 1.2 equivalence of the placed netlist with its RTL"
+	@echo "== check 7/16: release 1.2 equivalence of the placed netlist with its RTL"
 	$(MAKE) --no-print-directory rel12-placed-equiv
-	@echo "== check 8/14: release 1.2 early sign-off of the placed design"
+	@echo "== check 8/16: release 1.2 early sign-off of the placed design"
 	$(SIGNOFF_TOOL) run $(R12_SIGNOFF_CONFIG) --early $(R12_ROUTE_DIR)/place.def
-	@echo "== check 9/14: release 1.2 floorplan and spare cells of the placed design"
+	@echo "== check 9/16: release 1.2 floorplan and spare cells of the placed design"
 	$(R12_FLOORPLAN_CHECK) $(R12_ROUTE_DIR)/place.def
 	$(R12_SPARE_CHECK) --def $(R12_ROUTE_DIR)/place.def
 	$(MAKE) --no-print-directory rel12-spares-selftest SPARE_DEF=$(R12_ROUTE_DIR)/place.def
-	@echo "== check 10/14: lock, design and bench of release 1.3, on its sources"
+	@echo "== check 10/16: lock, design and bench of release 1.3, on its sources"
 	$(MAKE) --no-print-directory rel13-src
 	$(SIGNOFF_TOOL) run $(R13_SIGNOFF_CONFIG) --only lock,design,bench
-	@echo "== check 11/14: mask list of a metal-only revision against spoiled layouts"
+	@echo "== check 11/16: mask list of a metal-only revision against spoiled layouts"
 	$(MAKE) --no-print-directory rel13-mask-list-selftest
-	@echo "== check 12/14: lock, design and bench of release 1.4, on its sources"
+	@echo "== check 12/16: lock, design and bench of release 1.4, on its sources"
 	$(MAKE) --no-print-directory rel14-src
 	$(SIGNOFF_TOOL) run $(R14_SIGNOFF_CONFIG) --only lock,design,bench
-	@echo "== check 13/14: LOOP written in the commit cycle, on the 1.3 and 1.4 sources, and its self-test"
+	@echo "== check 13/16: LOOP written in the commit cycle, on the 1.3 and 1.4 sources, and its self-test"
 	$(MAKE) --no-print-directory loop-commit
 	$(MAKE) --no-print-directory loop-commit LOOP_SRC=$(R14_SRC) LOOP_DIR=$(BUILD)/loop14
 	$(MAKE) --no-print-directory loop-commit-selftest
-	@echo "== check 14/14: releases 1.3 and 1.4 in lockstep through the release testbench runs, and its self-test"
+	@echo "== check 14/16: releases 1.3 and 1.4 in lockstep through the release testbench runs, and its self-test"
 	$(MAKE) --no-print-directory lockstep
 	$(MAKE) --no-print-directory lockstep-selftest
-	@echo "check: 14 passed, 0 failed"
+	@echo "== check 15/16: lock, design and bench of release 1.5, on its sources"
+	$(MAKE) --no-print-directory rel15-src
+	$(SIGNOFF_TOOL) run $(R15_SIGNOFF_CONFIG) --only lock,design,bench
+	@echo "== check 16/16: releases 1.4 and 1.5 in lockstep at 6.667 ns, and its self-test"
+	$(MAKE) --no-print-directory lockstep-15
+	$(MAKE) --no-print-directory lockstep-15-selftest
+	@echo "check: 16 passed, 0 failed"
 
 # Whole sign-off of release 1.0, then of the 1.1 ECO on its layout, then of release 1.2, of
-# its metal-only revision 1.3 and of the power release 1.4
+# its metal-only revision 1.3, of the power release 1.4 and of its 150 MHz grade 1.5
 # Each configuration has its own name, so each run keeps its own folder in build/signoff.
 signoff:
 	@echo "== layout to GDS"
@@ -299,6 +314,22 @@ signoff:
 	$(MAKE) --no-print-directory rel14-ownchecks
 	@echo "== release 1.4: four-state testbench runs"
 	$(MAKE) --no-print-directory rel14-sim-4state
+	@echo "== release 1.5: sources"
+	$(MAKE) --no-print-directory rel15-src
+	@echo "== release 1.5: layout to GDS"
+	$(MAKE) --no-print-directory rel15-gds
+	@echo "== release 1.5: supply feed points of the layout against the committed ones"
+	python3 scripts/write_feeds.py --results $(R15_PNR_DIR) --check
+	@echo "== release 1.5: equivalence of the final netlist with its RTL"
+	$(MAKE) --no-print-directory rel15-equiv
+	@echo "== release 1.5: sign-off"
+	$(SIGNOFF_TOOL) run $(R15_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+	@echo "== release 1.5: floorplan check"
+	$(R15_FLOORPLAN_CHECK) $(R15_PNR_DIR)/final.def
+	@echo "== release 1.5: project checks, spare cells included"
+	$(MAKE) --no-print-directory rel15-ownchecks
+	@echo "== release 1.5: four-state testbench runs"
+	$(MAKE) --no-print-directory rel15-sim-4state
 
 # Patched sources of release 1.1
 # The copy also gets a design.json with paths inside it, so that scripts which

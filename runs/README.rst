@@ -58,6 +58,7 @@ Date        Commit   Stage reached        WNS (ns)  TNS   Hold      Overflow  DR
 2026-12-25  2e97c34  release PASS, 1.3    +0.497    0     +0.104    0.0%      0      765,461         2026-12-25-release-1.4.rst
 2026-12-25  2e97c34  release PASS, 1.4    +0.407    0     +0.129    0.1%      0      763,011         2026-12-25-release-1.4.rst
 2026-12-25  95a594b  gated latency proof  -         -     -         -         -      -               2026-12-25-latency-proof-gates.rst
+2026-12-25  -        lockstep 1.4, 1.5    -         -     -         -         -      -               2026-12-25-lockstep-1.4-1.5.rst
 ==========  =======  ===================  ========  ====  ========  ========  =====  ==============  ================================
 
 The records of 049fbba to 17a5908 give no overflow. Their figures were read

@@ -64,6 +64,19 @@ def id_response_lines(before, after):
     return range(first, last + 1)
 
 
+# Find the lines of each data bit of that response, bit 0 first
+# The IDs differ in bit 0, which is shifted last, and ring_so holds each bit
+# from one ring_clk edge up to the R line of the next.
+def id_bit_lines(before, after):
+    last = id_response_lines(before, after)[-1]
+    if not after[last].startswith("R "):
+        raise SystemExit("spoiled traces: the differing ID response does not end at a ring_clk edge")
+    edges = [index for index in range(last, -1, -1) if after[index].startswith("R ")][:33]
+    if len(edges) < 33:
+        raise SystemExit("spoiled traces: the differing ID response starts too early in the trace")
+    return [range(edges[bit + 1] + 1, edges[bit] + 1) for bit in range(32)]
+
+
 # Find the shift edges of a command frame past the first quarter of the trace
 def command_frame(lines):
     frame = []
@@ -80,7 +93,7 @@ def command_frame(lines):
     raise SystemExit("spoiled traces: no command frame in the good trace")
 
 
-def spoil(case, before, after):
+def spoil(case, before, after, ids, spoiled_id):
     if case == "output bit":
         index = middle_clk_line(after)
         after[index] = set_field(after[index], CLK_PROF_DATA, flip_hex(after[index].split()[CLK_PROF_DATA]))
@@ -93,9 +106,12 @@ def spoil(case, before, after):
     elif case == "command bit outside an ID read":
         index = command_frame(after)[35]
         after[index] = set_field(after[index], RING_SI, "1" if after[index].split()[RING_SI] == "0" else "0")
-    elif case == "ID read of 0x48530107":
-        for index in id_response_lines(before, after):
-            after[index] = set_field(after[index], so_field(after[index]), "1")
+    elif case == f"ID read of 0x{spoiled_id:08x}":
+        for bit, lines in enumerate(id_bit_lines(before, after)):
+            if (spoiled_id ^ ids[1]) >> bit & 1:
+                for index in lines:
+                    field = so_field(after[index])
+                    after[index] = set_field(after[index], field, "1" if after[index].split()[field] == "0" else "0")
     elif case == "ID read unchanged":
         for index in id_response_lines(before, after):
             after[index] = before[index]
@@ -116,32 +132,42 @@ def spoil(case, before, after):
         after.clear()
 
 
-CASES = [
-    ("output bit", "workload", r"first difference at clk cycle \d+, port prof_data: 1\.3 \w+, 1\.4 \w+"),
-    ("input bit", "workload", r"first difference at clk cycle \d+, port smp_i:"),
-    ("ring_so outside an ID read", "workload", r"port ring_so: .*\n.*is not the response to an ID read"),
-    ("command bit outside an ID read", "workload", r"port ring_si: .*\n.*is not an ID read that carries"),
-    ("ID read of 0x48530107", "ring,change_page", r"port ring_so: .*\n.*ID read .*1\.4 0x48530107, expected"),
-    ("ID read unchanged", "ring,change_page", r"ID read .*1\.3 reads 0x48530103, 1\.4 0x48530103, expected"),
-    ("cut short", "workload", r"the 1\.4 trace ends after clk cycle \d+, the other goes on"),
-    ("fewer cycles", "workload", r"the 1\.4 trace ends after clk cycle \d+, the other goes on"),
-    ("unparsed line", "workload", r"cannot parse a line of the 1\.3 trace"),
-    ("no end line", "workload", r"no end line after clk cycle \d+, so the simulation did not finish"),
-    ("empty trace", "workload", r"empty 1\.4 trace"),
-    ("missing trace", "workload", r"no 1\.4 trace"),
-]
+def cases(names, ids, spoiled_id):
+    before, after = (re.escape(name) for name in names)
+    return [
+        ("output bit", "workload", rf"first difference at clk cycle \d+, port prof_data: {before} \w+, {after} \w+"),
+        ("input bit", "workload", r"first difference at clk cycle \d+, port smp_i:"),
+        ("ring_so outside an ID read", "workload", r"port ring_so: .*\n.*is not the response to an ID read"),
+        ("command bit outside an ID read", "workload", r"port ring_si: .*\n.*is not an ID read that carries"),
+        (f"ID read of 0x{spoiled_id:08x}", "ring,change_page",
+         rf"port ring_so: .*\n.*ID read .*{after} 0x{spoiled_id:08x}, expected"),
+        ("ID read unchanged", "ring,change_page",
+         rf"ID read .*{before} reads 0x{ids[0]:08x}, {after} 0x{ids[0]:08x}, expected"),
+        ("cut short", "workload", rf"the {after} trace ends after clk cycle \d+, the other goes on"),
+        ("fewer cycles", "workload", rf"the {after} trace ends after clk cycle \d+, the other goes on"),
+        ("unparsed line", "workload", rf"cannot parse a line of the {before} trace"),
+        ("no end line", "workload", r"no end line after clk cycle \d+, so the simulation did not finish"),
+        ("empty trace", "workload", rf"empty {after} trace"),
+        ("missing trace", "workload", rf"no {after} trace"),
+    ]
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--before", required=True, help="folder of the good 1.3 traces")
-    parser.add_argument("--after", required=True, help="folder of the good 1.4 traces")
+    parser.add_argument("--before", required=True, help="folder of the older release's good traces")
+    parser.add_argument("--after", required=True, help="folder of the newer release's good traces")
     parser.add_argument("--work", required=True, help="folder for the spoiled copies")
+    parser.add_argument("--names", default="1.3,1.4", help="release names, older first")
+    parser.add_argument("--ids", default="0x48530103,0x48530104", help="ID register values, older first")
+    parser.add_argument("--spoiled-id", default="0x48530107", help="ID value that neither release reads")
     args = parser.parse_args()
+    names = tuple(args.names.split(","))
+    ids = tuple(int(value, 0) for value in args.ids.split(","))
+    spoiled_id = int(args.spoiled_id, 0)
 
     passed = 0
     failed = 0
-    for case, run, pattern in CASES:
+    for case, run, pattern in cases(names, ids, spoiled_id):
         folder = os.path.join(args.work, re.sub(r"\W+", "_", case))
         shutil.rmtree(folder, ignore_errors=True)
         os.makedirs(os.path.join(folder, "before"))
@@ -151,14 +177,15 @@ def main():
         print(f"== spoiled traces: {case}, in {run}")
         before = read(os.path.join(args.before, run + ".trace"))
         after = read(os.path.join(args.after, run + ".trace"))
-        spoil(case, before, after)
+        spoil(case, before, after, ids, spoiled_id)
         write(os.path.join(folder, "before", run + ".trace"), before)
         if case != "missing trace":
             write(os.path.join(folder, "after", run + ".trace"), after)
 
         # Compare, and require a failure with its reason
         result = subprocess.run([sys.executable, COMPARE, "--before", os.path.join(folder, "before"),
-                                 "--after", os.path.join(folder, "after"), run],
+                                 "--after", os.path.join(folder, "after"), "--names", args.names,
+                                 "--ids", args.ids, run],
                                 capture_output=True, text=True)
         with open(os.path.join(folder, "compare.log"), "w") as handle:
             handle.write(result.stdout + result.stderr)
