@@ -9,7 +9,7 @@ R15_BASE_SRC := $(R14_SRC)
 R15_DESIGN := rel15/design.json
 R15_PATCHES := $(sort $(wildcard rel15/patches/*.patch))
 R15_SYNTH_SDC := constraints/hoist_sync_rel15_func.sdc
-R15_LAYOUT_SDCS := $(R15_SYNTH_SDC) constraints/hoist_sync_rel15_data_slew.sdc
+R15_LAYOUT_SDCS := $(R15_SYNTH_SDC) constraints/hoist_sync_rel15_layout_slew.sdc
 R15_SHIFT_SDC := constraints/hoist_sync_rel15_shift.sdc
 R15_SETTINGS := rel15/settings.tcl
 R15_SETTINGS_FILES := rel14/settings.tcl rel15/settings.tcl
@@ -19,7 +19,8 @@ R15_REVISION := 0x05
 R15_SIGNOFF_CONFIG := signoff/hoist_sync_rel15.toml
 R15_BROADCAST_RECORD := doc/broadcast_record_1.5.rst
 R15_PICTURE := doc/layout_1.5.png
-R15_OWN_FLAGS := OWN_CLOCK_SETTINGS=rel15/settings.tcl
+R15_OWN_FLAGS := OWN_CLOCK_SETTINGS=rel15/settings.tcl OWN_BROADCAST_SDC=$(R15_SYNTH_SDC) \
+	OWN_CLOCK_MODES="func=constraints/hoist_sync_func_case.sdc,$(R15_SYNTH_SDC) shift=$(R15_SHIFT_SDC)"
 
 $(eval $(call release_variables,R15))
 $(eval $(call release_layout,R15))
@@ -34,7 +35,7 @@ R15M_BASE_SRC := $(R14_SRC)
 R15M_DESIGN := rel14/design.json
 R15M_PATCHES :=
 R15M_SYNTH_SDC := $(R15_SYNTH_SDC)
-R15M_LAYOUT_SDCS := $(R15_LAYOUT_SDCS)
+R15M_LAYOUT_SDCS := $(R15_SYNTH_SDC) constraints/hoist_sync_rel15_data_slew.sdc
 R15M_SHIFT_SDC := $(R15_SHIFT_SDC)
 R15M_SETTINGS := rel14/settings.tcl
 R15M_SETTINGS_FILES := rel14/settings.tcl

@@ -147,6 +147,8 @@ def main():
                         help="record whose figures the new one must repeat; empty to compare with none")
     parser.add_argument("--origin", help="where the layout came from, for the header, when it was not built "
                         "from the checkout at hand")
+    parser.add_argument("--sdc", action="append", default=[],
+                        help="functional constraints in place of constraints/hoist_sync_func.sdc")
     parser.add_argument("--openroad", default=os.environ.get("OPENROAD", "openroad"))
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--log", default="build/own/broadcast.log")
@@ -173,7 +175,12 @@ def main():
 
     # Walk the broadcast in the layout
     os.makedirs(os.path.dirname(args.log), exist_ok=True)
+    sdc_files = args.sdc or ["constraints/hoist_sync_func.sdc"]
+    for sdc in sdc_files:
+        if not os.path.isfile(sdc):
+            fail(f"missing constraints {sdc}")
     environment = dict(os.environ, NUM_CORES=str(args.threads), BROADCAST_DEF=def_file, BROADCAST_SPEF=spef or "",
+                       BROADCAST_SDC=" ".join(sdc_files),
                        BROADCAST_TREE="1" if routed else "0")
     print(f"timing the read registers, log in {args.log}")
     start = time.time()
@@ -232,6 +239,7 @@ def main():
     # Header
     stamp = datetime.datetime.fromtimestamp(stamps[def_file], datetime.timezone.utc)
     command = f"python3 scripts/broadcast_record.py --def {def_file}" + (f" --spef {spef}" if spef else "")
+    command += "".join(f" --sdc {sdc}" for sdc in args.sdc)
     command += f" --output {args.output}"
     if args.origin:
         command += f" --origin '{args.origin}'"

@@ -25,7 +25,9 @@ if {$spef_file ne ""} {
 }
 set ::clock_tree_built $tree_built
 read_sdc constraints/hoist_sync_func_case.sdc
-read_sdc constraints/hoist_sync_func.sdc
+foreach sdc $::env(BROADCAST_SDC) {
+  read_sdc $sdc
+}
 if {$tree_built} {
   set_propagated_clock [all_clocks]
 }

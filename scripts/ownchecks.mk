@@ -56,7 +56,8 @@ own-clocks:
 	@echo "== clock report of $(OWN_FINAL_DEF)"
 	@mkdir -p $(OWN_DIR)
 	@python3 scripts/clock_report.py --def $(OWN_FINAL_DEF) --out $(OWN_DIR)/clock --threads $(OWN_THREADS) \
-		$(if $(OWN_CLOCK_SPEF),--spef $(OWN_CLOCK_SPEF)) $(if $(OWN_CLOCK_SETTINGS),--settings $(OWN_CLOCK_SETTINGS)) --openroad $(OPENROAD) 2>&1 | tee $(OWN_DIR)/$@.log
+		$(if $(OWN_CLOCK_SPEF),--spef $(OWN_CLOCK_SPEF)) $(if $(OWN_CLOCK_SETTINGS),--settings $(OWN_CLOCK_SETTINGS)) \
+		$(addprefix --mode ,$(OWN_CLOCK_MODES)) --openroad $(OPENROAD) 2>&1 | tee $(OWN_DIR)/$@.log
 
 own-utilization-placed:
 	@echo "== L utilization of $(OWN_PLACED_DEF)"
@@ -75,6 +76,7 @@ own-broadcast:
 	@mkdir -p $(OWN_DIR)
 	@python3 scripts/broadcast_record.py --def $(OWN_FINAL_DEF) --threads $(OWN_THREADS) --openroad $(OPENROAD) \
 		--output $(OWN_DIR)/broadcast_record.rst --committed $(OWN_BROADCAST_RECORD) \
+		$(addprefix --sdc ,$(OWN_BROADCAST_SDC)) \
 		--log $(OWN_DIR)/broadcast_session.log 2>&1 | tee $(OWN_DIR)/$@.log
 
 own-latency:

@@ -35,9 +35,12 @@ def classify(start, start_kind, end, end_kind):
         return "gate_enables"
     if end.endswith("/SCD") or end.endswith("/SCE"):
         return "scan_data"
-    if start.startswith("u_sample_buffer.row_data") and ".u_tree." in end:
+    if start.startswith(("u_sample_buffer.row_data", "u_correlator.tree_row")) and ".u_tree." in end:
         return "broadcast"
-    if start.startswith("u_code_store.window") or end.startswith("u_code_store.window"):
+    if end.startswith("u_correlator.tree_row"):
+        return "broadcast"
+    if start.startswith(("u_code_store.window", "u_correlator.tree_window")) or end.startswith(
+            ("u_code_store.window", "u_correlator.tree_window")):
         return "code_window"
     if end.startswith("u_correlator.acc_"):
         return "accumulation"
