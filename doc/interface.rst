@@ -12,7 +12,7 @@ Ports
 ========================  ===  =====  ============  ==========================================
 Port                      Dir  Width  Clock         Function
 ========================  ===  =====  ============  ==========================================
-``clk``                   in   1                    core clock, 133.3 MHz
+``clk``                   in   1                    core clock, 133.3 MHz (150 MHz in 1.5)
 ``rst_n``                 in   1      async         core reset, active low
 ``smp_i``                 in   10     ``clk``       sample I, signed
 ``smp_q``                 in   10     ``clk``       sample Q, signed
@@ -83,7 +83,7 @@ is not in reset. Otherwise it performs no access and ``taken`` reads 0: send
 the frame again. Register accesses are made within the four-cycle wait, so
 the next response shows ``done = 1``. A code store write during a sweep
 waits for a free cycle of the code store, and a code store read waits for
-the end of the sweep's row reads, up to about 8 us, so the response can show
+the end of the sweep's row reads, up to about 8 us (7 us at 150 MHz), so the response can show
 ``done = 0``. The next command is then not taken until it is done.
 
 Registers
@@ -95,7 +95,7 @@ writes. Fields not listed read 0.
 =======  ===============  ====  =======================================================  ============
 Address  Name             Type  Fields                                                   Reset
 =======  ===============  ====  =======================================================  ============
-0x00     ID               RO    [31:16] ``0x4853``, [15:8] major release, [7:0]          0x48530103
+0x00     ID               RO    [31:16] ``0x4853``, [15:8] major release, [7:0]          release ID
                                 revision
 0x01     CTRL             RW    [0] capture_enable, [1] est_enable, [3:2] code,          0
                                 [4] page, [10:5] int_len (integration N - 1)
@@ -131,7 +131,21 @@ Release  ID        Layers      Change
 1.1      48530101  all         code-change rule
 1.2      48530102  all         spare cells, revision byte on tie cells
 1.3      48530103  metal only  miss limit 0 holds tracking
+1.4      48530104  all         clock gates for power, same function
+1.5      48530105  all         release 1.4's function at 150 MHz
 =======  ========  ==========  ================================================
+
+Release 1.5 runs the core clock at 150 MHz and has one more register
+stage ahead of the lag trees, which its holding bank takes back
+(*Hoist-SYNC specification*, Throughput and latency). For the same inputs
+every output of release 1.5 comes in the same ``clk`` cycle and with the
+same value as in release 1.4, except that ``SWEEP_CYCLES`` reads one more
+and ``UPDATE_CYCLES`` one less (*Hoist-SYNC runs*, releases 1.4 and 1.5 in
+lockstep). What is counted in
+``ring_clk`` cycles or in nanoseconds keeps its length, so a ring access is
+performed about 12% more ``clk`` cycles after its frame than at 133.3 MHz,
+and the host's wait of four ``ring_clk`` cycles after an update is
+unchanged.
 
 The revision byte numbers every release in order, metal-only revisions
 included, and from release 1.2 on it is set by tie cells that a metal-only

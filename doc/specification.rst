@@ -7,7 +7,8 @@ one foreign PMCW transmitter: it correlates the received samples of each
 range profile of 256 bins, and closes a loop that steers the node's NCO and
 fractional delay once per period. The block is one flat level,
 ``hoist_sync``, in IHP SG13G2. It runs on the core clock ``clk`` at
-133.3 MHz (7.5 ns) and on the register-ring clock ``ring_clk`` at 20 MHz,
+133.3 MHz (7.5 ns), or 150 MHz (6.667 ns) in release 1.5, and on the
+register-ring clock ``ring_clk`` at 20 MHz,
 asynchronous to ``clk``.
 
 This document fixes every format and rounding rule. The reference model
@@ -29,7 +30,8 @@ Data flow
 ---------
 
 Samples enter at 50 MS/s, at most three valid samples in any eight ``clk``
-cycles. The front end rotates each sample by the NCO phase, delays it by
+cycles at 133.3 MHz and one in three at 150 MHz. The testbench keeps three
+in eight at both clock rates. The front end rotates each sample by the NCO phase, delays it by
 the fraction of the delay word with a linear interpolator, and rounds and
 saturates it to 8-bit I and Q. Sixteen consecutive samples form a row of
 256 bits, written across the four sample banks in one cycle. A period is
@@ -173,7 +175,7 @@ for or in its sweep has latched it. ``STATUS.page_idle`` shows both pages. A
 ring write to the code store at a busy page is refused and reported in the
 ring response. A ring write to the code store waits for a cycle in which the
 sweep does not read it. A ring read waits until the running sweep has
-issued its last row read, up to a whole sweep (about 8 us), because it would
+issued its last row read, up to a whole sweep (about 8 us, 7 us at 150 MHz), because it would
 replace the prefetched code word.
 
 Correlation
@@ -380,7 +382,8 @@ at the same clock edge, and ``sync_valid`` is high in the cycle after that
 edge. ``UPDATE_CYCLES`` counts the cycles from the last lag accumulator
 update of the sweep to that edge, for every period whether or not words
 load. The target is at most 250 cycles. The update has a fixed schedule,
-independent of the data, of about 150 cycles at P = 8.
+independent of the data, of 95 cycles at P = 8 in releases 1.0 to 1.4
+and 94 in release 1.5 (the workload run's figure).
 
 If the estimator finishes after the strobe of period p+2, its words take
 effect at the first period whose first sample comes after the load, and that
@@ -401,9 +404,8 @@ The ID register (*Hoist-SYNC interface*, Registers) tells software which
 block and release it talks to. Bits 31:16 read ``0x4853`` and bits 15:8 the
 major release (``0x01``). Bits 7:0 are the revision byte, which numbers
 every release of the block in order, whether it changes all layers or only
-the metal layers, so no two releases share a value. Releases 1.0, 1.1, 1.2
-and 1.3 read ``0x48530100``, ``0x48530101``, ``0x48530102`` and
-``0x48530103``. In release 1.2 and later the revision byte comes from tie
+the metal layers, so no two releases share a value. Releases 1.0 to 1.5
+read ``0x48530100`` to ``0x48530105`` in order. In release 1.2 and later the revision byte comes from tie
 cells, one pair per bit, so a metal-only revision can set its own value
 without a change to the base layers. Release 1.3 is such a revision. The
 release notes list every value and what it changes.
@@ -416,9 +418,10 @@ row-valid bit of 0 down the read pipeline, so no lag accumulates and the code
 window does not advance. The sweep lasts ``32*G + W + 4`` cycles, counted
 from the edge that loads its first read address to the edge of its last
 accumulator update, where W is the number of rows written meanwhile
-(``SWEEP_CYCLES``). At the stated input rate W is at most 25, so at P = 8
-the sweep takes at most 1053 cycles against the target of
-``32*G + 32 = 1056``.
+(``SWEEP_CYCLES``). At three samples in eight cycles W is at most 25, so at
+P = 8 the sweep takes at most 1053 cycles against the target of
+``32*G + 32 = 1056``. At 50 MS/s on a 150 MHz clock W is at most 22 and the
+sweep at most 1050 cycles.
 
 From the edge that loads a buffer read address to the lag accumulator update
 that uses its data is 5 edges:
@@ -438,6 +441,17 @@ Edge  Stage
 
 The target is at most 6. A formal property of the buffer, sweep and
 correlator units proves it (``make prove``).
+
+Release 1.5 adds the one spare edge: after edge 2 a repeater register
+placed by the lag trees takes the row and the code window, so the
+broadcast, negation and first compression follow at edge 4, the tree sum at
+edge 5 and the accumulator update at edge 6. The holding bank then loads at
+the edge of a group's last accumulator update, from the sum that the
+accumulators take at that edge, so every lag result leaves the correlator
+in the same cycle as in release 1.4. The sweep lasts ``32*G + W + 5``
+cycles, at most 1054 at three samples in eight cycles and 1051 at 50 MS/s
+on a 150 MHz clock, and ``UPDATE_CYCLES`` counts one cycle fewer than in
+release 1.4, because both count to or from the last accumulator update.
 
 Each group's P lag sums move to a holding bank and drain one every two
 cycles, because each needs a read and a write of the single-port profile
