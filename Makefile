@@ -115,8 +115,8 @@ help:
 	@echo "  loop-commit  run the bench that writes LOOP in the estimator's commit cycle"
 	@echo "  lockstep     run releases 1.3 and 1.4 through the release testbench runs and compare every port each cycle"
 	@echo "  lockstep-selftest  show the lockstep check failing on spoiled traces and on a changed clock gate"
-	@echo "  lockstep-15  run releases 1.4 and 1.5 at 6.667 ns through the release testbench runs, compare every"
-	@echo "               port each cycle and each run's testbench verdict"
+	@echo "  lockstep-15  run releases 1.4 and 1.5 at 6.667 ns through the release testbench runs, compare their"
+	@echo "               outputs by transaction, their inputs each cycle and each run's testbench verdict"
 	@echo "  lockstep-15-selftest  show that check failing on spoiled traces and logs and on a changed clock gate"
 
 # Tools on the path

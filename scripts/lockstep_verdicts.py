@@ -11,6 +11,9 @@ FINISH_LINE = re.compile(r"- \S+: Verilog \$finish")
 STOP_LINE = re.compile(r"(\[[^]]*\] )?%Fatal: |%Error: \S+: Verilog \$(stop|fatal)|Aborting\.\.\.")
 WATCHDOG = "watchdog: run still going"
 LIMIT = re.compile(r"^\[[^]]*\] \S+: stopping after \d+ errors$")
+FAILURE_LINE = re.compile(r"BENCH FAIL at (?P<time>\d+\.\d) ns: (?P<message>.*)")
+OUTPUT_WORD = re.compile(r"(?P<head>(extra )?(profile|sync) word\b.* at drive cycle )(?P<cycle>\d+)(?P<tail>.*)")
+PRINTED_NS = 0.1
 
 
 class Unfinished(Exception):
@@ -23,6 +26,25 @@ def id_forms(value):
 
 def counted(number, one, more):
     return f"{number} {one if number == 1 else more}"
+
+
+def output_word(line):
+    failure = FAILURE_LINE.fullmatch(line)
+    return OUTPUT_WORD.fullmatch(failure.group("message")) if failure else None
+
+
+# A failure that names a profile or sync word comes when the bench takes the word, so with the
+# outputs moved by whole clk cycles, its drive cycle and its time move with them. The bench
+# prints the time to 0.1 ns, so the time may differ from the moved one by that much.
+def moved_line(before, after, delay, period):
+    old = FAILURE_LINE.fullmatch(before)
+    new = FAILURE_LINE.fullmatch(after)
+    word = output_word(before)
+    if not old or not new or not word:
+        return False
+    message = f"{word.group('head')}{int(word.group('cycle')) + delay}{word.group('tail')}"
+    late = float(new.group("time")) - float(old.group("time"))
+    return new.group("message") == message and abs(late - delay * period) <= PRINTED_NS + 1e-6
 
 
 def last_line(path):
@@ -107,6 +129,8 @@ def main():
     parser.add_argument("--names", default="1.4,1.5", help="release names, older first")
     parser.add_argument("--ids", default="0x48530104,0x48530105", help="ID register values, older first")
     parser.add_argument("--period", required=True, help="clock period in ns that every run must state")
+    parser.add_argument("--output-delay", type=int, help="clk cycles by which the newer release's profile and sync "
+                        "words come later, and with them a first failure that names one")
     parser.add_argument("runs", nargs="+", help="run names")
     args = parser.parse_args()
     names = tuple(args.names.split(","))
@@ -116,6 +140,11 @@ def main():
 
     print(f"verdicts: {names[0]} runs in {args.before}, {names[1]} runs in {args.after}, clock period {period} ns")
     print(f"verdicts: a failure line may show 0x{ids[0]:08x} in {names[0]} where {names[1]} shows 0x{ids[1]:08x}")
+    delay = args.output_delay
+    if delay:
+        print(f"verdicts: a first failure that names a profile or sync word must name a drive cycle {delay:+d} in "
+              f"{names[1]}, at a time {delay * float(period):+.3f} ns within {PRINTED_NS} ns, and any other must be "
+              f"the same")
     try:
         for release in releases:
             release.read_summary()
@@ -129,6 +158,7 @@ def main():
     both_fail = 0
     both_pass = 0
     mapped = 0
+    moved = 0
     for run in args.runs:
         try:
             (before_verdict, before_line, before_count), (after_verdict, after_line, after_count) = \
@@ -140,7 +170,12 @@ def main():
             same_line = after_line
             for old, new in zip(id_forms(ids[0]), id_forms(ids[1])):
                 same_line = same_line.replace(new, old)
-            if same_line != before_line:
+            shifted = bool(delay) and output_word(before_line) is not None
+            if shifted:
+                same = moved_line(before_line, same_line, delay, float(period))
+            else:
+                same = same_line == before_line
+            if not same:
                 raise Unfinished(f"the first failure differs:\n{names[0]} {before_line}\n{names[1]} {after_line}")
             if before_count != after_count:
                 raise Unfinished(f"the number of failures differs: {names[0]} {before_count}, {names[1]} {after_count}")
@@ -152,6 +187,7 @@ def main():
             continue
         passed += 1
         mapped += same_line != after_line
+        moved += shifted
         if before_verdict == "pass":
             both_pass += 1
             print(f"pass  {run:48s} BENCH PASS on both")
@@ -161,10 +197,15 @@ def main():
                   f"{before_line.removeprefix('BENCH FAIL at ')}")
 
     # Sum up
-    print(f"verdicts: {counted(both_fail, 'run fails', 'runs fail')} on both releases with the same first failure, "
-          f"{counted(both_pass, 'passes', 'pass')} on both")
+    later = f", in {moved} of them {counted(delay, 'clk cycle', 'clk cycles')} later in {names[1]}" if moved else ""
+    print(f"verdicts: {counted(both_fail, 'run fails', 'runs fail')} on both releases with the same first failure"
+          f"{later}, {counted(both_pass, 'passes', 'pass')} on both")
     print(f"verdicts: {counted(mapped, 'first failure line is', 'first failure lines are')} equal only with the IDs "
           f"mapped")
+    if delay:
+        print(f"verdicts: {counted(moved, 'first failure line names', 'first failure lines name')} an output word "
+              f"{counted(delay, 'clk cycle', 'clk cycles')} later in {names[1]}, with the drive cycle {delay:+d} and "
+              f"the time {delay * float(period):+.3f} ns")
     if failed:
         print(f"verdicts: FAIL, {failed} of {len(args.runs)} runs differ in their verdict or did not finish")
     else:

@@ -9,6 +9,7 @@ import subprocess
 import sys
 
 VERDICTS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts", "lockstep_verdicts.py")
+FAILURE_LINE = re.compile(r"BENCH FAIL at (\d+\.\d) ns: (.* at drive cycle )(\d+)(.*)\n")
 
 
 def read(path):
@@ -48,7 +49,18 @@ def closing(lines, text):
     return index
 
 
-def spoil(case, run, sides, ids, period):
+# Write the older release's first failure into the newer log, moved by whole clk cycles
+def moved_failure(sides, cycles, time_cycles, period):
+    before, after = sides
+    match = FAILURE_LINE.fullmatch(before["log"][first_failure(before["log"])])
+    if match is None:
+        raise SystemExit("spoiled verdicts: the good first failure names no drive cycle")
+    time = float(match.group(1)) + time_cycles * float(period)
+    after["log"][first_failure(after["log"])] = (f"BENCH FAIL at {time:.1f} ns: {match.group(2)}"
+                                                 f"{int(match.group(3)) + cycles}{match.group(4)}\n")
+
+
+def spoil(case, run, sides, ids, period, delay):
     before, after = sides
     if case == "bench passes on one release only":
         after["log"] = [line for line in after["log"]
@@ -104,11 +116,27 @@ def spoil(case, run, sides, ids, period):
         after["log"] = None
     elif case == "missing run.log":
         after["run"] = None
+    elif case == "first failure not moved":
+        moved_failure(sides, 0, 0, period)
+    elif case == "first failure one cycle more":
+        moved_failure(sides, delay + 1, delay + 1, period)
+    elif case == "drive cycle moved but not the time":
+        moved_failure(sides, delay, 0, period)
 
 
-def cases(names, ids, period):
+def cases(names, ids, period, delay):
     before, after = (re.escape(name) for name in names)
-    return [
+    moved = [] if delay is None else [
+        ("first failure one cycle more", "workload",
+         rf"the first failure differs:\n.*drive cycle (\d+).*\n.*{after} .* drive cycle (?!\1)\d+"),
+    ]
+    if delay:
+        moved += [
+            ("first failure not moved", "workload", rf"the first failure differs:\n +{before} (.*)\n +{after} \1\n"),
+            ("drive cycle moved but not the time", "workload",
+             rf"the first failure differs:\n +{before} BENCH FAIL at ([\d.]+) ns.*\n +{after} BENCH FAIL at \1 ns"),
+        ]
+    return moved + [
         ("bench passes on one release only", "workload", rf"the bench verdict differs: {before} FAIL, {after} pass"),
         ("bench fails on one release only", "reset_loop", rf"the bench verdict differs: {before} pass, {after} FAIL"),
         ("first failure differs", "workload", rf"the first failure differs:\n.*\n.*{after} BENCH FAIL at .*got 1"),
@@ -137,6 +165,8 @@ def main():
     parser.add_argument("--names", default="1.4,1.5", help="release names, older first")
     parser.add_argument("--ids", default="0x48530104,0x48530105", help="ID register values, older first")
     parser.add_argument("--period", required=True, help="clock period in ns of the good runs")
+    parser.add_argument("--output-delay", type=int, help="clk cycles by which the newer release's output words "
+                        "come later")
     args = parser.parse_args()
     names = tuple(args.names.split(","))
     ids = tuple(int(value, 0) for value in args.ids.split(","))
@@ -144,7 +174,8 @@ def main():
 
     passed = 0
     failed = 0
-    for case, run, pattern in cases(names, ids, period):
+    shift = [] if args.output_delay is None else ["--output-delay", str(args.output_delay)]
+    for case, run, pattern in cases(names, ids, period, args.output_delay):
         folder = os.path.join(args.work, re.sub(r"\W+", "_", case).strip("_"))
         shutil.rmtree(folder, ignore_errors=True)
         print(f"== spoiled verdicts: {case}, in {run}")
@@ -159,7 +190,7 @@ def main():
                           "trace_source": os.path.abspath(os.path.join(source, "traces", run + ".trace"))})
         if case == "trace without end line":
             sides[1]["trace"] = read(sides[1]["trace_source"])
-        spoil(case, run, sides, ids, period)
+        spoil(case, run, sides, ids, period, args.output_delay)
 
         # Write the spoiled pair, with the good traces linked
         for side, name in zip(sides, ("before", "after")):
@@ -180,7 +211,7 @@ def main():
         # Compare, and require a failure with its reason, or a pass for the mapped ID
         result = subprocess.run([sys.executable, VERDICTS, "--before", os.path.join(folder, "before"),
                                  "--after", os.path.join(folder, "after"), "--names", args.names,
-                                 "--ids", args.ids, "--period", period, run],
+                                 "--ids", args.ids, "--period", period, *shift, run],
                                 capture_output=True, text=True)
         with open(os.path.join(folder, "verdicts.log"), "w") as handle:
             handle.write(result.stdout + result.stderr)
