@@ -6,7 +6,8 @@ Its outline is an L: the die is the bounding box, and its upper-right
 corner is a notch that holds a neighbouring block. The notch is 0.45 W wide
 and 0.5 H tall, and it holds no shape of this block: no rows, cells, wires,
 pins or supply straps. The core clock ``clk`` runs at 7.5 ns at the slow
-corner (1.08 V, 125 C), and hold is also met at the fast corner.
+corner (1.08 V, 125 C), or 6.667 ns in release 1.5 (Release 1.5 at
+150 MHz), and hold is also met at the fast corner.
 
 You build the layout with ``make place`` (through placement, scan and
 repair) or ``make gds`` (to the merged GDS). Every step reads
@@ -564,6 +565,149 @@ the slow corner, and an edge of 1.0 ns is 13% of the period. Release 1.3
 has 442 data pins over 1.0 ns (worst 1.92 ns on a lag-tree stage input) at
 the sign-off's corners, and the layout's repair sizes or buffers those
 nets. Clock pins keep the tree's own slew aim (150 ps at the typical corner).
+
+Release 1.5 at 150 MHz
+----------------------
+
+Release 1.5 runs release 1.4's function on a 6.667 ns core clock (150 MHz)
+in the same outline, pins, floorplan, grid and spare plan. The sweep of
+1,053 cycles then takes 7.0 us of each 10.24 us period at 50 MS/s. The ring
+clock, the scan clocks and the port budgets keep their values in
+nanoseconds, because the neighbours' timing does not scale with this
+block's clock. The constraints are ``constraints/hoist_sync_rel15_*.sdc``,
+and the layout is release 1.4's stages with ``rel15/settings.tcl``.
+
+Timing classes
+~~~~~~~~~~~~~~
+
+The plan starts from release 1.4's RTL and layout stages timed at 6.667 ns
+(*Hoist-SYNC runs*, release 1.4 at 150 MHz). No endpoint fails. The table
+gives each class's margin on that layout, timed by the flow on its
+extraction scaled to the sign-off's slow RC corner, and what holds it. The
+sign-off's own worst path is in the code window class, +0.207 ns from
+``u_code_store.window[0]`` into lag tree 7, 23 ps below the flow's figure.
+
+==============================  =======  ===================================================
+Class                           Slack    Holds because
+==============================  =======  ===================================================
+SRAM read data                  +0.42    capture register in the two rows at the pins
+                                         (below), the only class that repair can't help
+SRAM inputs                     +3.41    address and data registers in the bank channels
+Broadcast into the lag trees    +0.37    repeaters on the 256 bits, sized by the repair
+Code window into the lag trees  +0.23    the window's 23 bits are buffered to the 8 trees
+Per-lag accumulation            +0.49    one 18-bit add and its select, as in release 1.0
+Clock-gate enables              +1.33    enables are register outputs or one gate level
+Profile read-modify-write       +0.47    captured read, add and clamp in separate cycles
+Estimator and divider           +0.33    iterative, one step a cycle
+Front end, sweep and registers  +0.37    the rotator's products are registered before the
+                                         interpolator, one multiplier a cycle
+Ports                           +0.68    registers at the pins, budgets in nanoseconds
+==============================  =======  ===================================================
+
+The broadcast and the code window lose most of the shorter period, because
+both end in the lag trees' first compression stage after a long wire: a
+row bit crosses from the bank channels at the inner corner into the lower
+arm, and a window chip from the code store in the west, before about
+fifteen gates of negation and compression. On release 1.5's first layout
+without a new stage the sign-off's worst path was a broadcast net at
++0.020 ns (``row_data[83]`` into lag tree 4, 1.9 ns of it in wire and
+repeaters), and these two classes held the worst path in every layout of
+the 1.4 RTL at 6.667 ns.
+
+Release 1.5 therefore takes the read pipeline's one spare edge. A repeater
+register of the 256-bit row and the 23-bit code window (``REPEAT_BROADCAST``
+of ``hoist_sync``, 279 registers behind the correlator's clock gate) sits
+ahead of the trees, and the placer puts it among them, since they are all
+its loads. The long wire then has a whole cycle to itself, and the trees
+start from registers beside them. Laid out with the same settings, the two
+classes rose from -0.01 and +0.10 ns to +0.61 and +0.35 ns on the flow's
+extraction at the sign-off's slow RC corner, and the sign-off's worst path
+from +0.020 to +0.342 ns. An earlier pair of layouts, with the data slew
+repaired to 0.85 ns, gave +0.170 and +0.196 ns. The registers and their
+repair add about 27,000 um2, which leaves the standard-cell area at
+798,150 um2 against the 801,000 um2 limit.
+
+=====================================  ========  =========================================
+Count                                  1.5       Limit
+=====================================  ========  =========================================
+Read latency, address to accumulator   6 edges   6 (the spare edge is used)
+Sweep at P = 8                         1,053     1,056 (bound 32 G + W + 5 = 1,054)
+Sync update                            94        250
+Per-lag accumulation                   1 cycle   1 cycle
+=====================================  ========  =========================================
+
+The extra edge would delay every lag result, profile word and sync word by
+one cycle. The holding bank takes that cycle back: behind the repeater it
+loads at the edge of the group's last accumulator update, from the
+accumulators' next value (the same sum that the accumulators take at that
+edge), instead of from the accumulators one edge later. The drain, the
+profile read-modify-write and the estimator then see every result in the
+same cycle as in release 1.4, and every port keeps release 1.4's cycle
+timing. Only the two status counters move: the last accumulator update is
+one edge later, so ``SWEEP_CYCLES`` reads one more (1,053) and
+``UPDATE_CYCLES`` one less (94). The row-valid, first, last and final marks
+travel through the repeater with the row (``marks_tree``), and the
+correlator's clock gate opens on the marks of every stage, the repeater's
+included. The hold gate's enable is the last mark of the accumulator stage
+itself, one gate after registers.
+
+At 150 MHz a period of 512 samples at 50 MS/s lasts 1,536 cycles and rows
+complete at least 48 cycles apart, so at most 22 row writes fall in a sweep
+and the sweep takes at most 1,051 cycles. The testbench keeps its input
+pattern of three samples in eight cycles (56 MS/s at 150 MHz), for which
+the bound is 1,054. The update words are due at the same cycle as in
+release 1.4, 1,312 cycles after the strobe of period p+1, and the first
+sample of period p+2 comes 1,536 cycles after it, so the words are in place
+with 224 cycles to spare (53 at the testbench's rate).
+
+SRAM capture registers
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every SRAM read lands in a register with no logic between, placed in the
+two rows beside the pin edge of its SRAM, as in release 1.2. At 6.667 ns
+the budget of such a path at the slow corner is:
+
+=========================================  ==========
+Item                                       ns
+=========================================  ==========
+Period                                     6.667
+Setup uncertainty                          -0.225
+Register setup (D rising, slew 0.07 ns)    -0.32
+Clock-to-output of the 256x48, 5% OCV      -5.56
+Left for skew, OCV on the tree and wire    0.56
+=========================================  ==========
+
+The 64x64 banks' clock-to-output is 0.10 ns shorter and the code store's
+0.26 ns. Each fF on ``A_DOUT`` adds 2.1 ps of clock-to-output with OCV and
+about 1 ps of setup through the slower edge, and a wire on Metal3 carries
+0.205 fF/um at the sign-off's maximum RC (Metal2 0.189), so each micron
+between pin and register costs about 0.64 ps. Half of the 0.56 ns (about
+0.28 ns) is kept for the clock tree, which leaves 440 um. The pin's own
+load limit of 64 fF binds first, at (64 - 2.6) / 0.205 = 300 um of wire
+with one register. The registers' wires
+are a few microns long, and the sign-off reads +0.42 to +0.61 ns on these
+paths, with the registers behind their gates clocked 0.0 to 0.1 ns after
+the SRAM.
+
+Skew bound at 6.667 ns
+~~~~~~~~~~~~~~~~~~~~~~
+
+The hold side of the bound is unchanged at about 270 ps (Skew bound),
+since neither the fast corner's cells nor the hold uncertainty change with
+the period. The setup side gives the whole tree the sign-off's share for
+port registers, 2% of the period, so the bound is 133 ps at the slow
+corner, measured as in release 1.4 by both the sign-off and the clock
+report (``clock_skew_bound`` in ``rel15/settings.tcl``). Release 1.4's tree
+reads 139 ps on the measured layout and would fail it.
+
+Data slew at 6.667 ns
+~~~~~~~~~~~~~~~~~~~~~
+
+The table points and the sign-off's 12% of added wire capacitance are those
+of release 1.4 (Data slew), so a limit below 1.26 / 1.12 = 1.13 ns keeps
+every edge on the tables. Release 1.4's 1.0 ns is 13% of its period, and
+the same share of 6.667 ns is 0.87 ns. The limit of release 1.5 is
+0.85 ns (``constraints/hoist_sync_rel15_data_slew.sdc``).
 
 Checks
 ------
