@@ -42,7 +42,7 @@ def classify(start, start_kind, end, end_kind):
     if start.startswith(("u_code_store.window", "u_correlator.tree_window")) or end.startswith(
             ("u_code_store.window", "u_correlator.tree_window")):
         return "code_window"
-    if end.startswith("u_correlator.acc_"):
+    if end.startswith(("u_correlator.acc_", "u_correlator.hold_i", "u_correlator.hold_q")):
         return "accumulation"
     if ".u_tree.sum_" in end:
         return "tree_sum"
