@@ -20,7 +20,13 @@ reviewer found no change of function: the 1.3 and 1.4 RTL ran side by side
 on all 12 testbench runs with every output, every gated register and the
 read row compared on every edge (X included), six module benches compared
 the changed units on random stimulus, and the sweep's measure registers
-were compared with 1.3 over all 1,728 input cases.
+were compared with 1.3 over all 1,728 input cases. The 150 MHz plan of
+release 1.5 (physical plan, Release 1.5 at 150 MHz) went to a fresh reviewer
+with the specification and the interface, after its measurement and before
+its layout was final, and its cases are F1 to F7. The added register stage
+and the holding bank's earlier load then went, with the specification, the
+interface, the plan and the RTL change, to another fresh reviewer, and its
+cases are F8 to F12.
 Each row gives the failing case as found, its severity, the fix now in the
 specification or the flow, and the test or run that covers it. Run names are those
 of the top-level testbench (``+test=NAME``).
@@ -559,3 +565,104 @@ of the top-level testbench (``+test=NAME``).
      - Wrong text
      - Corrected. The limit of 1.0 ns stands.
      - The sign-off's slew check with the 1.4 constraints
+   * - F1
+     - The bound of 133 ps (2% of 6.667 ns) fails on release 1.4's tree,
+       138 ps by the sign-off and 149 ps by the clock report, and the plan
+       had no measure for it. Release 1.4's skew stage delays a leaf only if
+       every path it launches has 0.55 ns of setup slack, which almost no
+       correlator, estimator or profile register has at 6.667 ns.
+     - Blocks a target
+     - Release 1.5 builds its tree again (physical plan, Skew bound at
+       6.667 ns): the sign-off's cut resistance in the flow, no tree net
+       across a sample bank, a tree built by skew alone and evened out on
+       trial global routes. The skew stage delays no leaf. The sign-off
+       reads 0.083 ns.
+     - Clock report of ``make signoff`` and the sign-off's skew goal on the
+       1.5 layout
+   * - F2
+     - The class table had no row for the front end, the sign-off's worst
+       endpoint (+0.207 ns) was in no listed row, and the repeater trial was
+       judged on the flow's extraction while the table used another basis.
+     - Wrong text
+     - The table names the sign-off's worst path (code window, +0.207 ns),
+       has a front-end row, and the trial is also given by the sign-off
+       (+0.196 ns against +0.170 ns without the repeater).
+     - *Hoist-SYNC runs*, release 1.4 at 150 MHz, and the 1.5 layout record
+   * - F3
+     - The capture-register reach took 0.19 fF/um of wire. Metal3 carries
+       0.205 fF/um at the sign-off's maximum RC, which gives 440 um, not
+       470 um.
+     - Wrong figure
+     - Corrected. The pin's 64 fF limit binds first at 300 um, as before.
+     - The sign-off's SRAM read paths (+0.42 to +0.61 ns)
+   * - F4
+     - The plan gave no power, area, IR drop or ID for release 1.5, and the
+       interface's register table had no row for release 1.4 and showed
+       0x48530103.
+     - Wrong text
+     - Added. The ID table lists 1.4 and 1.5, and the register table
+       points to it.
+     - The ID reads of the lockstep runs (0x48530105), the sign-off's area
+       figure
+   * - F5
+     - The specification, interface and plan gave 133.3 MHz, three samples
+       in eight cycles as 50 MS/s, about 8 us for a sweep, and a 150 ps
+       bound, all true at 7.5 ns only.
+     - Wrong text
+     - Each is stated for both clocks.
+     - None (text)
+   * - F6
+     - The testbench keeps three samples in eight cycles, 56.25 MS/s at
+       150 MHz, so no run checks the 50 MS/s figures (W at most 22, a sweep
+       of at most 1,050 cycles, 224 cycles to spare before period p+2), and
+       the power run has 12.5% more samples than real use.
+     - Coverage
+     - Not changed: the testbench and cases are locked. The specification
+       states the bench's rate, and the 50 MS/s figures are derived from the
+       sweep formula, which the bench measures at its own rate (1,052).
+     - None; listed in the release notes
+   * - F7
+     - The specification gave the update's fixed schedule as about 150
+       cycles at P = 8, while every release's workload run measures 95.
+     - Wrong text
+     - Corrected to 95 cycles in releases 1.0 to 1.4 and 94 in release 1.5,
+       whose last accumulator update comes one edge later.
+     - ``bench_sync_update_cycles`` of the workload run
+   * - F8
+     - With the repeater, ``acc_done`` came one cycle later, and so did the
+       end of ``sweep_busy`` and the page's idle status. A CODE_DATA write
+       to the swept page pending two cycles after the final accumulator
+       update would be taken in release 1.4 and refused in release 1.5.
+     - Breaks the port timing
+     - ``acc_done`` is the final group's hold load, in release 1.4's cycle,
+       and frees the page. The sweep control takes it one edge later for
+       its two measures only (``DONE_EARLY``).
+     - ``make lockstep-15`` compares every ring response of the 12 runs, but
+       no run places a write in that cycle. The latency proof's ``repeat``
+       task models the measures.
+   * - F9
+     - The added registers raise the area of the starting netlist, which
+       would solve to a larger outline than the frozen one.
+     - None
+     - The outline is read from release 1.0's floorplan, as in releases 1.2
+       and 1.4, and the starting utilization is 45.97%, within the check's
+       46% within one point. The plan says so.
+     - Floorplan check of the 1.5 layout in ``make signoff``
+   * - F10
+     - The holding bank's inputs now come from the accumulators' adders, a
+       path the class table did not show.
+     - Wrong text
+     - The class table counts them with the per-lag accumulation.
+     - ``make rel15-classes``
+   * - F11
+     - The sync window's spare at the testbench's rate was given as 53
+       cycles. Three more row writes fit in its sweep, so it is about 50.
+     - Wrong figure
+     - Corrected.
+     - None (text)
+   * - F12
+     - The interface limited ``smp_valid`` to three in eight cycles at every
+       clock, while the specification gives one in three at 150 MHz.
+     - Wrong text
+     - The interface states both.
+     - None (text)

@@ -16,7 +16,8 @@ Port                      Dir  Width  Clock         Function
 ``rst_n``                 in   1      async         core reset, active low
 ``smp_i``                 in   10     ``clk``       sample I, signed
 ``smp_q``                 in   10     ``clk``       sample Q, signed
-``smp_valid``             in   1      ``clk``       sample valid, at most 3 in any 8 cycles
+``smp_valid``             in   1      ``clk``       sample valid, at most 3 in any 8 cycles (50 MS/s
+                                                    is 1 in 3 at 150 MHz)
 ``period_strobe``         in   1      ``clk``       period start, one cycle
 ``prof_valid``            out  1      ``clk``       profile word valid
 ``prof_ready``            in   1      ``clk``       profile word taken

@@ -624,8 +624,10 @@ classes rose from -0.01 and +0.10 ns to +0.61 and +0.35 ns on the flow's
 extraction at the sign-off's slow RC corner, and the sign-off's worst path
 from +0.020 to +0.342 ns. An earlier pair of layouts, with the data slew
 repaired to 0.85 ns, gave +0.170 and +0.196 ns. The registers and their
-repair add about 27,000 um2, which leaves the standard-cell area at
-798,150 um2 against the 801,000 um2 limit.
+repair add about 27,000 um2. With the tree's channel buffers and the 0.75 ns
+data slew aim, the final layout holds 800,822 um2 of standard cells against
+the 801,000 um2 limit, after the last repairs aim 0.4 ns above the target
+instead of release 1.4's 0.65 ns (*Hoist-SYNC runs*, release 1.5 layout).
 
 =====================================  ========  =========================================
 Count                                  1.5       Limit
@@ -643,8 +645,11 @@ accumulators' next value (the same sum that the accumulators take at that
 edge), instead of from the accumulators one edge later. The drain, the
 profile read-modify-write and the estimator then see every result in the
 same cycle as in release 1.4, and every port keeps release 1.4's cycle
-timing. Only the two status counters move: the last accumulator update is
-one edge later, so ``SWEEP_CYCLES`` reads one more (1,053) and
+timing. The sweep still ends for the page that it holds with the final
+group's hold load, in the cycle of release 1.4's end, so pages are freed
+and ring writes to them refused or taken at the same edges. Only the two
+status counters move: they take the end one edge later, at the last
+accumulator update, so ``SWEEP_CYCLES`` reads one more (1,053) and
 ``UPDATE_CYCLES`` one less (94). The row-valid, first, last and final marks
 travel through the repeater with the row (``marks_tree``), and the
 correlator's clock gate opens on the marks of every stage, the repeater's
@@ -656,9 +661,18 @@ complete at least 48 cycles apart, so at most 22 row writes fall in a sweep
 and the sweep takes at most 1,051 cycles. The testbench keeps its input
 pattern of three samples in eight cycles (56 MS/s at 150 MHz), for which
 the bound is 1,054. The update words are due at the same cycle as in
-release 1.4, 1,312 cycles after the strobe of period p+1, and the first
-sample of period p+2 comes 1,536 cycles after it, so the words are in place
-with 224 cycles to spare (53 at the testbench's rate).
+release 1.4, 1,312 cycles after the strobe of period p+1 at 50 MS/s, and
+the first sample of period p+2 comes 1,536 cycles after it, so the words are
+in place with 224 cycles to spare. At the testbench's rate three more row
+writes can fall in the sweep and a period lasts 1,365 cycles, which leaves
+about 50.
+
+The repeater's registers raise the starting utilization of the frozen
+outline from 45.0% (release 1.4) to 46.0%, inside the floorplan check's
+46% within one point. The outline is release 1.0's, read from its floorplan
+stage as in releases 1.2 and 1.4, and not solved again. The holding bank's
+inputs now come from the accumulators' adders, and the timing classes
+count them with the per-lag accumulation.
 
 SRAM capture registers
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -699,6 +713,55 @@ port registers, 2% of the period, so the bound is 133 ps at the slow
 corner, measured as in release 1.4 by both the sign-off and the clock
 report (``clock_skew_bound`` in ``rel15/settings.tcl``). Release 1.4's tree
 reads 139 ps on the measured layout and would fail it.
+
+A study of that tree found three causes. The tree builder spent skew on data
+paths (140 ps against 79 ps when built by skew alone, ``-no_timing``). The
+channel buffers of release 1.0 no longer kept the channels apart, because
+since release 1.4 the channel registers sit behind gates, some of which
+were placed a channel away from their registers. And the flow under-counted
+the cuts: the platform's RC script gives every via 2 ohm, where the
+technology LEF and the sign-off give 20, so each branch through many cuts
+came out 19 to 72 ps later at the sign-off than in the flow, and release
+1.4's skew stage evened a tree that the sign-off did not see. Release 1.5
+therefore times its tree stage, its skew stage and its final timing with
+the sign-off's cut resistance (``signoff_cut_resistance``), moves each gate
+of the sample arm to its registers, drives the channel buffers from one arm
+buffer, builds the tree by skew alone and evens it out on trial global
+routes at the sign-off's RC corners by resizing clock buffers
+(``flow/clock_balance.tcl``). The skew stage then resizes leaf buffers in a
+trial that it keeps only if the tree gains. On release 1.4's RTL at
+6.667 ns this gave 81 ps at the sign-off.
+
+The repeater places 159 of its 256 row registers and 12 of the 23 window
+registers in the bank channels, beside the registers that feed them, 101 of
+them between two banks, and all of them are behind the correlator's clock
+gate, which stands east of the banks. Six sample buffer gates (the hold
+gates of banks 1 and 3 and the lane gates 7, 12, 13 and 14) also have
+registers on both sides of a bank. The tree builder's clusters joined such
+registers, and its estimate takes their wire straight across the bank, but
+the router runs it round the bank's east end. Built with the method that a
+study found on release 1.4's RTL, release 1.5's tree read 101.5 ps at the
+builder and 0.326 ns on the trial global routes. Every clock net whose
+delay grew by more than 5 ps from the placement estimate to the global
+routes crossed a bank, and no other did; the worst, a branch of bank 3's
+hold gate, grew from 25 to 216 ps. The evening on the trial routes stopped
+at 0.261 ns, and 1,084 leaf delays took the standard-cell area to
+805,188 um2.
+
+The clock tree stage of release 1.5 (``rel15/cts.tcl``) therefore moves a
+gate with registers on both sides of a bank to the east end of the channel
+that holds most of them, and gives the registers of each gate that lie in
+another channel between two banks a buffer of their own at that channel's
+east end, held like the channel buffers. No tree net then crosses a bank,
+and the estimate and the trial global routes of each clock net agree within
+10 ps. A gate left among the registers of its own channel sends its few
+registers across the bank the long way round, and that branch set the
+tree's insertion delay, 100 ps higher. The tree's skew limit
+(``cts_max_skew``) is 0.05 ns, which keeps the stage's setup repair from
+moving registers between leaves. The builder reads 83 ps, the trial global
+routes 0.126 ns, evened to 0.069 ns, and the routed tree needs no leaf
+delays. On release 1.5's final layout the sign-off reads 0.083 ns of skew,
+with setup +0.246 ns, hold +0.131 ns and 800,822 um2 of standard cells.
 
 Data slew at 6.667 ns
 ~~~~~~~~~~~~~~~~~~~~~

@@ -74,3 +74,15 @@ proc read_outline {} {
   set ::die_height [expr {double([$die yMax] - [$die yMin]) / $dbu}]
   lassign [notch_corner $::die_width $::die_height] ::notch_x ::notch_y
 }
+
+# Take the sign-off's cut resistance where the release settings give it. The
+# platform's RC script sets the cuts to a tenth of the technology LEF's value.
+proc apply_cut_resistance {} {
+  if {![info exists ::signoff_cut_resistance]} {
+    return
+  }
+  foreach {layer ohms} $::signoff_cut_resistance {
+    set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+}

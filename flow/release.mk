@@ -106,7 +106,7 @@ $$(eval $$(call release_stage,$(1),$($(1)_ROUTE_DIR),shift_hold,flow/shift_hold.
 $$(eval $$(call release_stage,$(1),$($(1)_ROUTE_DIR),global_route,flow/global_route.tcl,$($(1)_ROUTE_DIR)/shift_hold.done))
 $$(eval $$(call release_stage,$(1),$($(1)_ROUTE_DIR),detailed_route,flow/detailed_route.tcl,$($(1)_ROUTE_DIR)/global_route.done))
 $$(eval $$(call release_stage,$(1),$($(1)_ROUTE_DIR),eco,flow/eco.tcl,$($(1)_ROUTE_DIR)/detailed_route.done))
-$$(eval $$(call release_stage,$(1),$($(1)_PNR_DIR),clock_repair,rel14/clock_repair.tcl,$($(1)_ROUTE_DIR)/eco.done tools/clock_tree.tcl))
+$$(eval $$(call release_stage,$(1),$($(1)_PNR_DIR),clock_repair,rel14/clock_repair.tcl,$($(1)_ROUTE_DIR)/eco.done tools/clock_tree.tcl flow/clock_balance.tcl))
 $$(eval $$(call release_stage,$(1),$($(1)_PNR_DIR),antennas,flow/antennas.tcl,$($(1)_PNR_DIR)/clock_repair.done))
 $$(eval $$(call release_stage,$(1),$($(1)_PNR_DIR),fill,flow/fill.tcl,$($(1)_PNR_DIR)/antennas.done))
 $$(eval $$(call release_stage,$(1),$($(1)_PNR_DIR),final,flow/final.tcl,$($(1)_PNR_DIR)/fill.done))

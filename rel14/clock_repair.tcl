@@ -11,6 +11,12 @@ set ::clock_tree_built 1
 read_corners
 read_db $::env(CLOCK_ECO_START_DIR)/eco.odb
 read_constraints
+apply_cut_resistance
+# Hold the test inputs by case analysis where the release asks for it. The last
+# repair otherwise stops at the ring's test path, which the sign-off holds.
+if {[info exists repair_case_sdc]} {
+  read_sdc $repair_case_sdc
+}
 set report [open $reports_dir/clock_repair.rpt w]
 
 proc note {text} {
@@ -90,6 +96,12 @@ set leaves [dict create]
 set launch_slack [dict create]
 foreach inst [$block getInsts] {
   if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst findITerm X] eq "NULL"} {
+    continue
+  }
+  # Leave the buffers that the clock tree stage holds, where the release asks
+  # for it. insert_buffer stops the stage on a held buffer that drives
+  # registers itself.
+  if {[info exists clock_repair_skip_held] && [$inst isDoNotTouch]} {
     continue
   }
   set net [[$inst findITerm X] getNet]
@@ -172,6 +184,59 @@ detailed_route -bottom_routing_layer $detail_route_bottom -top_routing_layer $de
 lassign [spread_of [signoff_latencies]] low high skew
 note [format "after the leaf delays: latency %.3f to %.3f ns, skew %.3f ns at the sign-off's slow RC corner" \
   $low $high $skew]
+
+# Resize clock buffers on the paths of the earliest and latest registers at
+# the sign-off's RC corners, legalize the resized cells alone and route their
+# nets again. The new wires can undo the gain, so the change is kept only if
+# the tree still gains.
+if {[info exists clock_even_steps]} {
+  source flow/clock_balance.tcl
+  set start_cost [end_cost [tree_sinks clk] 0.01]
+  begin_tree_trial
+  foreach inst [$block getInsts] {
+    dict set start_status [$inst getName] [$inst getPlacementStatus]
+  }
+  global_route -start_incremental
+  set resized [even_clock_ends clk $cts_buffers $cts_balance_max_slew $clock_even_steps $clock_even_levels]
+  set touched {}
+  foreach name $resized {
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        lappend touched [[$iterm getNet] getName]
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getName] ni $resized && ![$inst isFixed]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    $inst setPlacementStatus [dict get $start_status [$inst getName]]
+  }
+  foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $detail_route_bottom -top_routing_layer $detail_route_top \
+    -output_drc $reports_dir/clock_repair_drc.rpt -verbose 1
+  lassign [spread_of [signoff_latencies]] new_low new_high new_skew
+  foreach name $resized {
+    note "  resized $name to [[[$block findInst $name] getMaster] getName]"
+  }
+  note [format "after resizing %d clock cells: latency %.3f to %.3f ns, skew %.3f ns at the sign-off's slow RC corner" \
+    [llength $resized] $new_low $new_high $new_skew]
+  if {[lower_cost [end_cost [tree_sinks clk] 0.01] $start_cost]} {
+    end_tree_trial 1
+  } else {
+    end_tree_trial 0
+    note "resizing taken back"
+  }
+}
 extract_parasitics -for_timing -ext_model_file $rcx_rules
 repair_routed $setup_margin $hold_margin $rcx_rules $detail_route_bottom $detail_route_top
 report_worst_slack -max -digits 3

@@ -17,10 +17,19 @@ proc note {text} {
   puts $::report $text
 }
 
+# Extract again with the sign-off's cut resistance where the release gives it
+set spef $results_dir/final.spef
+if {[info exists signoff_cut_resistance]} {
+  apply_cut_resistance
+  extract_parasitics -ext_model_file $rcx_rules
+  set spef $results_dir/final_cuts.spef
+  write_spef $spef
+}
+
 # Scale the final extraction for each corner
 # The sign-off scales the capacitance of the flow's own rules by 1.12 at the
 # slow corner (maximum RC) and by 0.88 at the fast one (minimum RC).
-set fh [open $results_dir/final.spef]
+set fh [open $spef]
 set text [read $fh]
 close $fh
 foreach {corner scale} $signoff_capacitance_scale {

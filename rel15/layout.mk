@@ -13,13 +13,13 @@ R15_LAYOUT_SDCS := $(R15_SYNTH_SDC) constraints/hoist_sync_rel15_layout_slew.sdc
 R15_SHIFT_SDC := constraints/hoist_sync_rel15_shift.sdc
 R15_SETTINGS := rel15/settings.tcl
 R15_SETTINGS_FILES := rel14/settings.tcl rel15/settings.tcl
-R15_CTS_SCRIPT := flow/cts.tcl
-R15_CTS_INPUTS :=
+R15_CTS_SCRIPT := rel15/cts.tcl
+R15_CTS_INPUTS := flow/clock_balance.tcl tools/clock_tree.tcl
 R15_REVISION := 0x05
 R15_SIGNOFF_CONFIG := signoff/hoist_sync_rel15.toml
 R15_BROADCAST_RECORD := doc/broadcast_record_1.5.rst
 R15_PICTURE := doc/layout_1.5.png
-R15_OWN_FLAGS := OWN_CLOCK_SETTINGS=rel15/settings.tcl OWN_BROADCAST_SDC=$(R15_SYNTH_SDC) \
+R15_OWN_FLAGS := OWN_CLOCK_SETTINGS=rel15/settings.tcl OWN_BROADCAST_SDC=$(R15_SYNTH_SDC) OWN_BROADCAST_ARGS=--repeater \
 	OWN_CLOCK_MODES="func=constraints/hoist_sync_func_case.sdc,$(R15_SYNTH_SDC) shift=$(R15_SHIFT_SDC)"
 
 $(eval $(call release_variables,R15))

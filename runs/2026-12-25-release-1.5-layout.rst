@@ -28,6 +28,12 @@ Layouts
     earlier (release 1.5's RTL)
 6   5, with the clock tree built as in the       +0.489    +0.081   0.261  0         805,188
     study on release 1.4's RTL
+7   6, with the page freed at the final hold     +0.310    +0.132   0.189  0         802,275
+    load (release 1.5's RTL)
+8   7, with no tree net across a bank, a tree    +0.284    +0.131   0.081  0         801,040
+    skew limit of 0.05 ns and the last repair
+    aiming 0.5 ns above the target
+9   8, with the last repair aiming 0.4 ns        +0.246    +0.131   0.083  0         800,822
 ==  ===========================================  ========  =======  =====  ========  ===========
 
 Data slew
@@ -77,15 +83,41 @@ repeater), and the latency proof's ``lags8`` and ``repeat`` tasks pass.
 Clock tree
 ~~~~~~~~~~
 
-The tree is the open item. Release 1.4's method gave 0.182 to 0.261 ns at
-sign-off on these layouts, against the bound of 0.133 ns, and the repeater
-layouts came out worst. Layout 6 builds the tree with the method that a
-study found on release 1.4's RTL at 6.667 ns, where it gave 0.081 ns at
-sign-off: the sign-off's cut resistance in the flow, the sample arm's gates
-moved to their registers, channel buffers with an arm buffer, a tree built
-by skew alone and evened out on trial global routes. On release 1.5's RTL
-the trial routes start at 0.326 ns and the evening stops at 0.261 ns, and
-1,084 leaf delays of the skew stage take the area over the limit.
+Release 1.4's method gave 0.182 to 0.261 ns at sign-off on layouts 1 to 5,
+against the bound of 0.133 ns, and the repeater layouts came out worst.
+Layout 6 builds the tree with the method that a study found on release
+1.4's RTL at 6.667 ns, where it gave 0.081 ns at sign-off: the sign-off's
+cut resistance in the flow (20 ohm a via where the platform's RC script
+gives 2), the sample arm's gates moved to their registers, channel buffers
+with an arm buffer, a tree built by skew alone and evened out on trial
+global routes. On release 1.5's RTL the trial routes started at 0.326 ns
+and the evening stopped at 0.261 ns, and 1,084 leaf delays of the skew
+stage took the area over the limit.
+
+Against a fresh global route of the clock tree stage's database, every
+clock net whose delay grew by more than 5 ps from the placement estimate
+crossed a sample bank, and no other net did. The repeater puts 159 row and
+12 window registers in the bank channels, 101 of them between two banks,
+all behind the correlator's gate east of the banks, and six sample buffer
+gates have registers on both sides of a bank. The builder's estimate takes
+such a wire straight across the bank, while the router runs it round the
+bank's east end: a branch of bank 3's hold gate grew from 25 to 216 ps.
+Layout 8 moves a gate with registers on both sides of a bank to the east end
+of its main channel and gives the registers in another channel a buffer of
+their own at that channel's east end. The trial global routes then start at
+0.122 ns and are evened to 0.078 ns, the skew stage delays no leaf, and the
+sign-off reads 0.081 ns.
+
+Area
+~~~~
+
+The repeater and its repair, the 0.75 ns data slew aim and the tree's
+channel buffers left layouts 6 to 8 between 801,040 and 805,188 um2,
+against the limit of 801,000 um2. Release 1.4's last repair aims 0.65 ns
+above the target on the flow's nominal extraction, for the broadcast paths
+that the sign-off's maximum RC slowed by up to 0.25 ns. Behind the repeater
+those paths have margin, so release 1.5's last repairs aim 0.5 ns (layout
+8) and then 0.4 ns (layout 9) above it and size fewer cells.
 
 Not run on these layouts: the whole sign-off (but for layout 3), the
 project's checks and the views.

@@ -147,6 +147,8 @@ def main():
                         help="record whose figures the new one must repeat; empty to compare with none")
     parser.add_argument("--origin", help="where the layout came from, for the header, when it was not built "
                         "from the checkout at hand")
+    parser.add_argument("--repeater", action="store_true",
+                        help="the row reaches the lag trees through the correlator's repeater register")
     parser.add_argument("--sdc", action="append", default=[],
                         help="functional constraints in place of constraints/hoist_sync_func.sdc")
     parser.add_argument("--openroad", default=os.environ.get("OPENROAD", "openroad"))
@@ -239,7 +241,7 @@ def main():
     # Header
     stamp = datetime.datetime.fromtimestamp(stamps[def_file], datetime.timezone.utc)
     command = f"python3 scripts/broadcast_record.py --def {def_file}" + (f" --spef {spef}" if spef else "")
-    command += "".join(f" --sdc {sdc}" for sdc in args.sdc)
+    command += "".join(f" --sdc {sdc}" for sdc in args.sdc) + (" --repeater" if args.repeater else "")
     command += f" --output {args.output}"
     if args.origin:
         command += f" --origin '{args.origin}'"
@@ -272,10 +274,20 @@ def main():
             "   ideal clocks.",
             "",
         ]
+    if args.repeater:
+        text += [
+            "The sample buffer's 256 read registers (``u_sample_buffer.row_data``) capture the",
+            "bank output and drive the row to the correlator's repeater register",
+            "(``u_correlator.tree_row``), placed among the lag trees, which takes it in the",
+            "next cycle (*Hoist-SYNC specification*, Throughput and latency). Each",
+        ]
+    else:
+        text += [
+            "The sample buffer's 256 read registers (``u_sample_buffer.row_data``) capture the",
+            "bank output and drive the row to the lag trees of the correlator, which compress",
+            "it in the same cycle (*Hoist-SYNC specification*, Throughput and latency). Each",
+        ]
     text += [
-        "The sample buffer's 256 read registers (``u_sample_buffer.row_data``) capture the",
-        "bank output and drive the row to the lag trees of the correlator, which compress",
-        "it in the same cycle (*Hoist-SYNC specification*, Throughput and latency). Each",
         "row bit is one broadcast net here, counted together with the buffers and",
         "inverters that synthesis and the layout placed on it. Its length is the sum over",
         "those nets, its span is the half perimeter around all of their pins, and its",

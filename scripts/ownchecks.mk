@@ -76,7 +76,7 @@ own-broadcast:
 	@mkdir -p $(OWN_DIR)
 	@python3 scripts/broadcast_record.py --def $(OWN_FINAL_DEF) --threads $(OWN_THREADS) --openroad $(OPENROAD) \
 		--output $(OWN_DIR)/broadcast_record.rst --committed $(OWN_BROADCAST_RECORD) \
-		$(addprefix --sdc ,$(OWN_BROADCAST_SDC)) \
+		$(addprefix --sdc ,$(OWN_BROADCAST_SDC)) $(OWN_BROADCAST_ARGS) \
 		--log $(OWN_DIR)/broadcast_session.log 2>&1 | tee $(OWN_DIR)/$@.log
 
 own-latency:
