@@ -118,6 +118,28 @@ in them. The block's clock arrives later than in release 1.3: the mean
 latency of ``clk`` at the slow corner is 1.87 ns by the sign-off's figure
 (release 1.3: 1.36 ns), which the chip's clock tree must allow for.
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4's function at 150 MHz (``clk`` at 6.667 ns) with
+ID 0x48530105. Its ports, pin shapes, pin order and outline equal release
+1.2's, and every port budget keeps its value in nanoseconds: samples in
+2.7 ns, period strobe 3.4 ns, profile port 3.4 ns, sync word 3.75 ns, the
+ring 20 ns on its 50 ns clock. Crossings and the resets are bounded by one
+period, 6.667 ns. Every output comes in the same ``clk`` cycle as in
+release 1.4 for the same inputs, but ``SWEEP_CYCLES`` reads one more and
+``UPDATE_CYCLES`` one less (*Hoist-SYNC interface*, Register ring), and the
+decimation block's 50 MS/s is one sample in three cycles. It is a new
+layout on all layers, so take its views from ``make rel15-views``
+(``build/rel15/views``) and its constraints from
+``constraints/hoist_sync_rel15_func.sdc`` and
+``constraints/hoist_sync_rel15_shift.sdc``. Its workload power at 150 MHz
+is not measured by the sign-off (release notes, release 1.5); budget about
+29 mW, release 1.4's figure scaled by the clock, until it is. The mean
+latency of ``clk`` at the slow corner is 1.51 ns by the sign-off's figure
+(release 1.4: 1.87 ns), and the 9 chains hold 281 more flops than in
+release 1.4.
+
 Placement
 ---------
 

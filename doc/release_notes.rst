@@ -15,7 +15,79 @@ ID              Release  Change
 ``0x48530103``  1.3      miss limit 0 holds tracking, in metal on 1.2
 ``0x48530104``  1.4      1.3's function with clock gates, 21% less power,
                          on all layers
+``0x48530105``  1.5      1.4's function at 150 MHz, on all layers
 ==============  =======  ==================================================
+
+Release 1.5
+-----------
+
+Release 1.5 is a 150 MHz speed grade of release 1.4: the same function,
+outline, pins, pin order, floorplan and spare plan, with the core clock at
+6.667 ns and every port budget, the ring clock and the scan clocks
+unchanged. ID reads 0x48530105. Its constraints are
+``constraints/hoist_sync_rel15_*.sdc``, its patches and settings are in
+rel15/, and its sign-off configuration is
+``signoff/hoist_sync_rel15.toml`` (name ``hoist_sync-rel15``), which
+includes the 150 MHz limits alone.
+
+Release 1.4's RTL met 6.667 ns with no failing endpoint, but its broadcast
+and code window into the lag trees held the worst paths with thin margins
+(*Hoist-SYNC runs*, release 1.4 at 150 MHz, and release 1.5 layout).
+Release 1.5 therefore takes the read pipeline's spare edge: a repeater
+register of the row and the code window sits among the lag trees, so the
+read latency is 6 edges against the limit of 6 and the sweep 1,053 cycles
+against 1,056. The holding bank takes that cycle back by loading at the
+edge of a group's last accumulator update, so every port keeps release
+1.4's cycle timing. ``SWEEP_CYCLES`` reads one more and ``UPDATE_CYCLES``
+one less (94), because both count to or from the last accumulator update
+(*Hoist-SYNC interface*, Register ring).
+
+Changed in this release
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- The repeater register and the earlier holding bank (``REPEAT_BROADCAST``
+  of ``hoist_sync``, ``DONE_EARLY`` of the sweep control). The latency
+  proof's ``repeat`` task and the datapath unit bench cover the
+  configuration.
+- A new clock tree stage (``rel15/cts.tcl``): the flow takes the sign-off's
+  cut resistance (20 ohm a via, where the platform's RC script gives 2), no
+  tree net crosses a sample bank, the tree is built by skew alone and evened
+  on trial global routes. The skew bound is 2% of the period, 0.133 ns.
+- The data slew limit is 0.85 ns, and the layout repairs data edges to
+  0.75 ns on its own extraction.
+- ``make lockstep-15`` runs releases 1.4 and 1.5 at 6.667 ns through the
+  twelve testbench runs and compares them by transaction: every output in
+  the same cycle, the two counters and the ID reads aside.
+- ``make rel15-measure-classes`` rebuilds the measurement of release 1.4's
+  RTL at 150 MHz, and ``make rel15-classes`` sorts release 1.5's setup
+  endpoints by class.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- The locked testbench cases count the ring's timing in cycles of the
+  7.5 ns clock, so at 6.667 ns 11 of the 12 runs fail on release 1.4's RTL
+  and on release 1.5's alike. The sign-off's bench, coverage, mutants,
+  gate-level, power and IR checks and the goals that read the workload's
+  figures are therefore open for release 1.5 (``signoff/pending``). At
+  7.5 ns release 1.5's RTL passes all 12 runs against the model, with a
+  sweep of 1,053 cycles and an update of 94. A trial with the model's ring
+  windows and the cases' command spacing counted for 6.667 ns, which the
+  lock does not allow, passed 11 of 12 runs on release 1.4's RTL with the new ID, and the
+  twelfth, ``int_len_latch``, was not looked into further.
+- Workload power at 150 MHz is not measured by the sign-off. Scaled from
+  release 1.4's 25.50 mW by the clock, it is about 28.7 mW against the goal
+  of 32.35 mW, an estimate.
+- The standard-cell area is 800,822 um2 against the limit of 801,000 um2,
+  0.02% inside it.
+- The testbench keeps three samples in eight cycles, 56 MS/s at 150 MHz, so
+  no run drives the real 50 MS/s. The sweep and sync window figures at
+  50 MS/s are derived.
+- No run places a ring write to the swept page in the cycle that frees it,
+  so the page's release in release 1.4's cycle rests on the RTL and the
+  lockstep runs around it.
+- The weaknesses of release 1.4 stand, but for the thin skew margin: the
+  sign-off reads 0.083 ns against the bound of 0.133 ns.
 
 Release 1.4
 -----------
