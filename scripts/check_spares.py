@@ -31,6 +31,12 @@ def read_settings(path):
         while text.count("{") > text.count("}") and index < len(lines):
             text += " " + lines[index].strip()
             index += 1
+        included = re.fullmatch(r"source\s+([\w./-]+)", text)
+        if included:
+            if not os.path.isfile(included.group(1)):
+                raise InputError(f"{path} line {number}: no file {included.group(1)}")
+            settings.update(read_settings(included.group(1)))
+            continue
         match = re.fullmatch(r"set\s+(\w+)\s+(.+)", text)
         if not match:
             raise InputError(f"{path} line {number}: cannot read '{text[:60]}'")

@@ -38,7 +38,10 @@ import sys
 source, settings, folder, mode = sys.argv[1:]
 revision = mode == "--used"
 lines = open(source).read().split("\n")
-bound = float(re.search(r"^set spare_bound (\S+)", open(settings).read(), re.M).group(1))
+def settings_text(path):
+    text = open(path).read()
+    return re.sub(r"^source (\S+)$", lambda found: settings_text(found.group(1)), text, flags=re.M)
+bound = float(re.findall(r"^set spare_bound (\S+)", settings_text(settings), re.M)[-1])
 component = re.compile(r"^\s*- (\S+) (\S+) \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+) ;$")
 
 
