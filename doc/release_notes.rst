@@ -86,6 +86,9 @@ Known weaknesses
 - No run places a ring write to the swept page in the cycle that frees it,
   so the page's release in release 1.4's cycle rests on the RTL and the
   lockstep runs around it.
+- The flow's final timing reads the worst path 54 ps below the sign-off
+  (target 50 ps). The clock paths agree, and the gap in the lag trees'
+  compression logic was not split further.
 - The weaknesses of release 1.4 stand, but for the thin skew margin: the
   sign-off reads 0.083 ns against the bound of 0.133 ns.
 

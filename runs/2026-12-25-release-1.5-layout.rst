@@ -119,5 +119,33 @@ that the sign-off's maximum RC slowed by up to 0.25 ns. Behind the repeater
 those paths have margin, so release 1.5's last repairs aim 0.5 ns (layout
 8) and then 0.4 ns (layout 9) above it and size fewer cells.
 
-Not run on these layouts: the whole sign-off (but for layout 3), the
+Whole sign-off of layout 9
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/hoist_sync_rel15.toml --record`` at d7b624a, with the
+kit's extra DRC rules, closed with::
+
+    figures: synth_cells=39854 die_area_um2=3.06e+06 core_area_um2=2.9824e+06 cell_area_um2=8.0082e+05 wire_length_um=2.5395e+06 period_ns=6.667 setup_slack_ns=0.24622 hold_slack_ns=0.13126 ...
+    SIGNOFF OPEN hoist_sync-rel15 (not signed off): 23 passed; open: bench, coverage, mutants, gatesim, power, ir, goals; not applicable: rebuilt, levels, faults, record
+
+DRC (1,328 s), LVS, routing, antennas, equivalence, the RTL comparison,
+crossings, clocks (skew 0.083 ns), electrical, the frozen table against
+release 1.2 and every timing check passed. The open checks are those that
+need the locked cases to pass at 6.667 ns (``signoff/pending``). ``make
+rel15-ownchecks`` on the same layout passed scan shift through 9 chains
+(685 to 684 and 91 flops), both unknown-output checks, the clock report
+(0.083 ns), the L utilization (0.5112), the broadcast record (256 nets,
+longest 2,417 um, worst slack +1.339 ns into the repeater), the latency
+proof with an update of 94 cycles, the 13 mutant proofs and, after the
+spare check learnt to follow ``source``, the spare check (43 groups,
+187.0 um).
+
+The flow's timing at the sign-off's RC corners reads +0.189 ns, 57 ps below
+the sign-off. On the sign-off's worst path (``tree_row[18]`` into lag tree
+5) the flow reads +0.192 ns and the sign-off +0.246 ns. The clock paths
+agree within 6 ps and the setup times within 11 ps, so the rest is in the
+data path through the tree's compression, which the flow reads about 50 ps
+slower on the falling launch. That part was not split further.
+
+Not run on layouts 1 to 8: the whole sign-off (but for layout 3), the
 project's checks and the views.

@@ -58,6 +58,12 @@ Date        Commit   Stage reached        WNS (ns)  TNS   Hold      Overflow  DR
 2026-12-25  2e97c34  release PASS, 1.3    +0.497    0     +0.104    0.0%      0      765,461         2026-12-25-release-1.4.rst
 2026-12-25  2e97c34  release PASS, 1.4    +0.407    0     +0.129    0.1%      0      763,011         2026-12-25-release-1.4.rst
 2026-12-25  95a594b  gated latency proof  -         -     -         -         -      -               2026-12-25-latency-proof-gates.rst
+2026-12-25  afc4c1a  1.4 RTL at 150 MHz   +0.207    0     +0.099    -         -      775,535         2026-12-25-release-1.5-measure.rst
+2026-12-25  -        1.5 first layout     +0.170    0     +0.102    -         -      768,889         2026-12-25-release-1.5-layout.rst
+2026-12-25  -        1.5 slew 0.75 ns     +0.020    0     +0.099    -         0      771,170         2026-12-25-release-1.5-layout.rst
+2026-12-25  2791382  1.5 repeater         +0.342    0     +0.075    -         -      798,150         2026-12-25-release-1.5-layout.rst
+2026-12-25  83b34dc  1.5 early hold load  +0.310    0     +0.132    -         -      802,275         2026-12-25-release-1.5-layout.rst
+2026-12-25  d7b624a  1.5 whole sign-off   +0.246    0     +0.131    -         0      800,822         2026-12-25-release-1.5-layout.rst
 2026-12-25  -        lockstep 1.4, 1.5    -         -     -         -         -      -               2026-12-25-lockstep-1.4-1.5.rst
 ==========  =======  ===================  ========  ====  ========  ========  =====  ==============  ================================
 
@@ -87,3 +93,8 @@ sample bank channel as in release 1.2.
 
 The sign-off figures of the last whole run are kept in ``signoff.csv``,
 which ``signoff run --record`` writes.
+
+Release 1.5's rows are sign-off figures, each from ``--only
+slack,clocks,electrical,goals`` but the first and the last, which are a
+scratch run of those groups and the whole record run. Its layouts without a
+commit ran on working trees between the commits named in the record.
