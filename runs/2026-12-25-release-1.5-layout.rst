@@ -138,7 +138,10 @@ rel15-ownchecks`` on the same layout passed scan shift through 9 chains
 longest 2,417 um, worst slack +1.339 ns into the repeater), the latency
 proof with an update of 94 cycles, the 13 mutant proofs and, after the
 spare check learnt to follow ``source``, the spare check (43 groups,
-187.0 um).
+187.0 um). ``make rel15-equiv`` found the final netlist equivalent to the
+1.5 RTL, and ``make rel15-views`` wrote the views, whose abstract equals
+release 1.0's in all 175 pins and the outline (the antenna figures of 170
+pins differ, as in release 1.4).
 
 The flow's timing at the sign-off's RC corners reads +0.189 ns, 57 ps below
 the sign-off. On the sign-off's worst path (``tree_row[18]`` into lag tree
