@@ -90,7 +90,7 @@ help:
 	@echo "  sim-4state   run every testbench run in the four-state simulator"
 	@echo "  prove        run the formal proof of the read pipeline"
 	@echo "  check        the test command: sources, flow through global placement, equivalence, early sign-off"
-	@echo "  signoff      rebuild releases 1.0 to 1.5 (the 1.1 ECO and the 1.3 metal revision included) to GDS, run the whole sign-off and own checks of each"
+	@echo "  signoff      rebuild releases 1.0 to 1.5 (the 1.1 ECO and the 1.3 metal revision included) to GDS, run the whole sign-off and own checks of each; a failing 1.5 sign-off fails the target after its checks"
 	@echo "  views        write and check the hand-off views in $(VIEWS_DIR)"
 	@echo "  pin-table    write the pin table of the integration notes from the final layout"
 	@echo "  eco-src      copy the sources to $(ECO_SRC), patch them for release 1.1 and write its test cases"
@@ -322,14 +322,18 @@ signoff:
 	python3 scripts/write_feeds.py --results $(R15_PNR_DIR) --check
 	@echo "== release 1.5: equivalence of the final netlist with its RTL"
 	$(MAKE) --no-print-directory rel15-equiv
-	@echo "== release 1.5: sign-off"
-	$(SIGNOFF_TOOL) run $(R15_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
+	@echo "== release 1.5: sign-off (a failing exit is kept, so that the checks below still run)"
+	@rm -f $(R15_DIR)/signoff.exit
+	$(SIGNOFF_TOOL) run $(R15_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || echo $$? > $(R15_DIR)/signoff.exit
 	@echo "== release 1.5: floorplan check"
 	$(R15_FLOORPLAN_CHECK) $(R15_PNR_DIR)/final.def
 	@echo "== release 1.5: project checks, spare cells included"
 	$(MAKE) --no-print-directory rel15-ownchecks
 	@echo "== release 1.5: four-state testbench runs"
 	$(MAKE) --no-print-directory rel15-sim-4state
+	@if [ -f $(R15_DIR)/signoff.exit ]; then \
+		echo "signoff: FAIL, the sign-off of release 1.5 exited $$(cat $(R15_DIR)/signoff.exit) (its verdict is above)"; exit 1; \
+	fi
 
 # Patched sources of release 1.1
 # The copy also gets a design.json with paths inside it, so that scripts which
