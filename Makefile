@@ -111,6 +111,7 @@ help:
 	@echo "  rel15-gds    lay out release 1.5 (150 MHz) to the merged GDS"
 	@echo "  rel15-classes  sort the setup endpoints of release 1.5 by timing class"
 	@echo "  rel15-measure-classes  lay out release 1.4's RTL at 150 MHz and sort its endpoints by class"
+	@echo "  rel15-extraction-gap  time release 1.5's final layout with the flow's and with the sign-off's extraction, and compare them net by net"
 	@echo "  rel15-views  write the hand-off views of release 1.5 and hold its abstract to release 1.0's"
 	@echo "  loop-commit  run the bench that writes LOOP in the estimator's commit cycle"
 	@echo "  lockstep     run releases 1.3 and 1.4 through the release testbench runs and compare every port each cycle"

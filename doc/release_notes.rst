@@ -86,9 +86,13 @@ Known weaknesses
 - No run places a ring write to the swept page in the cycle that frees it,
   so the page's release in release 1.4's cycle rests on the RTL and the
   lockstep runs around it.
-- The flow's final timing reads the worst path 54 ps below the sign-off
-  (target 50 ps). The clock paths agree, and the gap in the lag trees'
-  compression logic was not split further.
+- The flow's final timing reads the worst path 58 ps below the sign-off
+  (target 50 ps, or the rest named). The whole gap is the router's
+  extraction: with the sign-off's parasitics the router's timer reads the
+  sign-off's +0.246 ns within 0.5 ps, and the router's extraction holds 5%
+  more capacitance on the median net (*Hoist-SYNC runs*, release 1.5
+  extraction split). The flow is pessimistic by that much and does not
+  correct for it.
 - The weaknesses of release 1.4 stand, but for the thin skew margin: the
   sign-off reads 0.083 ns against the bound of 0.133 ns.
 

@@ -60,3 +60,16 @@ endef
 $(eval $(call release_classes,R15,release 1.5))
 $(eval $(call release_classes,R15M,release 1.4 at 150 MHz))
 $(eval $(call release_classes,R14,release 1.4))
+
+# The gap between the flow's timing at the sign-off's slow RC corner and the
+# sign-off's own: the router's timer on the final layout, once with the flow's
+# scaled extraction and once with the sign-off's, and the two extractions net
+# by net. Needs a whole or a slack sign-off run of release 1.5 first.
+R15_SIGNOFF_SPEF := $(BUILD)/signoff/hoist_sync-rel15/parasitics/slow_1p08V_125C.spef
+.PHONY: rel15-extraction-gap
+rel15-extraction-gap: $(R15_PNR_DIR)/signoff_rc.done
+	@test -f $(R15_SIGNOFF_SPEF) || { echo "rel15-extraction-gap: FAIL, no $(R15_SIGNOFF_SPEF); run the sign-off of release 1.5 first"; exit 1; }
+	@$(call release_run,R15,rel15/extraction_gap.tcl,$(R15_PNR_DIR),gap_flow,GAP_TAG=flow GAP_SPEF=$(R15_PNR_DIR)/final_slow.spef)
+	@$(call release_run,R15,rel15/extraction_gap.tcl,$(R15_PNR_DIR),gap_signoff,GAP_TAG=signoff GAP_SPEF=$(R15_SIGNOFF_SPEF))
+	@for tag in flow signoff; do echo "$$tag extraction: $$(sed -n 2p $(R15_PNR_DIR)/reports/extraction_gap_$$tag.txt)"; done
+	@python3 scripts/spef_compare.py $(R15_PNR_DIR)/final_slow.spef $(R15_SIGNOFF_SPEF)

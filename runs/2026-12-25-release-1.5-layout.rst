@@ -148,7 +148,8 @@ the sign-off. On the sign-off's worst path (``tree_row[18]`` into lag tree
 5) the flow reads +0.192 ns and the sign-off +0.246 ns. The clock paths
 agree within 6 ps and the setup times within 11 ps, so the rest is in the
 data path through the tree's compression, which the flow reads about 50 ps
-slower on the falling launch. That part was not split further.
+slower on the falling launch. *Hoist-SYNC runs*, release 1.5 extraction
+split, later found all of it in the router's extraction.
 
 Not run on layouts 1 to 8: the whole sign-off (but for layout 3), the
 project's checks and the views.

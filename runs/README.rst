@@ -65,6 +65,7 @@ Date        Commit   Stage reached        WNS (ns)  TNS   Hold      Overflow  DR
 2026-12-25  83b34dc  1.5 early hold load  +0.310    0     +0.132    -         -      802,275         2026-12-25-release-1.5-layout.rst
 2026-12-25  d7b624a  1.5 whole sign-off   +0.246    0     +0.131    -         0      800,822         2026-12-25-release-1.5-layout.rst
 2026-12-25  -        lockstep 1.4, 1.5    -         -     -         -         -      -               2026-12-25-lockstep-1.4-1.5.rst
+2026-12-25  d7b624a  1.5 extraction gap   -         -     -         -         -      -               2026-12-25-extraction-gap-1.5.rst
 ==========  =======  ===================  ========  ====  ========  ========  =====  ==============  ================================
 
 The records of 049fbba to 17a5908 give no overflow. Their figures were read
