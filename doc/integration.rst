@@ -134,8 +134,9 @@ layout on all layers, so take its views from ``make rel15-views``
 (``build/rel15/views``) and its constraints from
 ``constraints/hoist_sync_rel15_func.sdc`` and
 ``constraints/hoist_sync_rel15_shift.sdc``. Its workload power at 150 MHz
-is not measured by the sign-off (release notes, release 1.5); budget about
-29 mW, release 1.4's figure scaled by the clock, until it is. The mean
+is not measured by the sign-off (release notes, release 1.5); budget 30 mW,
+release 1.4's figure scaled by the clock and by the cell area (29.9 mW),
+until it is. The mean
 latency of ``clk`` at the slow corner is 1.51 ns by the sign-off's figure
 (release 1.4: 1.87 ns), and the 9 chains hold 281 more flops than in
 release 1.4.

@@ -77,7 +77,11 @@ Known weaknesses
   twelfth, ``int_len_latch``, was not looked into further.
 - Workload power at 150 MHz is not measured by the sign-off. Scaled from
   release 1.4's 25.50 mW by the clock, it is about 28.7 mW against the goal
-  of 32.35 mW, an estimate.
+  of 32.35 mW, an estimate. If the standard cells' part of it (25.50 less
+  the SRAMs' 2.94 mW, release 1.4 power record) also grew with release
+  1.5's 4.96% more cell area (800,822 against 763,011 um2), it would be
+  29.9 mW. Both leave the workload's activity per cycle as at 7.5 ns, which
+  no run has measured.
 - The standard-cell area is 800,822 um2 against the limit of 801,000 um2,
   0.02% inside it.
 - The testbench keeps three samples in eight cycles, 56 MS/s at 150 MHz, so
