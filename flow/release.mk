@@ -182,12 +182,13 @@ $($(1)_NAME)-sim-4state: $($(1)_DIR)/src.done
 	@$$(MAKE) --no-print-directory sim-4state DESIGN_JSON=$($(1)_DESIGN) SIM4_DIR=$($(1)_DIR)/sim4 \
 		SIM_MODELS="$$($(1)_SIM_MODELS)"
 
-# Hand-off views, from the release's own layout and sign-off run, with the
-# abstract held to release 1.0's
+# Hand-off views, from the release's own layout, sign-off run and the
+# constraints of each mode in its sign-off configuration, with the abstract
+# held to release 1.0's
 $($(1)_NAME)-views:
 	@test -f $$(VIEWS_DIR)/$$(TOP).lef || $$(MAKE) --no-print-directory views
 	@$$(MAKE) --no-print-directory views PNR_DIR=$($(1)_PNR_DIR) SIGNOFF_DIR=$$(BUILD)/signoff/hoist_sync-$($(1)_NAME) \
-		VIEWS_DIR=$$($(1)_VIEWS_DIR)
+		VIEWS_DIR=$$($(1)_VIEWS_DIR) SIGNOFF_CONFIG=$($(1)_SIGNOFF_CONFIG)
 	@echo "== views: abstract of release $($(1)_TITLE) against release 1.0"
 	python3 scripts/compare_abstract.py --released $$(VIEWS_DIR)/$$(TOP).lef --new $$($(1)_VIEWS_DIR)/$$(TOP).lef
 
