@@ -42,6 +42,12 @@ edge of a group's last accumulator update, so every port keeps release
 one less (94), because both count to or from the last accumulator update
 (*Hoist-SYNC interface*, Register ring).
 
+Status: not signed off. The release run at 71f3722 (*Hoist-SYNC runs*,
+release 1.5 release run) passed releases 1.0 to 1.4 again and gave release
+1.5 SIGNOFF FAIL under ``--release`` on exactly its open rows: bench,
+coverage, mutants, gate-level, power, IR and four goals. Its other 24
+checks, its project checks and its four-state runs (at 7.5 ns) passed.
+
 Changed in this release
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -61,10 +67,20 @@ Changed in this release
 - ``make rel15-measure-classes`` rebuilds the measurement of release 1.4's
   RTL at 150 MHz, and ``make rel15-classes`` sorts release 1.5's setup
   endpoints by class.
+- ``make rel15-extraction-gap`` splits the gap between the flow's timing
+  and the sign-off's (*Hoist-SYNC runs*, release 1.5 extraction split).
+- The views of a full-layer release take each mode's constraints from the
+  release's own sign-off configuration. Before, release 1.5's views clocked
+  ``clk`` at 7.5 ns and release 1.4's left out the data slew limit; both
+  were written again (release 1.5 release run).
+- ``make signoff`` runs release 1.5's floorplan check, project checks and
+  four-state runs after a failing 1.5 sign-off, then fails with its status.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
+- The four-state runs put ``+period_ns=7.5`` on every run, so release
+  1.5's run at the locked cases' clock, not at 6.667 ns.
 - The locked testbench cases count the ring's timing in cycles of the
   7.5 ns clock, so at 6.667 ns 11 of the 12 runs fail on release 1.4's RTL
   and on release 1.5's alike. The sign-off's bench, coverage, mutants,

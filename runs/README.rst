@@ -66,6 +66,13 @@ Date        Commit   Stage reached        WNS (ns)  TNS   Hold      Overflow  DR
 2026-12-25  d7b624a  1.5 whole sign-off   +0.246    0     +0.131    -         0      800,822         2026-12-25-release-1.5-layout.rst
 2026-12-25  -        lockstep 1.4, 1.5    -         -     -         -         -      -               2026-12-25-lockstep-1.4-1.5.rst
 2026-12-25  d7b624a  1.5 extraction gap   -         -     -         -         -      -               2026-12-25-extraction-gap-1.5.rst
+2026-12-25  71f3722  release PASS, 1.0    +0.778    0     +0.119    0.0%      0      748,538         2026-12-25-release-1.5.rst
+2026-12-25  71f3722  release PASS, 1.1    +0.772    0     +0.119    0.0%      0      749,600         2026-12-25-release-1.5.rst
+2026-12-25  71f3722  release PASS, 1.2    +0.497    0     +0.104    0.1%      0      765,461         2026-12-25-release-1.5.rst
+2026-12-25  71f3722  release PASS, 1.3    +0.497    0     +0.104    0.0%      0      765,461         2026-12-25-release-1.5.rst
+2026-12-25  71f3722  release PASS, 1.4    +0.407    0     +0.129    0.1%      0      763,011         2026-12-25-release-1.5.rst
+2026-12-25  71f3722  release FAIL, 1.5    +0.246    0     +0.131    -         0      800,822         2026-12-25-release-1.5.rst
+2026-12-25  ae87b13  views 1.4, 1.5       +0.246    -     +0.131    -         -      -               2026-12-25-release-1.5.rst
 ==========  =======  ===================  ========  ====  ========  ========  =====  ==============  ================================
 
 The records of 049fbba to 17a5908 give no overflow. Their figures were read
@@ -99,3 +106,7 @@ Release 1.5's rows are sign-off figures, each from ``--only
 slack,clocks,electrical,goals`` but the first and the last, which are a
 scratch run of those groups and the whole record run. Its layouts without a
 commit ran on working trees between the commits named in the record.
+
+Release 1.5 fails its release run only on its open rows in ``signoff/pending``
+(the verdict without ``--release`` is SIGNOFF OPEN). The views row gives
+release 1.5's views' own timing.
