@@ -107,7 +107,10 @@ help:
 	@echo "  rel14-gds    lay out release 1.4 to the merged GDS"
 	@echo "  rel14-views  write the hand-off views of release 1.4 and hold its abstract to release 1.0's"
 	@echo "  rel14-latency-selftest  show the latency proof failing on a cut clock gate enable in release 1.4"
-	@echo "  rel15-src    copy the release 1.4 sources to $(R15_SRC) and patch them for release 1.5"
+	@echo "  rel15-src    copy the release 1.4 sources to $(R15_SRC), patch them for release 1.5 and write its cases for 6.667 ns"
+	@echo "  rel15-cases-check  show that the ring's timing patch writes the committed cases at 7.5 ns, and fails on a spoiled one"
+	@echo "  rel15-bench-75  run release 1.5's RTL at 7.5 ns on its cases for 7.5 ns, which must equal release 1.4's but for the ID"
+	@echo "  rel15-case-table  compare release 1.5's cases for 6.667 ns with those for 7.5 ns, run by run"
 	@echo "  rel15-gds    lay out release 1.5 (150 MHz) to the merged GDS"
 	@echo "  rel15-classes  sort the setup endpoints of release 1.5 by timing class"
 	@echo "  rel15-measure-classes  lay out release 1.4's RTL at 150 MHz and sort its endpoints by class"
@@ -158,13 +161,16 @@ sim:
 
 SIM4_DIR ?= $(BUILD)/sim4
 
-# Each run's plusargs may hold several words, so the runs are read a line each
+# Each run's plusargs may hold several words, so the runs are read a line each. A run
+# passes only if its log states the clock period that it was given.
 sim-4state:
 	@mkdir -p $(SIM4_DIR)
-	@passed=0; failed=0; \
+	@echo "== four-state runs at $(SIM_PERIOD) ns"
+	@passed=0; failed=0; period=$$(printf '%.3f' $(SIM_PERIOD)); \
 	while read -r run <&3; do \
 		name=$${run%% *}; name=$${name#+test=}; \
-		if $(call sim4_command,$$run) > $(SIM4_DIR)/$$name.log 2>&1 && tail -n 1 $(SIM4_DIR)/$$name.log | grep -q '^BENCH PASS'; then \
+		if $(call sim4_command,$$run) > $(SIM4_DIR)/$$name.log 2>&1 && tail -n 1 $(SIM4_DIR)/$$name.log | grep -q '^BENCH PASS' \
+			&& grep -q "clk period $$period ns" $(SIM4_DIR)/$$name.log; then \
 			echo "pass $$name"; passed=$$((passed + 1)); \
 		else \
 			echo "FAIL $$name, see $(SIM4_DIR)/$$name.log"; failed=$$((failed + 1)); \
@@ -183,52 +189,55 @@ endif
 
 # Test command
 check:
-	@echo "== check 1/16: $(CHECK_GROUPS) of release 1.0"
+	@echo "== check 1/17: $(CHECK_GROUPS) of release 1.0"
 	$(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG) --only $(CHECK_GROUPS)
-	@echo "== check 2/16: $(CHECK_GROUPS) of release 1.1, on the patched sources"
+	@echo "== check 2/17: $(CHECK_GROUPS) of release 1.1, on the patched sources"
 	$(MAKE) --no-print-directory eco-src
 	$(SIGNOFF_TOOL) run $(ECO_SIGNOFF_CONFIG) --only $(CHECK_GROUPS)
-	@echo "== check 3/16: $(CHECK_GROUPS) of release 1.2, on its sources"
+	@echo "== check 3/17: $(CHECK_GROUPS) of release 1.2, on its sources"
 	$(MAKE) --no-print-directory rel12-src
 	$(SIGNOFF_TOOL) run $(R12_SIGNOFF_CONFIG) --only $(CHECK_GROUPS)
-	@echo "== check 4/16: release 1.0 flow through placement"
+	@echo "== check 4/17: release 1.0 flow through placement"
 	$(MAKE) --no-print-directory place
-	@echo "== check 5/16: release 1.0 equivalence of the placed netlist, early sign-off and floorplan"
+	@echo "== check 5/17: release 1.0 equivalence of the placed netlist, early sign-off and floorplan"
 	$(call equiv_command,$(BUILD)/equiv/placed,$(PNR_PLACED_NETLIST),1)
 	$(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG) --early $(PNR_PLACED_DEF)
 	$(FLOORPLAN_CHECK)
-	@echo "== check 6/16: release 1.2 flow through placement, with the spare cells"
+	@echo "== check 6/17: release 1.2 flow through placement, with the spare cells"
 	$(MAKE) --no-print-directory rel12-place
-	@echo "== check 7/16: release 1.2 equivalence of the placed netlist with its RTL"
+	@echo "== check 7/17: release 1.2 equivalence of the placed netlist with its RTL"
 	$(MAKE) --no-print-directory rel12-placed-equiv
-	@echo "== check 8/16: release 1.2 early sign-off of the placed design"
+	@echo "== check 8/17: release 1.2 early sign-off of the placed design"
 	$(SIGNOFF_TOOL) run $(R12_SIGNOFF_CONFIG) --early $(R12_ROUTE_DIR)/place.def
-	@echo "== check 9/16: release 1.2 floorplan and spare cells of the placed design"
+	@echo "== check 9/17: release 1.2 floorplan and spare cells of the placed design"
 	$(R12_FLOORPLAN_CHECK) $(R12_ROUTE_DIR)/place.def
 	$(R12_SPARE_CHECK) --def $(R12_ROUTE_DIR)/place.def
 	$(MAKE) --no-print-directory rel12-spares-selftest SPARE_DEF=$(R12_ROUTE_DIR)/place.def
-	@echo "== check 10/16: lock, design and bench of release 1.3, on its sources"
+	@echo "== check 10/17: lock, design and bench of release 1.3, on its sources"
 	$(MAKE) --no-print-directory rel13-src
 	$(SIGNOFF_TOOL) run $(R13_SIGNOFF_CONFIG) --only lock,design,bench
-	@echo "== check 11/16: mask list of a metal-only revision against spoiled layouts"
+	@echo "== check 11/17: mask list of a metal-only revision against spoiled layouts"
 	$(MAKE) --no-print-directory rel13-mask-list-selftest
-	@echo "== check 12/16: lock, design and bench of release 1.4, on its sources"
+	@echo "== check 12/17: lock, design and bench of release 1.4, on its sources"
 	$(MAKE) --no-print-directory rel14-src
 	$(SIGNOFF_TOOL) run $(R14_SIGNOFF_CONFIG) --only lock,design,bench
-	@echo "== check 13/16: LOOP written in the commit cycle, on the 1.3 and 1.4 sources, and its self-test"
+	@echo "== check 13/17: LOOP written in the commit cycle, on the 1.3 and 1.4 sources, and its self-test"
 	$(MAKE) --no-print-directory loop-commit
 	$(MAKE) --no-print-directory loop-commit LOOP_SRC=$(R14_SRC) LOOP_DIR=$(BUILD)/loop14
 	$(MAKE) --no-print-directory loop-commit-selftest
-	@echo "== check 14/16: releases 1.3 and 1.4 in lockstep through the release testbench runs, and its self-test"
+	@echo "== check 14/17: releases 1.3 and 1.4 in lockstep through the release testbench runs, and its self-test"
 	$(MAKE) --no-print-directory lockstep
 	$(MAKE) --no-print-directory lockstep-selftest
-	@echo "== check 15/16: lock, design and bench of release 1.5, on its sources"
+	@echo "== check 15/17: $(CHECK_GROUPS) of release 1.5, on its sources with cases counted for 6.667 ns"
 	$(MAKE) --no-print-directory rel15-src
-	$(SIGNOFF_TOOL) run $(R15_SIGNOFF_CONFIG) --only lock,design,bench
-	@echo "== check 16/16: releases 1.4 and 1.5 in lockstep at 6.667 ns, and its self-test"
+	$(SIGNOFF_TOOL) run $(R15_SIGNOFF_CONFIG) --only $(CHECK_GROUPS)
+	@echo "== check 16/17: releases 1.4 and 1.5 in lockstep at 6.667 ns, and its self-test"
 	$(MAKE) --no-print-directory lockstep-15
 	$(MAKE) --no-print-directory lockstep-15-selftest
-	@echo "check: 16 passed, 0 failed"
+	@echo "== check 17/17: the ring's timing patch writes the committed cases at 7.5 ns, and the 6.667 ns cases keep every check"
+	$(MAKE) --no-print-directory rel15-cases-check
+	$(MAKE) --no-print-directory rel15-case-table
+	@echo "check: 17 passed, 0 failed"
 
 # Whole sign-off of release 1.0, then of the 1.1 ECO on its layout, then of release 1.2, of
 # its metal-only revision 1.3, of the power release 1.4 and of its 150 MHz grade 1.5

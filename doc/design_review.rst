@@ -26,7 +26,8 @@ with the specification and the interface, after its measurement and before
 its layout was final, and its cases are F1 to F7. The added register stage
 and the holding bank's earlier load then went, with the specification, the
 interface, the plan and the RTL change, to another fresh reviewer, and its
-cases are F8 to F12.
+cases are F8 to F12. Case F13 was found when release 1.5 was run on the
+testbench at its own clock period.
 Each row gives the failing case as found, its severity, the fix now in the
 specification or the flow, and the test or run that covers it. Run names are those
 of the top-level testbench (``+test=NAME``).
@@ -666,3 +667,22 @@ of the top-level testbench (``+test=NAME``).
      - Wrong text
      - The interface states both.
      - None (text)
+   * - F13
+     - The test cases count the register ring's timing in cycles of the
+       7.5 ns clock: an access 270 to 330 cycles after its frame starts,
+       frames of 307 to 320 cycles and commands 320 cycles apart. The ring
+       clock stays at 50 ns, so at 6.667 ns 11 of 12 runs failed on release
+       1.4's RTL and on release 1.5's alike. The testbench also timed its
+       ring writes from the nominal period, while the simulator makes each
+       half period in whole picoseconds, so the ``int_len_latch`` run
+       drifted from the simulator's edges by one picosecond a cycle (47 ns
+       at edge 46,608) and placed its write a ring cycle off.
+     - Blocks the sign-off of 1.5 (test only)
+     - Release 1.5's model, case generator and testbench count the ring's
+       windows and spacing in ns and convert them at the period. The
+       testbench rounds its half period to whole picoseconds and times
+       writes from it, clear of the clock edges. The samples, commands and
+       checks are those of the 7.5 ns cases.
+     - ``make rel15-cases-check`` (the 7.5 ns cases byte for byte),
+       ``make rel15-bench-75``, ``make rel15-case-table``, ``make
+       lockstep-15`` (12 of 12 on both releases) and the sign-off's bench

@@ -26,6 +26,7 @@ $(1)_FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --start-def $$($(1)_PR
 $(1)_SIM_MODELS = $$(filter-out $$(wildcard tb/models/*.v),$$(SIM_MODELS)) $$(wildcard $$($(1)_SRC)/tb/models/*.v)
 $(1)_VIEWS_DIR ?= $$($(1)_DIR)/views
 $(1)_OWN_STEPS := $$(OWN_STEPS) own-spares-$$($(1)_NAME)
+$(1)_PERIOD ?= 7.5
 endef
 
 # One layout stage. It hashes its script, the settings, its extra inputs and the
@@ -180,7 +181,7 @@ $($(1)_NAME)-latency-selftest: $($(1)_DIR)/src.done
 # Four-state runs of the bench, with its own cell models
 $($(1)_NAME)-sim-4state: $($(1)_DIR)/src.done
 	@$$(MAKE) --no-print-directory sim-4state DESIGN_JSON=$($(1)_DESIGN) SIM4_DIR=$($(1)_DIR)/sim4 \
-		SIM_MODELS="$$($(1)_SIM_MODELS)"
+		SIM_MODELS="$$($(1)_SIM_MODELS)" SIM_PERIOD=$$($(1)_PERIOD)
 
 # Hand-off views, from the release's own layout, sign-off run and the
 # constraints of each mode in its sign-off configuration, with the abstract

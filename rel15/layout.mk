@@ -19,11 +19,104 @@ R15_REVISION := 0x05
 R15_SIGNOFF_CONFIG := signoff/hoist_sync_rel15.toml
 R15_BROADCAST_RECORD := doc/broadcast_record_1.5.rst
 R15_PICTURE := doc/layout_1.5.png
+R15_PERIOD := 6.667
 R15_OWN_FLAGS := OWN_CLOCK_SETTINGS=rel15/settings.tcl OWN_BROADCAST_SDC=$(R15_SYNTH_SDC) OWN_BROADCAST_ARGS=--repeater \
 	OWN_CLOCK_MODES="func=constraints/hoist_sync_func_case.sdc,$(R15_SYNTH_SDC) shift=$(R15_SHIFT_SDC)"
 
 $(eval $(call release_variables,R15))
 $(eval $(call release_layout,R15))
+R15_OWN_STEPS += own-bench-rel15-7.5
+
+# The model, case generator and testbench count the ring's timing in ns and convert it at
+# the clock period. Release 1.5's copy writes its cases for 6.667 ns.
+R15_RING_PATCH := rel15/patches/clock_ring.patch
+R15_CASES_DIR := $(R15_DIR)/cases
+
+# Check that the patched generator writes the committed cases at 7.5 ns, then that the
+# check fails on a spoiled copy of them
+.PHONY: rel15-cases-check
+rel15-cases-check:
+	@echo "== cases: model and generator of this checkout patched with $(R15_RING_PATCH), at 7.5 ns"
+	@rm -rf $(R15_CASES_DIR)/check
+	@mkdir -p $(R15_CASES_DIR)/check
+	@cp -R model tb $(R15_CASES_DIR)/check/
+	@patch -s -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(R15_CASES_DIR)/check < $(R15_RING_PATCH) \
+		|| { echo "rel15-cases-check: FAIL, $(R15_RING_PATCH) does not apply to this checkout"; exit 1; }
+	@python3 $(R15_CASES_DIR)/check/model/gen_cases.py --period-ns 7.5 --check --out tests/cases \
+		> $(R15_CASES_DIR)/check.log 2>&1 || { tail -20 $(R15_CASES_DIR)/check.log; \
+		echo "rel15-cases-check: FAIL, the patched generator does not write tests/cases at 7.5 ns"; exit 1; }
+	@grep -q "are up to date" $(R15_CASES_DIR)/check.log \
+		|| { echo "rel15-cases-check: FAIL, no verdict in $(R15_CASES_DIR)/check.log"; exit 1; }
+	@echo "== cases: the same check on a copy with one spoiled byte in workload/prof.hex"
+	@rm -rf $(R15_CASES_DIR)/spoiled
+	@cp -R tests/cases $(R15_CASES_DIR)/spoiled
+	@sed -i '3y/0123456789abcdef/123456789abcdef0/' $(R15_CASES_DIR)/spoiled/workload/prof.hex
+	@! cmp -s tests/cases/workload/prof.hex $(R15_CASES_DIR)/spoiled/workload/prof.hex \
+		|| { echo "rel15-cases-check: FAIL, the copy was not spoiled"; exit 1; }
+	@if python3 $(R15_CASES_DIR)/check/model/gen_cases.py --period-ns 7.5 --check --out $(R15_CASES_DIR)/spoiled \
+		> $(R15_CASES_DIR)/spoiled.log 2>&1; then \
+		echo "rel15-cases-check: FAIL, the check passed a spoiled case"; exit 1; fi
+	@grep -x "out of date: workload/prof.hex" $(R15_CASES_DIR)/spoiled.log \
+		|| { echo "rel15-cases-check: FAIL, the spoiled file was not named"; exit 1; }
+	@echo "rel15-cases-check: PASS, $$(find tests/cases -name '*.hex' -o -name figures.txt | wc -l) case files equal" \
+		"at 7.5 ns, and the spoiled copy fails"
+
+# Release 1.4's sources with the ring's timing counted for 6.667 ns, for the lockstep run
+R15_SRC14 := $(R15_DIR)/src14
+
+$(R15_DIR)/src14.stamp: $(R14_DIR)/src.done FORCE
+	@$(STAMP) $@ $(R14_DIR)/src.done $(R15_RING_PATCH) -- $(R15_PERIOD)
+
+$(R15_DIR)/src14.done: $(R15_DIR)/src14.stamp
+	@rm -f $@
+	@echo "== release 1.4 sources with cases for $(R15_PERIOD) ns in $(R15_SRC14)"
+	@rm -rf $(R15_SRC14)
+	@cp -R $(R14_SRC) $(R15_SRC14)
+	@patch -s -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(R15_SRC14) < $(R15_RING_PATCH)
+	@cd $(R15_SRC14) && python3 model/gen_cases.py --period-ns $(R15_PERIOD) > gen_cases.log
+	@cp $< $@
+
+# Release 1.5's RTL on its cases counted for 7.5 ns, which must be release 1.4's with
+# the ID of 1.5, through the twelve runs at 7.5 ns; then the 6.667 ns cases against them
+R15_BENCH75_DIR := $(R15_DIR)/bench75
+
+.PHONY: own-bench-rel15-7.5 rel15-bench-75 rel15-case-table
+own-bench-rel15-7.5: $(R15_DIR)/src.done $(R14_DIR)/src.done
+	@mkdir -p $(OWN_DIR)
+	@{ set -o pipefail; $(MAKE) --no-print-directory rel15-bench-75 2>&1 | tee $(OWN_DIR)/$@.log; }
+
+rel15-bench-75: $(R15_DIR)/src.done $(R14_DIR)/src.done
+	@echo "== release 1.5 sources with cases for 7.5 ns in $(R15_BENCH75_DIR)/src"
+	@rm -rf $(R15_BENCH75_DIR)
+	@mkdir -p $(R15_BENCH75_DIR)
+	@cp -R $(R15_SRC) $(R15_BENCH75_DIR)/src
+	@rm -rf $(R15_BENCH75_DIR)/src/tests/cases/*/
+	@cd $(R15_BENCH75_DIR)/src && python3 model/gen_cases.py --period-ns 7.5 > $(abspath $(R15_BENCH75_DIR))/gen_cases.log 2>&1 \
+		|| { tail -20 $(R15_BENCH75_DIR)/gen_cases.log; echo "rel15-bench-75: FAIL, no cases"; exit 1; }
+	@cp -R $(R14_SRC)/tests/cases $(R15_BENCH75_DIR)/cases14
+	@find $(R15_BENCH75_DIR)/cases14 -type f -exec sed -i 's/48530104/48530105/g' {} +
+	@diff -r -x README.rst $(R15_BENCH75_DIR)/cases14 $(R15_BENCH75_DIR)/src/tests/cases > $(R15_BENCH75_DIR)/cases.diff \
+		|| { head -20 $(R15_BENCH75_DIR)/cases.diff; echo "rel15-bench-75: FAIL, the cases differ from release 1.4's"; exit 1; }
+	@echo "== the cases equal release 1.4's but for the ID; twelve runs of release 1.5 at 7.5 ns"
+	@cd $(R15_BENCH75_DIR)/src && TB_BUILD=$(abspath $(R15_BENCH75_DIR))/tb tb/run.sh
+	@grep -l "clk period 7.500 ns" $(R15_BENCH75_DIR)/tb/logs/*.log | wc -l | grep -qx 12 \
+		|| { echo "rel15-bench-75: FAIL, not every run states a period of 7.5 ns"; exit 1; }
+	@echo "rel15-bench-75: PASS, release 1.5's RTL passes the twelve runs at 7.5 ns"
+
+rel15-case-table: $(R15_DIR)/src.done
+	@test -d $(R15_BENCH75_DIR)/src/tests/cases || $(MAKE) --no-print-directory rel15-bench-75
+	@python3 scripts/case_timing_table.py --reference $(R15_BENCH75_DIR)/src/tests/cases --new $(R15_SRC)/tests/cases
+	@echo "== the same table on a copy whose workload run reads its last register at another address"
+	@rm -rf $(R15_CASES_DIR)/table_bad
+	@mkdir -p $(R15_CASES_DIR)
+	@cp -R $(R15_SRC)/tests/cases $(R15_CASES_DIR)/table_bad
+	@sed -i '$$s/^\(.\{10\}\)../\1ff/' $(R15_CASES_DIR)/table_bad/workload/ring.hex
+	@! python3 scripts/case_timing_table.py --reference $(R15_BENCH75_DIR)/src/tests/cases \
+		--new $(R15_CASES_DIR)/table_bad workload > $(R15_CASES_DIR)/table_bad.log \
+		|| { echo "rel15-case-table: FAIL, the table passed a changed command"; exit 1; }
+	@grep "workload: the ring commands differ" $(R15_CASES_DIR)/table_bad.log \
+		|| { echo "rel15-case-table: FAIL, the changed command was not named"; exit 1; }
+	@echo "rel15-case-table: PASS, and the changed copy fails"
 
 # Release 1.4's RTL, settings and stages under release 1.5's constraints, the
 # measurement that the plan of release 1.5 starts from

@@ -25,11 +25,13 @@ LOCKSTEP_BAD_LINES := ^(FAIL|pass)  |first difference|not the response
 LOCKSTEP15_TARGET := lockstep-15
 LOCKSTEP15_DIR ?= $(BUILD)/lockstep15
 LOCKSTEP15_NAMES := 1.4 1.5
-LOCKSTEP15_BEFORE_SRC ?= $(R14_SRC)
+LOCKSTEP15_BEFORE_SRC ?= $(R15_SRC14)
 LOCKSTEP15_AFTER_SRC ?= $(R15_SRC)
-LOCKSTEP15_SOURCES := $(R14_DIR)/src.done $(R15_DIR)/src.done
+LOCKSTEP15_SOURCES := $(R15_DIR)/src14.done $(R15_DIR)/src.done
 LOCKSTEP15_IDS := 0x48530104,0x48530105
 LOCKSTEP15_PERIOD := 6.667
+# Both sources count the ring's timing for 6.667 ns, so every run must pass on both
+LOCKSTEP15_PASS := 1
 # The holding bank takes the repeater's cycle back, so the outputs keep release
 # 1.4's cycles. The two status counters count to and from the last accumulator
 # update, which the repeater moves one edge later.
@@ -43,14 +45,15 @@ LOCKSTEP15_BAD_LINES := ^(FAIL|pass)  |^ {6}
 
 # A check names, under its prefix P: P_TARGET, P_DIR, P_NAMES (older release
 # first), P_BEFORE_SRC and P_AFTER_SRC with their src.done files in P_SOURCES,
-# P_IDS, P_PERIOD, P_DELAY, P_READ_STEPS, P_RUNS, and for the self-test
+# P_IDS, P_PERIOD, P_PASS, P_DELAY, P_READ_STEPS, P_RUNS, and for the self-test
 # P_BAD_FAILURE, P_BAD_REASON, P_BAD_RESPONSE and P_BAD_LINES, the failure
 # and the reset_start response that the patched RTL must show and the lines
 # of its comparison that the self-test prints.
 # With an empty P_PERIOD the runs keep the testbench's own clock period and
 # must pass. With a period, each run goes on to the end of its cases and may
 # fail its testbench, and the check passes when both releases finish it with
-# the same verdict, first failure line and number of failures.
+# the same verdict, first failure line and number of failures. A P_PASS of 1
+# also requires every run to pass on both.
 # With an empty P_DELAY every port is compared in every cycle. With a delay
 # in clk cycles, the profile transfers and sync words are compared in order
 # and must come that much later in the newer release, a read of each count
@@ -112,6 +115,10 @@ $($(1)_TARGET): $($(1)_SOURCES)
 	fi; \
 	took=$$$$(( $$$$(date +%s) - start )); \
 	[ $$$$compare_status -eq 0 ] || failures="$$$$failures, the traces differ or could not be compared"; \
+	if [ -n "$$($(1)_PASS)" ]; then \
+		[ $$$$before_status -eq 0 ] || failures="$$$$failures, the $$($(1)_BEFORE_NAME) testbench failed"; \
+		[ $$$$after_status -eq 0 ] || failures="$$$$failures, the $$($(1)_AFTER_NAME) testbench failed"; \
+	fi; \
 	shifted=$$$$(sed -n 's/^compare: shift: //p' $$($(1)_DIR)/compare.log); \
 	[ -z "$$($(1)_DELAY)" ] || [ $$$$compare_status -ne 0 ] || [ -n "$$$$shifted" ] || failures="$$$$failures, the comparison states no shift"; \
 	if [ -n "$$$$failures" ]; then \

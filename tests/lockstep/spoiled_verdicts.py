@@ -49,6 +49,27 @@ def closing(lines, text):
     return index
 
 
+# Cases that spoil a failure, and need a failing pair where both good runs pass
+NEEDS_FAILURE = ("first failure one cycle more", "first failure not moved", "drive cycle moved but not the time",
+                 "bench passes on one release only", "first failure differs", "one failure fewer",
+                 "ID in a failure line", "third ID in a failure line", "simulator stop", "bench error limit",
+                 "the same failures on both")
+
+
+# Make a passing pair fail alike with two failures, the newer's moved by the output delay
+def failing_pair(sides, run, period, delay):
+    for side, cycles in zip(sides, (0, delay or 0)):
+        index = closing(side["log"], "BENCH PASS")
+        time = 5000.0 + cycles * float(period)
+        side["log"][index:index + 1] = [
+            f"BENCH FAIL at {time:.1f} ns: sync word 0 at drive cycle {700 + cycles}: "
+            "got 0000000000000001, expected 0000000000000000\n",
+            f"BENCH FAIL at {time + float(period):.1f} ns: sync word 1 at drive cycle {701 + cycles}: "
+            "got 0000000000000003, expected 0000000000000002\n",
+            "BENCH FAIL\n"]
+        side["summary"] = summary(run, "FAIL")
+
+
 # Write the older release's first failure into the newer log, moved by whole clk cycles
 def moved_failure(sides, cycles, time_cycles, period):
     before, after = sides
@@ -137,6 +158,7 @@ def cases(names, ids, period, delay):
              rf"the first failure differs:\n +{before} BENCH FAIL at ([\d.]+) ns.*\n +{after} BENCH FAIL at \1 ns"),
         ]
     return moved + [
+        ("the same failures on both", "workload", r"verdicts: PASS"),
         ("bench passes on one release only", "workload", rf"the bench verdict differs: {before} FAIL, {after} pass"),
         ("bench fails on one release only", "reset_loop", rf"the bench verdict differs: {before} pass, {after} FAIL"),
         ("first failure differs", "workload", rf"the first failure differs:\n.*\n.*{after} BENCH FAIL at .*got 1"),
@@ -190,6 +212,8 @@ def main():
                           "trace_source": os.path.abspath(os.path.join(source, "traces", run + ".trace"))})
         if case == "trace without end line":
             sides[1]["trace"] = read(sides[1]["trace_source"])
+        if case in NEEDS_FAILURE and not any(line.startswith("BENCH FAIL at ") for line in sides[0]["log"]):
+            failing_pair(sides, run, period, args.output_delay)
         spoil(case, run, sides, ids, period, args.output_delay)
 
         # Write the spoiled pair, with the good traces linked
@@ -215,7 +239,7 @@ def main():
                                 capture_output=True, text=True)
         with open(os.path.join(folder, "verdicts.log"), "w") as handle:
             handle.write(result.stdout + result.stderr)
-        must_pass = case == "ID in a failure line"
+        must_pass = case in ("ID in a failure line", "the same failures on both")
         reason = [line.strip() for line in result.stdout.splitlines()
                   if line.startswith(("      ", "verdicts: FAIL, the", "verdicts: FAIL, no"))]
         if (result.returncode == 0) != must_pass:
