@@ -134,10 +134,11 @@ layout on all layers, so take its views from ``make rel15-views``
 (``build/rel15/views``) and its constraints from
 ``constraints/hoist_sync_rel15_func.sdc`` and
 ``constraints/hoist_sync_rel15_shift.sdc``. Its workload power at 150 MHz
-is not measured by the sign-off (release notes, release 1.5); budget 30 mW,
-release 1.4's figure scaled by the clock and by the cell area (29.9 mW),
-until it is. The mean
-latency of ``clk`` at the slow corner is 1.51 ns by the sign-off's figure
+is 28.153 mW at the typical corner (*Hoist-SYNC runs*, release 1.5 record
+run), with the workload's three samples in eight cycles (56 MS/s), and its
+static drop 0.060% on VDD and 0.046% on VSS with the feed points at a
+200 um pitch. The mean latency of ``clk`` at the slow corner is 1.51 ns by
+the sign-off's figure
 (release 1.4: 1.87 ns), and the 9 chains hold 281 more flops than in
 release 1.4.
 

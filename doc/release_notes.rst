@@ -18,6 +18,17 @@ ID              Release  Change
 ``0x48530105``  1.5      1.4's function at 150 MHz, on all layers
 ==============  =======  ==================================================
 
+Every release has its own sign-off configuration, and only SIGNOFF PASS
+signs it off. Its release run is ``make signoff`` with ``--release`` on a
+clean checkout, which builds the releases up to it from nothing and signs
+each off again, the record check of its 19 recorded figures included. The
+figures are written to ``runs/signoff.csv`` by a record run, the whole
+sign-off with ``--record``. A run that writes the record does not compare
+it, so a record run counts one check fewer than the release run. Slow is
+1.08 V and 125 C with maximum RC, fast is 1.32 V and -40 C with minimum RC,
+both with 5% OCV. ``signoff/pending`` is empty: no item of any release is
+open.
+
 Release 1.5
 -----------
 
@@ -25,8 +36,8 @@ Release 1.5 is a 150 MHz speed grade of release 1.4: the same function,
 outline, pins, pin order, floorplan and spare plan, with the core clock at
 6.667 ns and every port budget, the ring clock and the scan clocks
 unchanged. ID reads 0x48530105. Its constraints are
-``constraints/hoist_sync_rel15_*.sdc``, its patches and settings are in
-rel15/, and its sign-off configuration is
+``constraints/hoist_sync_rel15_*.sdc``, its patches, settings and clock
+tree stage are in rel15/, and its sign-off configuration is
 ``signoff/hoist_sync_rel15.toml`` (name ``hoist_sync-rel15``), which
 includes the 150 MHz limits alone.
 
@@ -42,11 +53,69 @@ edge of a group's last accumulator update, so every port keeps release
 one less (94), because both count to or from the last accumulator update
 (*Hoist-SYNC interface*, Register ring).
 
-Status: not signed off. The release run at 71f3722 (*Hoist-SYNC runs*,
-release 1.5 release run) passed releases 1.0 to 1.4 again and gave release
-1.5 SIGNOFF FAIL under ``--release`` on exactly its open rows: bench,
-coverage, mutants, gate-level, power, IR and four goals. Its other 24
-checks, its project checks and its four-state runs (at 7.5 ns) passed.
+Status: SIGNOFF PASS in the record run with 30 checks, once its test cases
+were counted for 6.667 ns (*Hoist-SYNC runs*, release 1.5 test cases
+counted for 6.667 ns, and release 1.5 record run). The locked cases count
+the ring's timing in cycles of the 7.5 ns clock, so release 1.5's copy of
+the model, the case generator and the testbench counts it in ns and
+converts it at the period. The twelve runs, their samples, ring commands and
+checks are those of the locked cases, which the patched generator still
+writes byte for byte at 7.5 ns. With them the bench, coverage, mutants,
+gate-level, power and IR checks and all eight goals pass: the workload takes
+28.153 mW against 32.35 mW, and the sweep is 1,053 cycles at 6.667 ns.
+Release 1.5's RTL and layout did not change (final DEF e6446eb7). The
+release run at 71f3722, before the change, gave SIGNOFF FAIL under
+``--release`` on the rows then open, with 24 checks passed, and releases
+1.0 to 1.4 gave SIGNOFF PASS again in 159 minutes (*Hoist-SYNC runs*,
+release 1.5 release run). The release run that declares release 1.5 is
+recorded in *Hoist-SYNC runs*.
+
+``make rel15-views`` at ae87b13, which writes each release's views from its
+own modes, wrote views whose abstract equals release 1.0's in all 175 pins
+and the outline. The other records are *Hoist-SYNC runs*, releases 1.4 and
+1.5 in lockstep and release 1.5 extraction split. The layout is drawn in
+``doc/layout_1.5.png``.
+
+Targets
+~~~~~~~
+
+Figures come from the record run of the 6.667 ns cases (*Hoist-SYNC runs*,
+release 1.5 record run) unless noted. The layout figures are those of the
+record run at d7b624a and the release run at 71f3722 as well.
+
+=====================================  ==================  ============================
+Target (release 1.5)                   Limit               Measured
+=====================================  ==================  ============================
+Core clock, slow corner, OCV, both     6.667 ns            setup +0.246 ns, hold
+modes, every corner                                        +0.131 ns
+Port budgets                           absolute values     met, port skew 30 ps
+Sweep at P = 8                         1,056 cycles        1,053 cycles, margin 3
+Read latency, proved                   6 cycles            6 edges (latency proof)
+Sync update                            250 cycles          94 cycles
+Per-lag accumulation                   1 cycle             1 cycle
+Workload power at 150 MHz              at most 32.35 mW    28.153 mW (typical corner,
+                                                           56 MS/s)
+Standard-cell area                     at most 801,000     800,822 um2
+Ports, pins, pin order, outline        equal to 1.2        equal (frozen check)
+Spare plan                             as 1.4              43 groups, each with a
+                                                           diode, 187.0 um at most
+Clock skew (2% of the period)          at most 0.133 ns    0.083 ns (sign-off),
+                                                           0.083 ns (clock report)
+Data slew (0.85 ns, physical plan)     met                 0 pins over at sign-off
+IR drop                                3% a rail           0.060% VDD, 0.046% VSS
+Layers, scan, DRC, LVS                 as 1.4              Metal1 to Metal5, 9 chains,
+                                                           DRC and LVS clean
+Flow against sign-off, worst setup     within 50 ps, or    58 ps (+0.189 against
+                                       the rest named      +0.246 ns), all of it the
+                                                           router's extraction, 5% more
+                                                           capacitance a net
+                                                           (extraction split)
+=====================================  ==================  ============================
+
+Before the cases were counted for 6.667 ns, the workload ran only at 7.5 ns
+(sweep 1,053, update 94), and the power was estimated from release 1.4's
+25.50 mW at 28.7 mW by the clock and 29.9 mW with the cells' part also grown
+by the 4.96% more cell area. The measured 28.153 mW is below both.
 
 Changed in this release
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -75,29 +144,30 @@ Changed in this release
   were written again (release 1.5 release run).
 - ``make signoff`` runs release 1.5's floorplan check, project checks and
   four-state runs after a failing 1.5 sign-off, then fails with its status.
+- ``rel15/patches/clock_ring.patch`` counts the ring's windows and command
+  spacing in ns in the model and the case generator, so release 1.5's cases
+  are written for 6.667 ns. The testbench rounds its half period to whole
+  picoseconds and times its ring writes from it, clear of the ``clk`` edges.
+  ``make rel15-cases-check`` (in ``make check``) shows that the patched
+  generator still writes the committed cases byte for byte at 7.5 ns and
+  fails on a spoiled one, ``make rel15-case-table`` compares the two sets run
+  by run, and ``make rel15-bench-75`` runs release 1.5's RTL on its 7.5 ns
+  cases as one of its project checks.
+- The four-state runs of each release run at its own period, release 1.5's
+  at 6.667 ns, and a run passes only if its log states that period.
+- ``make lockstep-15`` runs release 1.4's sources with the same patch and
+  requires all twelve runs to pass on both releases.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
-- The four-state runs put ``+period_ns=7.5`` on every run, so release
-  1.5's run at the locked cases' clock, not at 6.667 ns.
-- The locked testbench cases count the ring's timing in cycles of the
-  7.5 ns clock, so at 6.667 ns 11 of the 12 runs fail on release 1.4's RTL
-  and on release 1.5's alike. The sign-off's bench, coverage, mutants,
-  gate-level, power and IR checks and the goals that read the workload's
-  figures are therefore open for release 1.5 (``signoff/pending``). At
-  7.5 ns release 1.5's RTL passes all 12 runs against the model, with a
-  sweep of 1,053 cycles and an update of 94. A trial with the model's ring
-  windows and the cases' command spacing counted for 6.667 ns, which the
-  lock does not allow, passed 11 of 12 runs on release 1.4's RTL with the new ID, and the
-  twelfth, ``int_len_latch``, was not looked into further.
-- Workload power at 150 MHz is not measured by the sign-off. Scaled from
-  release 1.4's 25.50 mW by the clock, it is about 28.7 mW against the goal
-  of 32.35 mW, an estimate. If the standard cells' part of it (25.50 less
-  the SRAMs' 2.94 mW, release 1.4 power record) also grew with release
-  1.5's 4.96% more cell area (800,822 against 763,011 um2), it would be
-  29.9 mW. Both leave the workload's activity per cycle as at 7.5 ns, which
-  no run has measured.
+- Release 1.5's cases start their samples 1,410 to 2,810 cycles later than
+  the 7.5 ns cases, because the ring needs the same time in ns to load the
+  codes. From the first sample on, the sample and strobe streams are the
+  same cycle for cycle, except for one idle gap of ``ring`` that is 1,610
+  cycles longer. No expected word changed.
+- The power figure is the workload's at 56 MS/s and with activity from a run
+  without cell delays, so glitch power is left out.
 - The standard-cell area is 800,822 um2 against the limit of 801,000 um2,
   0.02% inside it.
 - The testbench keeps three samples in eight cycles, 56 MS/s at 150 MHz, so
@@ -128,16 +198,61 @@ words and measures, and the shadow NCO and delay words (*Hoist-SYNC
 physical plan*, Power). ID reads 0x48530104. The block is laid out again on
 all layers with release 1.2's outline, pins, pin order and floorplan. Its
 spare plan is release 1.2's with an antenna diode in each of the 42 groups.
+Its patches, settings and stages are in rel14/, its data slew limit is in
+``constraints/hoist_sync_data_slew.sdc``, and its sign-off configuration is
+``signoff/hoist_sync_rel14.toml`` (name ``hoist_sync-rel14``).
 
 Its sign-off configuration holds power, setup slack and skew as goals and
 freezes ports, pins, pin order and outline against release 1.2. The whole
-sign-off at a05add7 with ``--record`` gave SIGNOFF PASS with 30 checks:
-setup +0.407 ns, hold +0.129 ns, skew 0.138 ns, IR 0.05%, 763,011 um2 of
-cells.
+sign-off at a05add7 with ``--record`` gave SIGNOFF PASS with 30 checks,
+with the kit's extra DRC rules: setup +0.407 ns, hold +0.129 ns, skew
+0.138 ns, IR 0.05%, 763,011 um2 of cells.
 Its release run is ``make signoff SIGNOFF_FLAGS=--release`` on a clean
-checkout of 2e97c34, which built and signed off releases 1.0 to 1.4 with
-SIGNOFF PASS for each, every record equal, and whose final 1.4 DEF is the
-recorded one.
+checkout of 2e97c34, which built the five releases from nothing in 146
+minutes and gave SIGNOFF PASS for each, with 30 checks for ``hoist_sync``
+and 31 for each of ``hoist_sync-eco``, ``hoist_sync-rel12``,
+``hoist_sync-rel13`` and ``hoist_sync-rel14``. Every record was equal in
+all 19 figures, and the final 1.4 DEF is the recorded one. Release 1.4's
+frozen table against release 1.2 and its 8 goals passed. On the 1.4 layout
+the floorplan check, every project check (scan shift through all 9 chains,
+the unknown-output checks, the clock report at the sign-off's slow RC
+corner, the L utilization, its broadcast record, the read latency proof,
+the mutant proofs and the spare check) and the twelve four-state runs
+passed, and its final netlist was equivalent to its RTL. ``make
+rel14-views`` in the release checkout wrote the 1.4 views, whose abstract
+equals release 1.0's in all 175 pins and the outline. The records are
+*Hoist-SYNC runs*, release 1.4 power record and release 1.4 release run,
+and the layout is drawn in ``doc/layout_1.4.png``.
+
+Two earlier release runs of 1.4 declare nothing. One lost its log to a full
+disk and one was ended with its session. The release run of 1.5 at 71f3722
+passed release 1.4 again with the same figures. The views written at
+2e97c34 had left out the data slew limit of its modes, and ``make
+rel14-views`` at ae87b13 wrote them again with it (*Hoist-SYNC runs*,
+release 1.5 release run).
+
+Targets
+~~~~~~~
+
+Release 1.4 meets its own targets with the figures of its record run at
+a05add7, and keeps the other targets of release 1.3 (throughput 1,052
+cycles, sync update 95 cycles, the read latency proof, IR 0.05%, signals on
+Metal1 to Metal5, 9 chains of 649 to 650 and 91 flops).
+
+=====================================  ==================  =======================
+Target (release 1.4)                   Limit               Measured
+=====================================  ==================  =======================
+Workload power (typical corner)        at most 29.1 mW     25.50 mW (1.3: 32.35)
+Setup slack, slow corner, OCV          at least 0.375 ns   +0.407 ns
+Hold slack, every corner               0 or more           +0.129 ns
+Clock skew                             at most 0.150 ns    0.138 ns (sign-off),
+                                                           0.149 ns (clock report)
+Ports, pins, pin order, outline        equal to 1.2        equal (frozen check)
+Spare plan                             as 1.2, with a      42 groups, each with a
+                                       diode a group       diode, 187.3 um at most
+Data slew (1.0 ns, physical plan)      met at sign-off     0 pins over
+Flow against sign-off, worst setup     within 50 ps        +0.392 against +0.407 ns
+=====================================  ==================  =======================
 
 Changed in this release
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -159,6 +274,8 @@ Changed in this release
   runs and compares every port in every cycle. Only the ID reads differ
   (*Hoist-SYNC runs*, lockstep of releases 1.3 and 1.4). It fails on a
   ring read data gate that stays shut after a write.
+- ``make rel14-latency-selftest`` shows the 1.4 latency proof refusing a
+  copy whose correlator hold gate misses the final group.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
@@ -209,16 +326,47 @@ Metal3   30/0         new wires of the changed nets
 
 Metal1, every base layer and every layer from Via3 up are unchanged
 (*Hoist-SYNC runs*, Release 1.3 metal revision). Nothing changes at the
-pins, and the abstract equals release 1.2's in pins and outline.
+pins. The patches and stages of release 1.3 are in rel13/, and its sign-off
+configuration is ``signoff/hoist_sync_rel13.toml`` (name
+``hoist_sync-rel13``), whose frozen table holds everything but Metal1 to
+Metal3 and Via1 to Via2 against release 1.2.
 
 Its release run is ``make signoff SIGNOFF_FLAGS=--release`` on a clean
 checkout of commit ff9ea05, which built and signed off all four releases
-in 110 minutes: SIGNOFF PASS with 31 checks for release 1.3 (frozen table,
-13 goals and the record included), 31 for releases 1.1 and 1.2 and 30 for
-release 1.0, each with its 19 recorded figures equal, and every project
-check and the four-state runs passing on all four layouts. Release 1.3
-keeps release 1.2's setup +0.497 ns, hold +0.104 ns, skew 0.133 ns and
-32.35 mW.
+from nothing in 110 minutes: SIGNOFF PASS with 31 checks for release 1.3
+(its frozen table of 15 items against release 1.2, its 13 goals and the
+record included), 31 for releases 1.1 and 1.2 and 30 for release 1.0, each
+with its 19 recorded figures equal, and every project check and the
+four-state runs passing on all four layouts. On the 1.3 layout the project
+checks ran the spare check in its revision mode and the scan check's
+self-test on the 1.3 netlist, the mask list (Metal2, Metal3, Via1, Via2)
+passed, and the final netlist was equivalent to its RTL. The figures of 1.3
+were recorded by its whole sign-off with ``--record`` at 226ac5e (30
+checks, with the kit's extra DRC rules). Release 1.3 keeps release 1.2's
+setup +0.497 ns, hold +0.104 ns, skew 0.133 ns, 32.35 mW, IR 0.04% and scan
+chains. ``make rel13-views`` in the release checkout wrote the 1.3 views,
+whose abstract equals release 1.2's in all 175 pins and the outline. The
+used spares and new wires are drawn in ``doc/layout_1.3.png`` and
+``doc/layout_1.3_patch.png``.
+
+Targets
+~~~~~~~
+
+=====================================  ==================  =======================
+Target (release 1.3)                   Limit               Measured
+=====================================  ==================  =======================
+Cells added / removed                  0                   0 / 0
+Cells resized / moved                  0                   0 / 0
+Nets routed again                      the 18 nets whose   17 (one has no wire)
+                                       connections change
+Layers changed                         Metal1 to Metal3,   Metal2, Metal3, Via1,
+                                       Via1 to Via2        Via2 (4 masks)
+Setup / hold slack against 1.2         within 10 ps        0 ps / 0 ps
+New path through the patch             met                 +2.270 / +0.609 ns
+Clock skew                             1.2's (0.133 ns)    0.133 ns
+Complete spare groups left             reported            42 of 43, 120 registers
+                                                           over 200 um, worst 270 um
+=====================================  ==================  =======================
 
 Closed in this release
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -265,18 +413,50 @@ gates with their inputs on ties, within 200 um of every register, and the
 revision byte of the ID register sits on tie cells that a change in Via1
 and Metal2 can set. It is therefore the base for metal-only changes, which
 may touch Metal1 to Metal5 and Via1 to Via4 (*Hoist-SYNC integration
-notes*, Release 1.2). ID reads 0x48530102. Nothing changes at the pins, and
-the abstract equals release 1.0's in pins and outline.
+notes*, Release 1.2). ID reads 0x48530102. Nothing changes at the pins. Its
+patches are in rel12/patches and its own stages in rel12/, and its sign-off
+configuration is ``signoff/hoist_sync_rel12.toml`` (name
+``hoist_sync-rel12``).
 
 Its release run is ``make signoff SIGNOFF_FLAGS=--release`` on a clean
 checkout of commit e97f4a1, which built and signed off all three releases
-in 82 minutes: SIGNOFF PASS with 31 checks for release 1.2 (frozen table
-and the record included), 31 for release 1.1 and 30 for release 1.0, each
-with its 19 recorded figures equal, and every project check and the
-four-state runs passing on all three layouts. Release 1.2 has setup
-+0.497 ns, hold +0.104 ns, clock skew 0.133 ns at sign-off (0.136 ns by the
-clock report) and 32.35 mW. *Hoist-SYNC runs* has its layout record and
-the release run.
+from nothing in 82 minutes: SIGNOFF PASS with 31 checks for release 1.2
+(its frozen table against release 1.0 and the record included), 31 for
+release 1.1 and 30 for release 1.0, each with its 19 recorded figures
+equal, and every project check and the four-state runs passing on all
+three layouts. On the 1.2 layout the project checks are scan shift through
+all 9 chains, the unknown-output checks, the clock report, the L
+utilization, its broadcast record, the read latency proof, the mutant
+proofs and the spare check, and its final netlist was equivalent to its
+RTL. The figures of 1.2 were recorded by its whole sign-off with
+``--record`` on a clean checkout of 087b0bd (30 checks, with the kit's
+extra DRC rules). Release 1.2 has setup +0.497 ns, hold +0.104 ns, clock
+skew 0.133 ns at sign-off (0.136 ns by the clock report), 32.35 mW and IR
+0.04%. ``make rel12-views`` in the release checkout wrote the 1.2 views,
+whose abstract equals release 1.0's in all 175 pins and the outline. The
+pins' antenna figures differ, as they follow the wiring inside.
+*Hoist-SYNC runs* has its layout record and the release run, and the spare
+groups and revision ties are drawn in ``doc/layout_1.2.png``.
+
+Targets
+~~~~~~~
+
+Release 1.2 meets every target of release 1.0 with the figures of its
+record (9 chains of 649 to 650 and 91 flops, starting utilization 46.02%,
+the read latency and sync update as release 1.0), and its own targets:
+
+=====================================  ==================  =======================
+Target (release 1.2)                   Limit               Measured
+=====================================  ==================  =======================
+Spare groups, each with every kind     every register      43 groups
+Register to nearest complete group     200 um              181.3 um
+Spare area, share of standard cells    about 1 to 2%       1.7% (11,859 um2)
+Spare inputs on ties of their group    every input         1,075 cells, 430 ties
+Revision bits, ties side by side       8                   8
+Ports, pins, pin order, outline        equal to 1.0        equal (frozen check)
+Setup / hold slack against 1.0         loss over 50 ps     -281 ps / -15 ps, path
+                                       named with cause    and cause in the record
+=====================================  ==================  =======================
 
 Closed in this release
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -326,13 +506,41 @@ acquisition. ID reads 0x48530101. Nothing changes at the pins.
 
 The release is an ECO on the routed release 1.0 database: 213 cells added,
 124 removed, none moved, 598 nets routed again, setup +0.772 ns and hold
-+0.119 ns. Its release run is ``make signoff SIGNOFF_FLAGS=--release`` on a
-clean checkout of commit cd99fbb, which built and signed off both releases:
-SIGNOFF PASS with 31 checks for release 1.1 (frozen table, own goals and
-the record included) and 30 for release 1.0, with every project check and
-the four-state runs passing on both layouts. ``make eco-views`` in that
-checkout wrote the 1.1 views, whose abstract equals release 1.0's in pins
-and outline. *Hoist-SYNC runs* has the ECO record and the release run.
++0.119 ns. Its RTL, model and testbench changes are patches in
+eco/patches, and its sign-off configuration is
+``signoff/hoist_sync_eco.toml`` (name ``hoist_sync-eco``).
+
+Its release run is ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+checkout of commit cd99fbb, which built release 1.0 and then the ECO on its
+routed database, and signed off both: SIGNOFF PASS with 31 checks for
+release 1.1 (frozen table, own goals and the record included) and 30 for
+release 1.0, each with all 19 recorded figures equal. On both layouts the
+floorplan check, every project check (equivalence of the ECO netlist with
+the patched RTL, scan shift through all 9 chains, the unknown-output
+checks, the clock report, the mutant proofs) and the twelve four-state runs
+passed. The figures of 1.1 were recorded by the whole sign-off of the same
+ECO at 77f04a0 with ``--record`` (30 checks). ``make eco-views`` in the
+release checkout wrote the views of both releases, and the abstract of 1.1
+equals release 1.0's in all 175 pins and the outline. *Hoist-SYNC runs* has
+the ECO record and the release run. The ECO's added and removed cells are
+drawn on the layout in ``doc/layout_1.1.png``.
+
+Targets
+~~~~~~~
+
+Release 1.1 meets every target of release 1.0 with the figures of its
+record (sign-off skew 0.137 ns, own skew 0.131 ns, 32.22 mW, IR 0.05%,
+9 chains of 649 to 650 and 91 flops), and its own ECO targets:
+
+=====================================  ==================  =======================
+ECO target (release 1.1)               Limit               Measured
+=====================================  ==================  =======================
+Start cells moved                      0                   0
+Cells added / removed                  474 each            213 / 124
+Nets routed again                      2% (964)            598 (1.2%)
+Setup / hold slack against 1.0         50 ps below         -6 ps / 0 ps
+Abstract pins and outline              equal to 1.0        equal, 175 pins
+=====================================  ==================  =======================
 
 Open in this release
 ~~~~~~~~~~~~~~~~~~~~
@@ -356,13 +564,69 @@ Release 1.0
 -----------
 
 Release 1.0 is the full-size block (LAGS = 8, 39,275 logic cells, seven
-SRAMs) at its frozen L outline of 2211.84 by 1383.48 um. It is signed off
-by ``make signoff`` on a clean checkout of commit 40d9eda, in which
-the whole sign-off gave SIGNOFF PASS, ``signoff run --release`` passed with
-nothing open, and every project check and the four-state testbench runs
-passed. ``make views`` on that layout writes the hand-off views, and
-*Hoist-SYNC integration notes* tells you how to place and connect the
-block.
+SRAMs) at its frozen L outline of 2211.84 by 1383.48 um. It is the layout
+that ``make`` builds from rtl/ and flow/, and its sign-off configuration is
+``signoff/hoist_sync.toml`` (name ``hoist_sync``). ``make views`` on that
+layout writes the hand-off views, and *Hoist-SYNC integration notes* tells
+you how to place and connect the block.
+
+Its release run, ``make signoff`` with ``--release`` on a clean checkout of
+commit 40d9eda, rebuilt the block from its sources to GDS and gave SIGNOFF
+PASS with 30 checks, in both modes at the slow, typical and fast corners,
+with nothing open. The record check was one of the 30 and found all 19
+recorded figures equal. The whole sign-off of a clean checkout of 6df706b
+with ``--record``, which wrote that record, gave SIGNOFF PASS with 29
+checks. In the release run the floorplan check, every project check (the
+read latency proof and the clock skew bound included) and the twelve
+four-state testbench runs passed. The release run of 1.1 rebuilt release
+1.0 and passed it again with the same 19 figures.
+
+The RTL is frozen at commit 43a0828, its last change. From then on an RTL
+change needs a reason from a report, a review or a failing test, written in
+its commit. The outline (3,060,036 um2) was solved in the layout from the
+measured 682,138 um2 of scan-swapped standard cells and 371,783 um2 of
+SRAMs at 46%.
+
+Targets
+~~~~~~~
+
+Figures come from the release run unless the run column says otherwise.
+
+=====================================  ==================  =======================  ==========================  ======
+Target                                 Limit               Measured                 Run                         Met
+=====================================  ==================  =======================  ==========================  ======
+Core clock setup, slow, OCV            7.5 ns, 225 ps      +0.778 ns slack          whole sign-off              yes
+Hold, every corner                     50 ps               +0.119 ns slack          whole sign-off              yes
+Shift mode, both clocks 50 ns          setup and hold      +4.97 / +0.119 ns        whole sign-off              yes
+Ring clock, asynchronous crossings     7.5 ns bound        88 crossings bounded     whole sign-off              yes
+Port budgets, from mean arrival        2.7 to 20 ns        met, port skew 72 ps     whole sign-off              yes
+Clock skew of ``clk`` (plan bound)     150 ps              135 ps (sign-off 140)    ``make ownchecks``          yes
+Full scan and clock gating             every flop          5,280 flops, 9 chains    ``make ownchecks``          yes
+Static IR drop per rail                3% (designed 1.5%)  0.05%                    whole sign-off              yes
+Signal layers                          Metal1 to Metal5    Metal2 to Metal5         whole sign-off              yes
+Outline, die area                      3.05 to 3.13 mm2    3.060 mm2                whole sign-off              yes
+Outline                                L, 1.6:1, notch     2211.84 x 1383.48 um     layout                      yes
+                                       0.45W x 0.5H
+Starting utilization over the L        46%                 45.95%                   floorplan check             yes
+Read latency to the accumulators       6 cycles            5 edges, proved          ``make prove``              yes
+Sync update                            250 cycles          95 cycles                workload run                yes
+Per-lag accumulation                   1 cycle             1 cycle                  RTL, workload run           yes
+Sweep (P = 8)                          1,056 cycles        1,052 cycles             workload run                yes
+Profiles and sync words bit-exact      every word          every word               12 testbench runs           yes
+DRC and LVS                            clean               clean                    whole sign-off              yes
+=====================================  ==================  =======================  ==========================  ======
+
+The starting utilization counts the netlist that placement starts from,
+with every flop already a scan flop and the scan-out buffers in, plus the
+seven SRAMs, over the core area of the L (rows less the notch). The IR drop
+is fed only where the chip's TopMetal2 straps, 200 um apart, cross the
+block's TopMetal1 straps, at the workload's 32.2 mW. Coverage is 99.3% of
+lines and 99.0% of branches.
+
+The broadcast record that the requirements ask for (*Hoist-SYNC broadcast
+record*) holds 256 nets, the longest routed 2,519 um, with a worst slack
+of +1.108 ns. The floorplan, grid, clocks and scan are derived in
+*Hoist-SYNC physical plan*.
 
 Closed in this release
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -387,10 +651,11 @@ Closed in this release
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
-- Mutant 105 survives. It changes only when a waiting code store read is
-  made, which the specification leaves free. The sign-off still lists
-  mutants 6, 10, 14 and 94 as survivors, because its own proof stops after
-  about a minute, and the project's proofs in ``make ownchecks`` cover them.
+- Mutant 105 survives and is listed in the mutant survivors record. It
+  changes only when a waiting code store read is made, which the
+  specification leaves free. The sign-off still lists mutants 6, 10, 14 and
+  94 as survivors, because its own proof stops after about a minute, and
+  the project's proofs in ``make ownchecks`` cover them.
 - The read latency is proved by induction on the buffer, sweep and
   correlator units, not from reset on the whole block.
 - The grid has no Metal5 straps over the rows. The rails reach TopMetal1

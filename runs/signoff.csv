@@ -84,6 +84,9 @@ hoist_sync-rel14,sweep_margin_cycles,4
 hoist_sync-rel14,synth_cells,39279
 hoist_sync-rel14,timed_endpoints,24824
 hoist_sync-rel14,wire_length_um,2.49145e+06
+hoist_sync-rel15,bench_lag_groups,32
+hoist_sync-rel15,bench_sweep_cycles,1053
+hoist_sync-rel15,bench_sync_update_cycles,94
 hoist_sync-rel15,cell_area_um2,800822
 hoist_sync-rel15,core_area_um2,2.98244e+06
 hoist_sync-rel15,die_area_um2,3.06004e+06
@@ -92,7 +95,9 @@ hoist_sync-rel15,exceptions,12
 hoist_sync-rel15,hold_slack_ns,0.131259
 hoist_sync-rel15,max_delays_ns,6.667
 hoist_sync-rel15,period_ns,6.667
+hoist_sync-rel15,power_mw,28.1534
 hoist_sync-rel15,setup_slack_ns,0.24622
+hoist_sync-rel15,sweep_margin_cycles,3
 hoist_sync-rel15,synth_cells,39854
 hoist_sync-rel15,timed_endpoints,25952
 hoist_sync-rel15,wire_length_um,2.53955e+06
