@@ -53,8 +53,13 @@ edge of a group's last accumulator update, so every port keeps release
 one less (94), because both count to or from the last accumulator update
 (*Hoist-SYNC interface*, Register ring).
 
-Status: SIGNOFF PASS in the record run with 30 checks, once its test cases
-were counted for 6.667 ns (*Hoist-SYNC runs*, release 1.5 test cases
+Status: signed off. The release run, ``make signoff`` with ``--release`` on
+a clean checkout of 0bd8bb6, built the six releases from nothing in 158
+minutes and gave SIGNOFF PASS for each, release 1.5 with 31 checks and all
+19 recorded figures equal, with its floorplan check, equivalence, project
+checks and twelve four-state runs at 6.667 ns passing (*Hoist-SYNC runs*,
+release 1.5 declared). Release 1.5 first gave SIGNOFF PASS in the record
+run with 30 checks, once its test cases were counted for 6.667 ns (*Hoist-SYNC runs*, release 1.5 test cases
 counted for 6.667 ns, and release 1.5 record run). The locked cases count
 the ring's timing in cycles of the 7.5 ns clock, so release 1.5's copy of
 the model, the case generator and the testbench counts it in ns and
@@ -67,8 +72,7 @@ Release 1.5's RTL and layout did not change (final DEF e6446eb7). The
 release run at 71f3722, before the change, gave SIGNOFF FAIL under
 ``--release`` on the rows then open, with 24 checks passed, and releases
 1.0 to 1.4 gave SIGNOFF PASS again in 159 minutes (*Hoist-SYNC runs*,
-release 1.5 release run). The release run that declares release 1.5 is
-recorded in *Hoist-SYNC runs*.
+release 1.5 release run).
 
 ``make rel15-views`` at ae87b13, which writes each release's views from its
 own modes, wrote views whose abstract equals release 1.0's in all 175 pins

@@ -75,6 +75,12 @@ Date        Commit   Stage reached        WNS (ns)  TNS   Hold      Overflow  DR
 2026-12-25  ae87b13  views 1.4, 1.5       +0.246    -     +0.131    -         -      -               2026-12-25-release-1.5.rst
 2026-12-25  02d4146  1.5 cases, 6.667 ns  -         -     -         -         -      -               2026-12-25-ring-timing-1.5.rst
 2026-12-25  02d4146  record PASS, 1.5     +0.246    0     +0.131    -         0      800,822         2026-12-25-record-1.5.rst
+2026-12-26  0bd8bb6  release PASS, 1.0    +0.778    0     +0.119    0.0%      0      748,538         2026-12-26-release-1.5.rst
+2026-12-26  0bd8bb6  release PASS, 1.1    +0.772    0     +0.119    0.0%      0      749,600         2026-12-26-release-1.5.rst
+2026-12-26  0bd8bb6  release PASS, 1.2    +0.497    0     +0.104    0.1%      0      765,461         2026-12-26-release-1.5.rst
+2026-12-26  0bd8bb6  release PASS, 1.3    +0.497    0     +0.104    0.0%      0      765,461         2026-12-26-release-1.5.rst
+2026-12-26  0bd8bb6  release PASS, 1.4    +0.407    0     +0.129    0.1%      0      763,011         2026-12-26-release-1.5.rst
+2026-12-26  0bd8bb6  release PASS, 1.5    +0.246    0     +0.131    -         0      800,822         2026-12-26-release-1.5.rst
 ==========  =======  ===================  ========  ====  ========  ========  =====  ==============  ================================
 
 The records of 049fbba to 17a5908 give no overflow. Their figures were read
@@ -112,4 +118,5 @@ commit ran on working trees between the commits named in the record.
 Release 1.5 failed its release run at 71f3722 only on its rows then open in
 ``signoff/pending`` (the verdict without ``--release`` was SIGNOFF OPEN). The
 views row gives release 1.5's views' own timing. Its record run at 02d4146,
-with the test cases counted for 6.667 ns, passed with every row closed.
+with the test cases counted for 6.667 ns, passed with every row closed, and
+the release run at 0bd8bb6 declared all six releases.
