@@ -66,14 +66,16 @@ ECO_FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --start-def $(PNR_DIR)/
 # Release 1.3, a metal-only revision of release 1.2
 -include rel13/layout.mk
 
-# Full-layer releases 1.4 and 1.5, on release 1.2's floorplan
+# Full-layer releases 1.4, 1.5 and 1.6, on release 1.2's floorplan
 include flow/release.mk
 -include rel14/layout.mk
 -include rel15/layout.mk
+-include rel16/layout.mk
 
 # Releases 1.3 and 1.4, and 1.4 and 1.5 at 150 MHz, compared at the ports through
 # the release testbench runs
 include tests/lockstep/lockstep.mk
+-include rel16/lockstep.mk
 
 # Checks that need only the sources, coverage from RTL freeze on
 CHECK_GROUPS ?= lock,design,bench,mutants,coverage
@@ -90,7 +92,7 @@ help:
 	@echo "  sim-4state   run every testbench run in the four-state simulator"
 	@echo "  prove        run the formal proof of the read pipeline"
 	@echo "  check        the test command: sources, flow through global placement, equivalence, early sign-off"
-	@echo "  signoff      rebuild releases 1.0 to 1.5 (the 1.1 ECO and the 1.3 metal revision included) to GDS, run the whole sign-off and own checks of each; a failing 1.5 sign-off fails the target after its checks"
+	@echo "  signoff      rebuild releases 1.0 to 1.6 (the 1.1 ECO and the 1.3 metal revision included) to GDS, run the whole sign-off and own checks of each; a failing 1.5 or 1.6 sign-off fails the target after its checks"
 	@echo "  views        write and check the hand-off views in $(VIEWS_DIR)"
 	@echo "  pin-table    write the pin table of the integration notes from the final layout"
 	@echo "  eco-src      copy the sources to $(ECO_SRC), patch them for release 1.1 and write its test cases"
@@ -116,12 +118,17 @@ help:
 	@echo "  rel15-measure-classes  lay out release 1.4's RTL at 150 MHz and sort its endpoints by class"
 	@echo "  rel15-extraction-gap  time release 1.5's final layout with the flow's and with the sign-off's extraction, and compare them net by net"
 	@echo "  rel15-views  write the hand-off views of release 1.5 and hold its abstract to release 1.0's"
+	@echo "  rel16-src    copy the release 1.5 sources to $(R16_SRC), patch them for release 1.6 and write its cases for 6.667 ns"
+	@echo "  rel16-gds    lay out release 1.6 to the merged GDS"
+	@echo "  rel16-views  write the hand-off views of release 1.6 and hold its abstract to release 1.0's"
 	@echo "  loop-commit  run the bench that writes LOOP in the estimator's commit cycle"
 	@echo "  lockstep     run releases 1.3 and 1.4 through the release testbench runs and compare every port each cycle"
 	@echo "  lockstep-selftest  show the lockstep check failing on spoiled traces and on a changed clock gate"
 	@echo "  lockstep-15  run releases 1.4 and 1.5 at 6.667 ns through the release testbench runs, compare their"
 	@echo "               outputs by transaction, their inputs each cycle and each run's testbench verdict"
 	@echo "  lockstep-15-selftest  show that check failing on spoiled traces and logs and on a changed clock gate"
+	@echo "  lockstep-16  run releases 1.5 and 1.6 at 6.667 ns through the release testbench runs without a reset"
+	@echo "               and compare every port in every cycle"
 
 # Tools on the path
 tools-check:
@@ -189,58 +196,63 @@ endif
 
 # Test command
 check:
-	@echo "== check 1/17: $(CHECK_GROUPS) of release 1.0"
+	@echo "== check 1/18: $(CHECK_GROUPS) of release 1.0"
 	$(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG) --only $(CHECK_GROUPS)
-	@echo "== check 2/17: $(CHECK_GROUPS) of release 1.1, on the patched sources"
+	@echo "== check 2/18: $(CHECK_GROUPS) of release 1.1, on the patched sources"
 	$(MAKE) --no-print-directory eco-src
 	$(SIGNOFF_TOOL) run $(ECO_SIGNOFF_CONFIG) --only $(CHECK_GROUPS)
-	@echo "== check 3/17: $(CHECK_GROUPS) of release 1.2, on its sources"
+	@echo "== check 3/18: $(CHECK_GROUPS) of release 1.2, on its sources"
 	$(MAKE) --no-print-directory rel12-src
 	$(SIGNOFF_TOOL) run $(R12_SIGNOFF_CONFIG) --only $(CHECK_GROUPS)
-	@echo "== check 4/17: release 1.0 flow through placement"
+	@echo "== check 4/18: release 1.0 flow through placement"
 	$(MAKE) --no-print-directory place
-	@echo "== check 5/17: release 1.0 equivalence of the placed netlist, early sign-off and floorplan"
+	@echo "== check 5/18: release 1.0 equivalence of the placed netlist, early sign-off and floorplan"
 	$(call equiv_command,$(BUILD)/equiv/placed,$(PNR_PLACED_NETLIST),1)
 	$(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG) --early $(PNR_PLACED_DEF)
 	$(FLOORPLAN_CHECK)
-	@echo "== check 6/17: release 1.2 flow through placement, with the spare cells"
+	@echo "== check 6/18: release 1.2 flow through placement, with the spare cells"
 	$(MAKE) --no-print-directory rel12-place
-	@echo "== check 7/17: release 1.2 equivalence of the placed netlist with its RTL"
+	@echo "== check 7/18: release 1.2 equivalence of the placed netlist with its RTL"
 	$(MAKE) --no-print-directory rel12-placed-equiv
-	@echo "== check 8/17: release 1.2 early sign-off of the placed design"
+	@echo "== check 8/18: release 1.2 early sign-off of the placed design"
 	$(SIGNOFF_TOOL) run $(R12_SIGNOFF_CONFIG) --early $(R12_ROUTE_DIR)/place.def
-	@echo "== check 9/17: release 1.2 floorplan and spare cells of the placed design"
+	@echo "== check 9/18: release 1.2 floorplan and spare cells of the placed design"
 	$(R12_FLOORPLAN_CHECK) $(R12_ROUTE_DIR)/place.def
 	$(R12_SPARE_CHECK) --def $(R12_ROUTE_DIR)/place.def
 	$(MAKE) --no-print-directory rel12-spares-selftest SPARE_DEF=$(R12_ROUTE_DIR)/place.def
-	@echo "== check 10/17: lock, design and bench of release 1.3, on its sources"
+	@echo "== check 10/18: lock, design and bench of release 1.3, on its sources"
 	$(MAKE) --no-print-directory rel13-src
 	$(SIGNOFF_TOOL) run $(R13_SIGNOFF_CONFIG) --only lock,design,bench
-	@echo "== check 11/17: mask list of a metal-only revision against spoiled layouts"
+	@echo "== check 11/18: mask list of a metal-only revision against spoiled layouts"
 	$(MAKE) --no-print-directory rel13-mask-list-selftest
-	@echo "== check 12/17: lock, design and bench of release 1.4, on its sources"
+	@echo "== check 12/18: lock, design and bench of release 1.4, on its sources"
 	$(MAKE) --no-print-directory rel14-src
 	$(SIGNOFF_TOOL) run $(R14_SIGNOFF_CONFIG) --only lock,design,bench
-	@echo "== check 13/17: LOOP written in the commit cycle, on the 1.3 and 1.4 sources, and its self-test"
+	@echo "== check 13/18: LOOP written in the commit cycle, on the 1.3 and 1.4 sources, and its self-test"
 	$(MAKE) --no-print-directory loop-commit
 	$(MAKE) --no-print-directory loop-commit LOOP_SRC=$(R14_SRC) LOOP_DIR=$(BUILD)/loop14
 	$(MAKE) --no-print-directory loop-commit-selftest
-	@echo "== check 14/17: releases 1.3 and 1.4 in lockstep through the release testbench runs, and its self-test"
+	@echo "== check 14/18: releases 1.3 and 1.4 in lockstep through the release testbench runs, and its self-test"
 	$(MAKE) --no-print-directory lockstep
 	$(MAKE) --no-print-directory lockstep-selftest
-	@echo "== check 15/17: $(CHECK_GROUPS) of release 1.5, on its sources with cases counted for 6.667 ns"
+	@echo "== check 15/18: $(CHECK_GROUPS) of release 1.5, on its sources with cases counted for 6.667 ns"
 	$(MAKE) --no-print-directory rel15-src
 	$(SIGNOFF_TOOL) run $(R15_SIGNOFF_CONFIG) --only $(CHECK_GROUPS)
-	@echo "== check 16/17: releases 1.4 and 1.5 in lockstep at 6.667 ns, and its self-test"
+	@echo "== check 16/18: releases 1.4 and 1.5 in lockstep at 6.667 ns, and its self-test"
 	$(MAKE) --no-print-directory lockstep-15
 	$(MAKE) --no-print-directory lockstep-15-selftest
-	@echo "== check 17/17: the ring's timing patch writes the committed cases at 7.5 ns, and the 6.667 ns cases keep every check"
+	@echo "== check 17/18: the ring's timing patch writes the committed cases at 7.5 ns, and the 6.667 ns cases keep every check"
 	$(MAKE) --no-print-directory rel15-cases-check
 	$(MAKE) --no-print-directory rel15-case-table
-	@echo "check: 17 passed, 0 failed"
+	@echo "== check 18/18: $(CHECK_GROUPS) of release 1.6, on its sources, and releases 1.5 and 1.6 in lockstep"
+	$(MAKE) --no-print-directory rel16-src
+	$(SIGNOFF_TOOL) run $(R16_SIGNOFF_CONFIG) --only $(CHECK_GROUPS)
+	$(MAKE) --no-print-directory lockstep-16
+	@echo "check: 18 passed, 0 failed"
 
 # Whole sign-off of release 1.0, then of the 1.1 ECO on its layout, then of release 1.2, of
-# its metal-only revision 1.3, of the power release 1.4 and of its 150 MHz grade 1.5
+# its metal-only revision 1.3, of the power release 1.4, of its 150 MHz grade 1.5 and of
+# the repaired 150 MHz release 1.6
 # Each configuration has its own name, so each run keeps its own folder in build/signoff.
 signoff:
 	@echo "== layout to GDS"
@@ -341,9 +353,30 @@ signoff:
 	$(MAKE) --no-print-directory rel15-ownchecks
 	@echo "== release 1.5: four-state testbench runs"
 	$(MAKE) --no-print-directory rel15-sim-4state
-	@if [ -f $(R15_DIR)/signoff.exit ]; then \
-		echo "signoff: FAIL, the sign-off of release 1.5 exited $$(cat $(R15_DIR)/signoff.exit) (its verdict is above)"; exit 1; \
-	fi
+	@echo "== release 1.6: sources"
+	$(MAKE) --no-print-directory rel16-src
+	@echo "== release 1.6: layout to GDS"
+	$(MAKE) --no-print-directory rel16-gds
+	@echo "== release 1.6: supply feed points of the layout against the committed ones"
+	python3 scripts/write_feeds.py --results $(R16_PNR_DIR) --check
+	@echo "== release 1.6: equivalence of the final netlist with its RTL"
+	$(MAKE) --no-print-directory rel16-equiv
+	@echo "== release 1.6: sign-off (a failing exit is kept, so that the checks below still run)"
+	@rm -f $(R16_DIR)/signoff.exit
+	$(SIGNOFF_TOOL) run $(R16_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || echo $$? > $(R16_DIR)/signoff.exit
+	@echo "== release 1.6: floorplan check"
+	$(R16_FLOORPLAN_CHECK) $(R16_PNR_DIR)/final.def
+	@echo "== release 1.6: project checks, spare cells included"
+	$(MAKE) --no-print-directory rel16-ownchecks
+	@echo "== release 1.6: four-state testbench runs"
+	$(MAKE) --no-print-directory rel16-sim-4state
+	@for release in 15 16; do \
+		if [ -f $(BUILD)/rel$$release/signoff.exit ]; then \
+			echo "signoff: FAIL, the sign-off of release 1.$${release#1} exited $$(cat $(BUILD)/rel$$release/signoff.exit) (its verdict is above)"; \
+			failed=1; \
+		fi; \
+	done; \
+	[ -z "$${failed:-}" ]
 
 # Patched sources of release 1.1
 # The copy also gets a design.json with paths inside it, so that scripts which

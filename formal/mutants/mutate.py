@@ -184,6 +184,7 @@ RELEASE_1_1 = {
 # Release 1.4 numbers two survivors of its own draw differently, for the same changes
 RENUMBERED = {
     "1.4": {"93": "94", "103": "105"},
+    "1.6": {"7": "6", "31": "32", "92": "94", "103": "105"},
 }
 
 # Synchronizer whose first stage has lost its reset, for mutant 10 alone

@@ -33,7 +33,21 @@ cd "$repo"
 # Release 1.1 carries a code change flag beside the swept delay, and its own survivors.
 # Release 1.4 adds clock gates with a scan_en port, and its draw calls mutant 94 of the
 # earlier releases 93 and their mutant 105 103.
-if grep -q u_lane_gate "$src/rtl/hs_sample_buffer.sv"; then
+# Release 1.6 gives the ring crossing a ready input and draws the same survivors under
+# other numbers, none of them in the ring.
+marks_mutant=6
+gate_mutant=32
+ring_mutants=1
+if grep -q cmd_ready "$src/rtl/hs_ring.sv"; then
+  release=1.6
+  defines="-D CODE_CHANGE -D CLOCK_GATES"
+  mutants=(7 31 92 103)
+  visible=(row_valid_reset res_valid_reset short_count gate_short)
+  sweep_tau_mutant=92
+  marks_mutant=7
+  gate_mutant=31
+  ring_mutants=0
+elif grep -q u_lane_gate "$src/rtl/hs_sample_buffer.sv"; then
   release=1.4
   defines="-D CODE_CHANGE -D CLOCK_GATES"
   mutants=(6 10 14 32 93 103)
@@ -84,6 +98,7 @@ prove() {
 
   # Point the job at the other sources and build folder, and read it from stdin
   (cd "$here" && sed -e "s|\.\./\.\./rtl/|$src/rtl/|" -e "s|\.\./\.\./tb/|$src/tb/|" -e "s|\.\./\.\./build/mutants/|$build/|" \
+                     -e "s|/copies/6/|/copies/$marks_mutant/|" \
                      -e "s|-D SYNTHESIS|-D SYNTHESIS $defines|" "$file" \
      | timeout "$time_limit" sby -f -d "$build/$task" -T "$task" > "$build/$task.log" 2>&1)
 }
@@ -138,7 +153,7 @@ judge_control() {
   fi
 }
 
-# Sweep control: mutant 6 and a lost reset on row_valid
+# Sweep control: mutant 6 (7 of release 1.6) and a lost reset on row_valid
 start=$(date +%s)
 echo "== sweep control miter"
 gate_files=("$src/rtl/hs_clock_gate.sv" "$src/tb/models/sg13g2_slgcp_1.v")
@@ -148,11 +163,12 @@ python3 "$here/registers.py" --top hs_sweep_ctrl --own marks_addr --defines="$de
 python3 "$here/registers.py" --top hs_sweep_ctrl --own marks_addr --untied row_valid --ties-only --defines="$defines" \
   --json "$build/sweep_ctrl.json" --out "$build/sweep_ctrl_row_valid.svh" "${sweep_files[@]}"
 prove_all sweep_ctrl.sby marks_addr row_valid
-judge_proof marks_addr "mutant 6"
+judge_proof marks_addr "mutant $marks_mutant"
 judge_control row_valid "sweep_ctrl_miter.sv"
 echo "sweep control miter took $(elapsed "$start")"
 
 # Ring crossing: mutants 10 and 14, a lost reset on taken and an early acknowledge
+if (( ring_mutants )); then
 start=$(date +%s)
 echo "== ring crossing miter"
 ring_files=("$src/rtl/hs_sync_2ff.sv" "$src/rtl/hs_reset_sync.sv" "$src/rtl/hs_ring.sv" "${gate_files[@]}"
@@ -171,6 +187,7 @@ judge_proof request_seen "mutant 14"
 judge_control taken_reset "ring_miter.sv"
 judge_control acknowledge_early "ring_miter.sv"
 echo "ring crossing miter took $(elapsed "$start")"
+fi
 
 # Sweep, correlator and estimator: mutant 94 (93 of release 1.4) in two steps, and a lost reset on res_valid.
 # Each mutant register reads the original one in the first step, so both copies start from
@@ -180,10 +197,10 @@ echo "== sweep, correlator and estimator miter"
 track="$build/track"
 mkdir -p "$track"
 
-# Unmap the enables that the gate folding leaves on release 1.4's gated registers. A first-step
+# Unmap the enables that the gate folding leaves on the gated registers of release 1.4 on. A first-step
 # tie only changes what a register reads, so an enable flop that is not loaded in the first
 # step would keep its own start value.
-if [[ "$release" == 1.4 ]]; then
+if [[ "$release" == 1.4 || "$release" == 1.6 ]]; then
   unmap_enables="dffunmap"
 else
   unmap_enables=""
@@ -247,7 +264,7 @@ judge_control res_valid "track_miter.sv"
 judge_control short_count "track_miter.sv"
 echo "sweep, correlator and estimator miter took $(elapsed "$start")"
 
-# Correlator: mutant 32 of release 1.1 on, and a clock gate that misses the tree stage
+# Correlator: mutant 32 of release 1.1 on (31 of release 1.6), and a clock gate that misses the tree stage
 prepare_correlator() {
   local task="$1" define="$2" copy="$3"
   local folder="$build/correlator/$task"
@@ -286,10 +303,10 @@ EOF
 if [[ "$release" != 1.0 ]]; then
   start=$(date +%s)
   echo "== correlator miter"
-  prepare_correlator gate_enable "-D GATE_INVARIANTS" 32 || fail "gate_enable: miter not prepared"
+  prepare_correlator gate_enable "-D GATE_INVARIANTS" "$gate_mutant" || fail "gate_enable: miter not prepared"
   prepare_correlator gate_short "" gate_short || fail "gate_short: miter not prepared"
   prove_all correlator.sby gate_enable gate_short
-  judge_proof gate_enable "mutant 32"
+  judge_proof gate_enable "mutant $gate_mutant"
   judge_control gate_short "correlator_miter.sv"
   echo "correlator miter took $(elapsed "$start")"
 fi
