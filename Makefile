@@ -121,6 +121,8 @@ help:
 	@echo "  rel16-src    copy the release 1.5 sources to $(R16_SRC), patch them for release 1.6 and write its cases for 6.667 ns"
 	@echo "  rel16-gds    lay out release 1.6 to the merged GDS"
 	@echo "  rel16-views  write the hand-off views of release 1.6 and hold its abstract to release 1.0's"
+	@echo "  rel16-probes  run release 1.6's testbench with its design probes: the crossing monitor and the runs of the repaired faults"
+	@echo "  rel16-probes-selftest  show those runs failing on release 1.5's RTL"
 	@echo "  loop-commit  run the bench that writes LOOP in the estimator's commit cycle"
 	@echo "  lockstep     run releases 1.3 and 1.4 through the release testbench runs and compare every port each cycle"
 	@echo "  lockstep-selftest  show the lockstep check failing on spoiled traces and on a changed clock gate"
@@ -244,9 +246,11 @@ check:
 	@echo "== check 17/18: the ring's timing patch writes the committed cases at 7.5 ns, and the 6.667 ns cases keep every check"
 	$(MAKE) --no-print-directory rel15-cases-check
 	$(MAKE) --no-print-directory rel15-case-table
-	@echo "== check 18/18: $(CHECK_GROUPS) of release 1.6, on its sources, and releases 1.5 and 1.6 in lockstep"
+	@echo "== check 18/18: $(CHECK_GROUPS) of release 1.6 on its sources, its testbench with the design probes and their self-test, and releases 1.5 and 1.6 in lockstep"
 	$(MAKE) --no-print-directory rel16-src
 	$(SIGNOFF_TOOL) run $(R16_SIGNOFF_CONFIG) --only $(CHECK_GROUPS)
+	$(MAKE) --no-print-directory rel16-probes
+	$(MAKE) --no-print-directory rel16-probes-selftest
 	$(MAKE) --no-print-directory lockstep-16
 	@echo "check: 18 passed, 0 failed"
 

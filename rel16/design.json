@@ -69,15 +69,11 @@
       "+test=edge,change_last,change_back +cases=build/rel16/src/tests/cases",
       "+test=periods,change_overrun +cases=build/rel16/src/tests/cases",
       "+test=overrun,change_single,miss_disable +cases=build/rel16/src/tests/cases",
-      "+test=ring,change_page +cases=build/rel16/src/tests/cases",
+      "+test=ring,change_page,ring_wait +cases=build/rel16/src/tests/cases",
       "+test=reset_core +cases=build/rel16/src/tests/cases",
       "+test=reset_ring +cases=build/rel16/src/tests/cases",
       "+test=reset_start +cases=build/rel16/src/tests/cases",
-      "+test=reset_loop +cases=build/rel16/src/tests/cases",
-      "+test=ring_wait +cases=build/rel16/src/tests/cases",
-      "+test=code_read_sweep_start +cases=build/rel16/src/tests/cases",
-      "+test=reset_ring_code_wait +cases=build/rel16/src/tests/cases",
-      "+test=reset_phase_ring,reset_phase_core +cases=build/rel16/src/tests/cases"
+      "+test=reset_loop +cases=build/rel16/src/tests/cases"
     ]
   },
   "spec": "doc/specification.rst",

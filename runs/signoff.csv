@@ -101,3 +101,20 @@ hoist_sync-rel15,sweep_margin_cycles,3
 hoist_sync-rel15,synth_cells,39854
 hoist_sync-rel15,timed_endpoints,25952
 hoist_sync-rel15,wire_length_um,2.53955e+06
+hoist_sync-rel16,bench_lag_groups,32
+hoist_sync-rel16,bench_sweep_cycles,1053
+hoist_sync-rel16,bench_sync_update_cycles,94
+hoist_sync-rel16,cell_area_um2,795036
+hoist_sync-rel16,core_area_um2,2.98244e+06
+hoist_sync-rel16,die_area_um2,3.06004e+06
+hoist_sync-rel16,excepted_endpoints,2604
+hoist_sync-rel16,exceptions,12
+hoist_sync-rel16,hold_slack_ns,0.117365
+hoist_sync-rel16,max_delays_ns,6.667
+hoist_sync-rel16,period_ns,6.667
+hoist_sync-rel16,power_mw,28.0663
+hoist_sync-rel16,setup_slack_ns,0.271151
+hoist_sync-rel16,sweep_margin_cycles,3
+hoist_sync-rel16,synth_cells,39327
+hoist_sync-rel16,timed_endpoints,25934
+hoist_sync-rel16,wire_length_um,2.5264e+06
