@@ -27,7 +27,10 @@ its layout was final, and its cases are F1 to F7. The added register stage
 and the holding bank's earlier load then went, with the specification, the
 interface, the plan and the RTL change, to another fresh reviewer, and its
 cases are F8 to F12. Case F13 was found when release 1.5 was run on the
-testbench at its own clock period.
+testbench at its own clock period. Cases G1 to G3 are faults of release 1.5
+seen at its ports, which release 1.6 repairs. The repair went, with the
+specification, the interface and the RTL change, to a fresh reviewer before
+its layout was final, and its cases are G4 to G7.
 Each row gives the failing case as found, its severity, the fix now in the
 specification or the flow, and the test or run that covers it. Run names are those
 of the top-level testbench (``+test=NAME``).
@@ -686,3 +689,81 @@ of the top-level testbench (``+test=NAME``).
      - ``make rel15-cases-check`` (the 7.5 ns cases byte for byte),
        ``make rel15-bench-75``, ``make rel15-case-table``, ``make
        lockstep-15`` (12 of 12 on both releases) and the sign-off's bench
+   * - G1
+     - A CODE_DATA read whose ring update comes 1 to 2 ``clk`` periods after
+       the edge that takes a period's 512th sample is performed in the cycle
+       in which the sweep starts. The read fetches the code window again
+       while the sweep issues its rows, so the whole profile of that period
+       is wrong (bins 8 to 71 correlate against the code moved by 64 chips)
+       and its sync word misses.
+     - Breaks a rule
+     - The code store holds a ring read in the cycle of ``sweep_start``. A
+       read up to six cycles before it fetches the window again and delays
+       the sweep by up to six cycles, which the specification states.
+     - ``code_read_sweep_start`` in ``make rel16-probes`` (reads stepped by
+       a quarter ``clk`` cycle across the sweep start, profiles and sync
+       words against the model)
+   * - G2
+     - A ring reset 2 to 3 ring cycles after the update of a CODE_DATA read
+       that waits for a sweep, then a THRESHOLD read whose command starts in
+       the cycle after the waiting read completes: its response shows
+       ``done`` with the code word instead of THRESHOLD, because the register
+       file reported the caught access as done and the ring took that as
+       the new command's result.
+     - Breaks a rule
+     - The register file gives the ring ``cmd_ready`` and the ring starts no
+       command while a code store access is out. The caught access then
+       completes into an idle ring, and its ``done`` reaches no command.
+     - ``reset_ring_code_wait`` in ``make rel16-probes`` (a THRESHOLD read,
+       a CODE_DATA read and a refused CODE_DATA write aimed at every cycle
+       from -48 to +48 around the caught read's completion)
+   * - G3
+     - ``ring_rst_n`` alone cleared the core end of the ring crossing
+       asynchronously, while the register file, which samples ``cmd_valid``
+       and the command, runs on the core reset alone. In silicon one of its
+       flops can load the command and another not, which can leave the code
+       store busy for good. ``rst_n`` alone cleared the ring end's flags in the
+       same way under the running shift register.
+     - Breaks a rule
+     - Each reset is asserted asynchronously only in its own domain. It
+       reaches the ring end through a synchronizer on ``ring_clk``, and the
+       ring end's clear reaches the core end through one on ``clk``, as
+       synchronous clears. The sign-off's reset entry gives that reason.
+     - ``reset_phase_ring``, ``reset_phase_core`` and the crossing monitor in
+       every run of ``make rel16-probes``
+   * - G4
+     - The first repair passed the acknowledge through a third ``ring_clk``
+       flop, to order it after the core reset. A CODE_DATA access on an idle
+       code store then ends about 63 ns after its update, past the first
+       ring edge, so its response after the four-edge wait showed
+       ``done = 0``.
+     - Breaks a rule
+     - The acknowledge keeps two flops. A core reset no longer clears it:
+       the ring end's clear, which the core reset causes, comes back and
+       clears it, so it cannot read as the end of a command.
+     - ``ring_wait`` (144 accesses with exactly four idle edges, updates in
+       every eighth of the ``clk`` cycle, at 6.667 ns and 7.5 ns)
+   * - G5
+     - A core reset while ``ring_clk`` is stopped is not seen by the ring end,
+       which keeps the last request, and the core then performs the command
+       again.
+     - Wrong text
+     - The specification and the interface require ``ring_clk`` to run for
+       four rising edges during every reset, which the repair needs, and say
+       what happens otherwise.
+     - None (text)
+   * - G6
+     - The ring shift register and the ring's flags are released by two
+       synchronizers. When ``ring_rst_n`` rises within the setup time of the
+       first edge, the shift register can start at the fourth edge, so a
+       frame shifted from the third loses its first bit.
+     - Wrong text
+     - The documents give the fourth edge for that case, for the ring and
+       for the core.
+     - None (text)
+   * - G7
+     - The constraints' comment on the ring crossing named only the two
+       toggles.
+     - Cosmetic
+     - The release 1.6 constraints name the reset clears as well.
+     - None (text)

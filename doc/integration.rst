@@ -142,6 +142,23 @@ the sign-off's figure
 (release 1.4: 1.87 ns), and the 9 chains hold 281 more flops than in
 release 1.4.
 
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5 with three faults of the register ring and the
+code store repaired (*Hoist-SYNC release notes*, Release 1.6), with ID
+0x48530106. Its ports, pin shapes, pin order, outline, budgets and clocks
+are release 1.5's. It is a new layout on all layers, so take its views from
+``make rel16-views`` (``build/rel16/views``) and its constraints from
+``constraints/hoist_sync_rel16_func.sdc`` and
+``constraints/hoist_sync_rel15_shift.sdc``. ``ring_clk`` must run for four
+rising edges during every reset of either domain, and a core reset shows
+in the ring's response two to four ``ring_clk`` edges later than in
+release 1.5 (*Hoist-SYNC interface*, Resets). Its workload power is
+28.066 mW at the typical corner, the mean latency of ``clk`` at the slow
+corner is 1.47 ns by the sign-off's figure, and the 9 chains hold one flop more
+than in release 1.5.
+
 Placement
 ---------
 
@@ -190,30 +207,31 @@ The static drop budget is 3% of 1.08 V on each rail, shared between the
 levels because their drops add. The block's own grid is designed for 1.5%,
 from the crossing points of the chip's TopMetal2 straps down to every cell,
 and the chip's grid must keep its drop up to those crossings within the
-other 1.5%. With the feed points at a 200 um pitch, sign-off measured
-0.05% on the workload's activity (32.2 mW, typical corner), and
-the layout flow's own estimate, with every net toggling at 0.2 at the slow
-corner, is 0.51% on VDD and 0.44% on VSS (whole sign-off run in *Hoist-SYNC runs*).
+other 1.5%. With the feed points at a 200 um pitch, the sign-off of release
+1.6 measured 0.050% on VDD and 0.041% on VSS on the workload's activity
+(28.066 mW, typical corner, *Hoist-SYNC runs*, release 1.6 repair).
 
 Clocks and resets
 -----------------
 
-==============  ==========  =============  ===================================
-Port            Frequency   Insertion      Notes
-==============  ==========  =============  ===================================
-``clk``         133.3 MHz   1.29 ns        drives every SRAM, south pin
-``ring_clk``    20 MHz      0.49 ns        asynchronous to ``clk``, west pin
-==============  ==========  =============  ===================================
+==============  ============  =============  ===================================
+Port            Frequency     Insertion      Notes
+==============  ============  =============  ===================================
+``clk``         150 MHz       1.47 ns        drives every SRAM, south pin
+``ring_clk``    up to 20 MHz  0.52 ns        asynchronous to ``clk``, west pin
+==============  ============  =============  ===================================
 
-Insertion delay is the mean arrival at the registers at the slow corner,
-and the skew of ``clk`` is within 150 ps. The constraints in the views give
-each port budget against the register nearest that mean, so your timing
-follows the block's tree without an insertion figure of its own.
+The table gives release 1.6. Insertion delay is the mean arrival at the
+registers at the slow corner, and the skew of ``clk`` is within 133 ps
+(99 ps by the sign-off's figure). Each release section above gives the
+figures that differ. The constraints in the views give each port budget
+against the register nearest that mean, so your timing follows the block's
+tree without an insertion figure of its own.
 
 Both resets are active low, asserted asynchronously and released through a
 two-flop synchronizer on their own clock. Each must stay low for at least
-200 ns, four ``ring_clk`` cycles, alone or together, and either can be
-asserted alone at any time.
+200 ns and four rising ``ring_clk`` edges, alone or together, with both
+clocks running, and either can be asserted alone at any time.
 
 - ``rst_n`` resets the core. While it is low and until its release is
   synchronized, samples, strobes and ``prof_ready`` are ignored,
@@ -227,7 +245,10 @@ asserted alone at any time.
 - Either reset clears both ends of the ring crossing, so a reset of one
   domain alone can neither repeat nor invent a ring access. An access that
   the core has taken is completed, and its response is lost with the ring's
-  state.
+  state. In release 1.6 each reset reaches the other domain's end through a
+  synchronizer on that domain's clock, so the domain that keeps running
+  sees no signal change between its clock edges. In releases 1.0 to 1.5 it
+  clears that end asynchronously, so assert the two resets together there.
 
 Test
 ----
@@ -243,10 +264,13 @@ resets high while you shift. In functional use tie ``scan_en`` and
 =========  ============  ======  ============================
 Chain      Clock         Flops   Ports
 =========  ============  ======  ============================
-0 to 4     ``clk``       649     ``scan_in[N]``, ``scan_out[N]``
-5 to 7     ``clk``       648     ``scan_in[N]``, ``scan_out[N]``
-8          ``ring_clk``  91      ``scan_in[8]``, ``scan_out[8]``
+0 to 2     ``clk``       685     ``scan_in[N]``, ``scan_out[N]``
+3 to 7     ``clk``       684     ``scan_in[N]``, ``scan_out[N]``
+8          ``ring_clk``  94      ``scan_in[8]``, ``scan_out[8]``
 =========  ============  ======  ============================
+
+The lengths are those of release 1.6. Release 1.0 has 649 (chains 0 to 4),
+648 and 91 flops, and the release sections above give the others.
 
 Each chain is stitched by location, never mixes clocks, and never ends on a
 synchronizer's first stage. A shift through every chain of the final
@@ -277,10 +301,10 @@ Test, shift mode    10 ns      every scan and test port, 50 ns clocks
 
 A budget is the time that the neighbour takes outside the block, counted
 from the clock edge at the mean arrival of the block's registers, with the
-225 ps setup and 50 ps hold uncertainty on top. An input budget of 2.7 ns
-therefore leaves the block 7.5 - 2.7 - 0.225 = 4.575 ns from its pin to the
-first register at the slow corner, and an output budget of 3.75 ns leaves
-3.525 ns from the register's clock to the pin. The timing models in the
+225 ps setup and 50 ps hold uncertainty on top. At 150 MHz an input budget
+of 2.7 ns therefore leaves the block 6.667 - 2.7 - 0.225 = 3.742 ns from its
+pin to the first register at the slow corner, and an output budget of
+3.75 ns leaves 2.692 ns from the register's clock to the pin. The timing models in the
 views give the block's side of each arc at each corner (*Hoist-SYNC runs*,
 views record).
 

@@ -12,12 +12,11 @@ Ports
 ========================  ===  =====  ============  ==========================================
 Port                      Dir  Width  Clock         Function
 ========================  ===  =====  ============  ==========================================
-``clk``                   in   1                    core clock, 133.3 MHz (150 MHz in 1.5)
+``clk``                   in   1                    core clock, 133.3 MHz (150 MHz in 1.5, 1.6)
 ``rst_n``                 in   1      async         core reset, active low
 ``smp_i``                 in   10     ``clk``       sample I, signed
 ``smp_q``                 in   10     ``clk``       sample Q, signed
-``smp_valid``             in   1      ``clk``       sample valid, at most 3 in any 8 cycles (50 MS/s
-                                                    is 1 in 3 at 150 MHz)
+``smp_valid``             in   1      ``clk``       sample valid, at most 3 in any 8 cycles
 ``period_strobe``         in   1      ``clk``       period start, one cycle
 ``prof_valid``            out  1      ``clk``       profile word valid
 ``prof_ready``            in   1      ``clk``       profile word taken
@@ -25,7 +24,8 @@ Port                      Dir  Width  Clock         Function
 ``prof_data``             out  48     ``clk``       ``{AI[23:0], AQ[23:0]}``
 ``sync_valid``            out  1      ``clk``       sync word valid, one cycle per swept period
 ``sync_word``             out  64     ``clk``       sync word
-``ring_clk``              in   1                    register ring clock, 20 MHz
+``ring_clk``              in   1                    register ring clock, up to 20 MHz; may stop
+                                                    between commands, not during a reset
 ``ring_rst_n``            in   1      async         ring reset, active low
 ``ring_si``               in   1      ``ring_clk``  ring serial in
 ``ring_shift``            in   1      ``ring_clk``  shift enable
@@ -52,9 +52,10 @@ in the same 41 cycles.
 Update. ``ring_update`` must be 1 for exactly one cycle, with ``ring_shift``
 0, immediately after the last shift cycle of a frame. At that edge the frame
 is taken as a command. At every edge with ``ring_shift`` 0, including the
-update edge, the shift register loads the response. You must wait at least
-four ``ring_clk`` cycles after an update before the next shift. The next
-frame you shift then brings out the response.
+update edge, the shift register loads the response. Keep ``ring_shift`` at
+0 for at least four rising ``ring_clk`` edges after the update edge. The
+next frame you shift then brings out the response. A frame shifted without
+an update is no command. It only brings out the response.
 
 Command frame:
 
@@ -76,7 +77,8 @@ Bits    Field       Meaning
 38      refused     the last performed command was refused
 37      core_reset  the core is in reset
 36..32              0
-31..0   data        read data of the last performed read, else 0
+31..0   data        the read data when the last performed command was a
+                    read, else 0
 ======  ==========  ==================================================
 
 An update is taken when no earlier command is still in flight and the core
@@ -84,8 +86,14 @@ is not in reset. Otherwise it performs no access and ``taken`` reads 0: send
 the frame again. Register accesses are made within the four-cycle wait, so
 the next response shows ``done = 1``. A code store write during a sweep
 waits for a free cycle of the code store, and a code store read waits for
-the end of the sweep's row reads, up to about 8 us (7 us at 150 MHz), so the response can show
-``done = 0``. The next command is then not taken until it is done.
+the end of the sweep's row reads, up to about 8 us (7 us at 150 MHz), so
+the response can show ``done = 0``. The next command is then not taken
+until it is done. After a ring reset a command can wait, up to a whole
+sweep, behind a code store access that the core took before the reset, so
+its response can show ``done = 0`` as well.
+
+A reset of either domain clears ``done``, ``taken``, ``refused`` and
+``data``, so the response reads 0 in these until the next update is taken.
 
 Registers
 ---------
@@ -134,10 +142,12 @@ Release  ID        Layers      Change
 1.3      48530103  metal only  miss limit 0 holds tracking
 1.4      48530104  all         clock gates for power, same function
 1.5      48530105  all         release 1.4's function at 150 MHz
+1.6      48530106  all         ring crossing resets and a code store read at a
+                               sweep start repaired
 =======  ========  ==========  ================================================
 
-Release 1.5 runs the core clock at 150 MHz and has one more register
-stage ahead of the lag trees, which its holding bank takes back
+Releases 1.5 and 1.6 run the core clock at 150 MHz and have one more
+register stage ahead of the lag trees, which their holding bank takes back
 (*Hoist-SYNC specification*, Throughput and latency). For the same inputs
 every output of release 1.5 comes in the same ``clk`` cycle and with the
 same value as in release 1.4, except that ``SWEEP_CYCLES`` reads one more
@@ -147,6 +157,15 @@ lockstep). What is counted in
 performed about 12% more ``clk`` cycles after its frame than at 133.3 MHz,
 and the host's wait of four ``ring_clk`` cycles after an update is
 unchanged.
+
+Release 1.6 differs from release 1.5 in three places, each described in
+*Hoist-SYNC specification*: a code store read waits in the cycle in which a
+sweep starts (Code store), the core starts no command while a code store
+access that a ring reset caught is still out, and each reset reaches the
+other domain's end of the ring crossing through a synchronizer on that
+domain's clock (Resets). A core reset therefore shows in the response two
+to four ``ring_clk`` edges later than in release 1.5, and ``ring_clk`` must
+run during a reset.
 
 The revision byte numbers every release in order, metal-only revisions
 included, and from release 1.2 on it is set by tie cells that a metal-only
@@ -172,11 +191,17 @@ Case                                           Outcome
 Ring write to the code store during a sweep    waits for a free code store cycle; ``done`` stays 0
                                                until it is made; refused if its page is busy
 Ring read of the code store during a sweep     waits until the sweep has issued its last row read
+Ring read of the code store in the cycle in    waits for the sweep; a read in the six cycles before
+which a sweep starts                           delays the sweep by up to six cycles (specification,
+                                               Periods)
+New overrun and a write that clears            the overrun wins and the flag stays 1
+``STATUS.overrun`` in one cycle
 Ring write to NCO_FREQ or DELAY in the cycle   the ring's value wins; the estimator's state is kept
 that the estimator loads it
 Strobe before 512 samples                      the period is short and discarded (specification,
                                                Periods)
-More than 512 samples before a strobe          samples after the 512th are dropped, counted as long
+More than 512 samples before a strobe          samples after the 512th are dropped; a period that
+                                               drops a sample is counted once in ``COUNTS.long``
 Profile bank still read out when the next      the new integration is discarded, ``overrun`` set and
 integration ends                               counted, the read-out goes on
 Estimator finishing after the strobe of p+2    its words apply from the first period whose first
@@ -226,10 +251,21 @@ Reset           Minimum length  Effect
 ==============  ==============  =========================================================
 ``rst_n``       200 ns          the ``clk`` domain and both ends of the ring crossing; the
                                 block acts on its inputs from the third rising ``clk``
-                                edge after release
+                                edge after release, or the fourth when the release falls
+                                within the setup time of the first
 ``ring_rst_n``  200 ns          the ring shift register and both ends of the ring
-                                crossing; the core's registers keep their values
+                                crossing; the core's registers keep their values; the
+                                ring acts on its inputs from the third rising
+                                ``ring_clk`` edge after release, or the fourth when the
+                                release falls within the setup time of the first
 ==============  ==============  =========================================================
+
+Each reset must also span four rising edges of ``ring_clk``, with both
+clocks running, because it reaches the other domain's end of the ring
+crossing through a synchronizer on that domain's clock. The response shows
+``core_reset = 1`` from the third rising ``ring_clk`` edge after ``rst_n``
+falls and cleared flags from the fifth (*Hoist-SYNC specification*,
+Resets).
 
 While ``rst_n`` is low and until its release acts, samples, strobes,
 ``prof_ready`` and ring updates are ignored, and ``prof_valid`` and

@@ -16,6 +16,9 @@ ID              Release  Change
 ``0x48530104``  1.4      1.3's function with clock gates, 21% less power,
                          on all layers
 ``0x48530105``  1.5      1.4's function at 150 MHz, on all layers
+``0x48530106``  1.6      1.5 with the ring crossing's resets, a caught
+                         code store access and a code store read at a sweep
+                         start repaired, on all layers
 ==============  =======  ==================================================
 
 Every release has its own sign-off configuration, and only SIGNOFF PASS
@@ -28,6 +31,120 @@ it, so a record run counts one check fewer than the release run. Slow is
 1.08 V and 125 C with maximum RC, fast is 1.32 V and -40 C with minimum RC,
 both with 5% OCV. ``signoff/pending`` is empty: no item of any release is
 open.
+
+Release 1.6
+-----------
+
+Release 1.6 repairs three faults of release 1.5 and keeps everything else:
+the 150 MHz grade, the outline, pins, pin order, floorplan, spare plan,
+stages and settings. ID reads 0x48530106. Its patches are in rel16/, its
+functional constraints are ``constraints/hoist_sync_rel16_func.sdc`` and
+its sign-off configuration is ``signoff/hoist_sync_rel16.toml`` (name
+``hoist_sync-rel16``), which includes the 150 MHz limits of release 1.5.
+
+The faults, each of which breaks a rule of *Hoist-SYNC specification* with
+legal input (*Hoist-SYNC design review*, G1 to G3):
+
+- A CODE_DATA read performed in the cycle in which a sweep starts fetched
+  the code window again while the sweep took it, so that period's profile
+  and sync word were wrong. The code store now holds the read in that cycle.
+- After a ring reset, a command that the core started in the cycle after a
+  caught code store read completed took that read's result as its own. The
+  core now starts no command while a code store access is out.
+- Either reset alone cleared the other domain's end of the ring crossing
+  asynchronously to that domain's clock, under registers that keep running.
+  Each reset now reaches the other end through a synchronizer on that end's
+  clock (specification, Resets).
+
+What you see at the ports changes only in these cases and in the timing of
+a core reset at the ring (*Hoist-SYNC interface*, Register ring and
+Resets): ``core_reset`` shows from the third rising ``ring_clk`` edge after
+``rst_n`` falls and the cleared flags from the fifth, and ``ring_clk`` must
+run for four rising edges during every reset. A code store read in the six
+cycles before a sweep starts delays it by up to six cycles. Outside resets
+release 1.6 matches release 1.5 at every port in every cycle but the ID
+reads, through the eight testbench runs without a reset (``make
+lockstep-16``).
+
+Status: SIGNOFF PASS in its record run with 30 checks and all its goals,
+with its floorplan check, equivalence, every project check and its
+four-state runs passing (*Hoist-SYNC runs*, release 1.6 repair). The
+release run of all seven configurations on a clean checkout was not made,
+so release 1.6 is not declared.
+
+Targets
+~~~~~~~
+
+Figures come from the record run (*Hoist-SYNC runs*, release 1.6 repair).
+
+=====================================  ==================  ============================
+Target (release 1.6)                   Limit               Measured
+=====================================  ==================  ============================
+Core clock, slow corner, OCV, both     6.667 ns            setup +0.271 ns, hold
+modes, every corner                                        +0.117 ns
+Port budgets                           absolute values     met, port skew 45 ps
+Sweep at P = 8                         1,056 cycles        1,053 cycles, margin 3
+Read latency, proved                   6 cycles            6 edges (latency proof)
+Sync update                            250 cycles          94 cycles
+Per-lag accumulation                   1 cycle             1 cycle
+Workload power at 150 MHz              at most 32.35 mW    28.066 mW (typical corner,
+                                                           56 MS/s)
+Standard-cell area                     at most 801,000     795,036 um2
+Ports, pins, pin order, outline        equal to 1.2        equal (frozen check)
+Spare plan                             as 1.4              43 groups, each with a
+                                                           diode, 188.5 um at most
+Clock skew (2% of the period)          at most 0.133 ns    0.099 ns (sign-off),
+                                                           0.105 ns (clock report)
+Data slew (0.85 ns, physical plan)     met                 0 pins over at sign-off
+IR drop                                3% a rail           0.050% VDD, 0.041% VSS
+Layers, scan, DRC, LVS                 as 1.5              Metal1 to Metal5, 9 chains,
+                                                           DRC and LVS clean
+=====================================  ==================  ============================
+
+Changed in this release
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``hs_code_store`` takes ``sweep_start`` and holds a ring read in its cycle.
+- ``hs_regs`` gives ``cmd_ready``, and ``hs_ring`` starts a command only while
+  it is 1. The register file's pending and orphan logic is gone.
+- The reset synchronizers of both domains no longer take the other reset.
+  The ring end's flags have no asynchronous reset and are cleared through
+  two flops on ``ring_clk`` from either reset. The registered clear reaches
+  the core end through two flops on ``clk``, a ring cycle ahead of the
+  cleared request. A core reset leaves the acknowledge as it is until that
+  clear comes back, so it never reads as the end of a command.
+- ``ring_rst_n`` also feeds a data input, so the release 1.6 constraints give
+  it a launching clock, and the sign-off lists the two clears among its
+  crossings.
+- The testbench has a run ``ring_wait`` that sends 144 accesses with exactly
+  four idle ring edges after each update, at every eighth of the ``clk``
+  cycle, and requires each to be done. The runs ``code_read_sweep_start``,
+  ``reset_ring_code_wait``, ``reset_phase_ring`` and ``reset_phase_core``
+  and a crossing monitor need design probes, which the sign-off's bench must
+  not have, so they run with ``tb/hoist_sync_probe_tb.sv`` as the top in
+  ``make rel16-probes`` (a project check) and ``make rel16-probes-selftest``
+  (in ``make check``), where seven runs fail on release 1.5's RTL.
+- The mutant proofs take release 1.6's numbers of the same survivors (7, 31,
+  92 and 103), and the ring's survivors of release 1.5 are gone.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- The crossing monitor sees a signal change between the reader's clock
+  edges, not the split itself, and it watches the command into the register
+  file and the ring's response only. The orderings that the repair relies
+  on under metastability were worked edge by edge, not simulated.
+- A core reset that ``ring_clk`` does not see leaves the ends of the ring
+  crossing out of step until the next ring reset. The documents require the
+  ring clock during a reset, and no check holds a host to it.
+- The model's timing corners do not include the delay of up to six cycles
+  that a code store read gives a sweep start, so a case that places a read
+  near a sweep start needs margin, as ``code_read_sweep_start`` has.
+- The flow's final timing reads the worst path 73 ps below the sign-off
+  (+0.198 against +0.271 ns), over the target of 50 ps. The gap was not split
+  again for this layout. Release 1.5's split found all of its gap in the
+  router's extraction (*Hoist-SYNC runs*, release 1.5 extraction split).
+- The other weaknesses of release 1.5 stand.
 
 Release 1.5
 -----------

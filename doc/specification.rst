@@ -7,9 +7,9 @@ one foreign PMCW transmitter: it correlates the received samples of each
 range profile of 256 bins, and closes a loop that steers the node's NCO and
 fractional delay once per period. The block is one flat level,
 ``hoist_sync``, in IHP SG13G2. It runs on the core clock ``clk`` at
-133.3 MHz (7.5 ns), or 150 MHz (6.667 ns) in release 1.5, and on the
-register-ring clock ``ring_clk`` at 20 MHz,
-asynchronous to ``clk``.
+133.3 MHz (7.5 ns), or 150 MHz (6.667 ns) in releases 1.5 and 1.6, and on
+the register-ring clock ``ring_clk`` at up to 20 MHz, asynchronous to
+``clk``.
 
 This document fixes every format and rounding rule. The reference model
 (``model/hoist_model.py``) implements it bit for bit, and the testbench
@@ -30,8 +30,7 @@ Data flow
 ---------
 
 Samples enter at 50 MS/s, at most three valid samples in any eight ``clk``
-cycles at 133.3 MHz and one in three at 150 MHz. The testbench keeps three
-in eight at both clock rates. The front end rotates each sample by the NCO phase, delays it by
+cycles at either clock rate. The front end rotates each sample by the NCO phase, delays it by
 the fraction of the delay word with a linear interpolator, and rounds and
 saturates it to 8-bit I and Q. Sixteen consecutive samples form a row of
 256 bits, written across the four sample banks in one cycle. A period is
@@ -48,8 +47,9 @@ Periods
 A period starts at a period strobe (``period_strobe`` high for one cycle)
 while ``CTRL.capture_enable`` is 1. A sample that is valid in the same cycle
 as the strobe is the first sample of the new period. Otherwise the first
-valid sample after the strobe is. Before the first such strobe after reset,
-samples are discarded.
+valid sample after the strobe is. A sample in the cycle of a strobe never
+belongs to the period that the strobe ends. With capture disabled it is
+dropped. Before the first such strobe after reset, samples are discarded.
 
 Each period is captured into one half of the sample buffer, starting with
 half 0 after reset. A new period takes the half that no complete period
@@ -69,9 +69,10 @@ The capture of a period ends in one of three ways.
 Event                           Outcome
 ==============================  ==============================================
 512 samples captured            The period is complete. Further samples until
-                                the next strobe are dropped, and the period is
-                                counted once in ``COUNTS.long``. A missing
-                                strobe behaves the same way.
+                                the next strobe are dropped. A period that
+                                drops a sample is counted once in
+                                ``COUNTS.long``. A missing strobe behaves the
+                                same way.
 strobe before sample 512        The period is short. It is discarded: it is
                                 not swept, adds nothing to the profile,
                                 updates nothing in the estimator and gives no
@@ -81,8 +82,10 @@ strobe with capture disabled    The running period ends as above, and no new
 ==============================  ==============================================
 
 The sweep of a complete period starts when its last row has been written to
-the buffer. A complete period is counted in ``COUNTS.swept`` when its sweep
-starts.
+the buffer. A code store read that the core performs in the six cycles
+before that start delays it by up to six cycles, because the read replaces
+the prefetched code window (Code store). A complete period is counted in
+``COUNTS.swept`` when its sweep starts.
 
 Code changes
 ------------
@@ -102,7 +105,11 @@ latched at its strobe.
 
 A code change restarts the integration in the profile accumulator and
 restarts the search in the drift estimator, both described below, so that
-no profile and no estimate mixes periods of two codes. Release 1.0 of the
+no profile and no estimate mixes periods of two code numbers or pages. New
+words written into the code store under the same number and page make no
+code change: the next profile integrates periods of the old and the new
+words, and tracking goes on. Write new words into the page that
+``CTRL.page`` does not select, then switch the page. Release 1.0 of the
 block has no code changes: it integrated and tracked across them.
 
 Front end
@@ -122,7 +129,10 @@ delay               25      unsigned, samples times 2^16: bits 24..16 are
 ==================  ======  =================================================
 
 At the first sample of each period both active registers load from their
-shadows. ``tau_p`` is the active delay word of period p.
+shadows. The first sample already uses the loaded words: its mu, and the
+frequency that theta adds after it. ``tau_p`` is the active delay word of
+period p. Every valid sample passes the front end, inside a period or not:
+theta steps and the sample becomes the interpolator's previous sample.
 
 For each valid sample, in order, with x = (xi, xq) the input:
 
@@ -172,11 +182,16 @@ period's code and page.
 
 A page is idle when neither the period being captured nor a period waiting
 for or in its sweep has latched it. ``STATUS.page_idle`` shows both pages. A
-ring write to the code store at a busy page is refused and reported in the
-ring response. A ring write to the code store waits for a cycle in which the
-sweep does not read it. A ring read waits until the running sweep has
-issued its last row read, up to a whole sweep (about 8 us, 7 us at 150 MHz), because it would
-replace the prefetched code word.
+page turns busy, for the refusal and in ``STATUS.page_idle``, within 8
+cycles of the strobe that latches it. A code store write made before then
+reaches the period's code before the period reads it. A ring write to the
+code store at a busy page is refused and reported in the ring response. A
+ring write to the code store waits for a cycle in which the sweep does not
+read it. A ring read replaces the prefetched code word, so it waits until
+the running sweep has issued its last row read, up to a whole sweep (about
+8 us, 7 us at 150 MHz), and does not run in the cycle in which a sweep
+starts. A read in the six cycles before a sweep starts fetches the code
+window again, which delays the sweep by up to six cycles (Periods).
 
 Correlation
 -----------
@@ -200,7 +215,13 @@ Two banks of 256 words of 48 bits. Word l holds bin l as
 
 An integration takes N swept periods, where N = ``CTRL.int_len + 1`` (1 to
 64) is latched when the first lag result of the integration's first period
-reaches the profile accumulator. For the first period
+reaches the profile accumulator. At P = 8 that is the 47th rising edge of
+``clk`` after the edge that takes the period's 512th sample, or the 48th
+when a row of the next period is written during the sweep's first 32 row
+reads. A code store read can delay the sweep, and the latch with it, by up
+to six more cycles (Periods). The latch takes ``CTRL.int_len`` as it stands
+before that edge, so a write performed in the cycle that ends at it applies
+only to later integrations. For the first period
 of an integration ``A[l] = R[l]`` (sign-extended). For each later period
 ``A[l] = sat24(A[l] + R[l])``. With 8-bit samples
 ``|R[l]| <= 512*128 = 2^16`` and ``N*2^16 <= 2^22``, so in-range data never
@@ -261,6 +282,8 @@ Peak. ``kpk`` is the smallest bin with the largest magnitude over bins 0 to
 sets ``u = tau_p``, ``rho = 0``, ``P00 = KF_P0``, ``P01 = 0``,
 ``P11 = KF_P1``, ``misses = 0`` and ``fint`` to the NCO shadow word. It
 loads no word in that period. A peak at bin 0 or 255 never starts tracking.
+In acquisition ``misses`` keeps its count until tracking starts or the code
+changes.
 
 **Tracking.** With ``E = mag[b-1]``, ``M = mag[b]``, ``L = mag[b+1]`` and the
 prompt ``(I, Q) = R[b]``, the update runs when ``M > THRESHOLD`` and
@@ -273,6 +296,14 @@ the period. The miss limit is read in the cycle in which the estimator
 commits the period, the cycle before its sync word is valid, so a write
 performed before that cycle applies to the period's decision and a later
 one to the next period's.
+
+``THRESHOLD``, ``LOOP.kp_shift``, ``LOOP.ki_shift``, the five ``KF``
+registers and ``CTRL.est_enable`` are read in the steps that use them,
+between the period's 512th sample and its sync word. A write in that time
+applies to that period or to the next, field by field. Because the update
+reads ``kp_shift`` and ``ki_shift`` in different steps, a LOOP write during
+it can give one period an old and a new gain. Write these registers between
+a sync word and the next period's 512th sample.
 
 A miss limit of 0 holds tracking through any number of misses (release 1.3
 and later; in releases 1.0 to 1.2 it acts as 1). Firmware uses it to ride
@@ -369,7 +400,7 @@ Bits       Name    Meaning
 =========  ======  ==========================================================
 63         lock    1 when this period's update ran
 62         track   1 when the estimator is in tracking after this period
-61..54     bin     b in tracking, else kpk
+61..54     bin     b when track is 1, else kpk
 53..38     phase   phi when lock is 1, else 0
 37..30     seq     count of sync words sent since reset, modulo 256, this
                    one included minus one (the first word has seq 0)
@@ -382,8 +413,19 @@ at the same clock edge, and ``sync_valid`` is high in the cycle after that
 edge. ``UPDATE_CYCLES`` counts the cycles from the last lag accumulator
 update of the sweep to that edge, for every period whether or not words
 load. The target is at most 250 cycles. The update has a fixed schedule,
-independent of the data, of 95 cycles at P = 8 in releases 1.0 to 1.4
-and 94 in release 1.5 (the workload run's figure).
+independent of the data, which depends on P. Releases 1.0 to 1.4 take 95 cycles at P = 8.
+Releases 1.5 and 1.6 take one cycle fewer at P = 8 (Throughput and latency),
+and the workload run of release 1.6 gives:
+
+=====  ==========  =================
+P      G           ``UPDATE_CYCLES``
+=====  ==========  =================
+8      32          94
+9      29          86
+10     26          90
+11     24          84
+12     22          86
+=====  ==========  =================
 
 If the estimator finishes after the strobe of period p+2, its words take
 effect at the first period whose first sample comes after the load, and that
@@ -404,8 +446,8 @@ The ID register (*Hoist-SYNC interface*, Registers) tells software which
 block and release it talks to. Bits 31:16 read ``0x4853`` and bits 15:8 the
 major release (``0x01``). Bits 7:0 are the revision byte, which numbers
 every release of the block in order, whether it changes all layers or only
-the metal layers, so no two releases share a value. Releases 1.0 to 1.5
-read ``0x48530100`` to ``0x48530105`` in order. In release 1.2 and later the revision byte comes from tie
+the metal layers, so no two releases share a value. Releases 1.0 to 1.6
+read ``0x48530100`` to ``0x48530106`` in order. In release 1.2 and later the revision byte comes from tie
 cells, one pair per bit, so a metal-only revision can set its own value
 without a change to the base layers. Release 1.3 is such a revision. The
 release notes list every value and what it changes.
@@ -442,7 +484,7 @@ Edge  Stage
 The target is at most 6. A formal property of the buffer, sweep and
 correlator units proves it (``make prove``).
 
-Release 1.5 adds the one spare edge: after edge 2 a repeater register
+Releases 1.5 and 1.6 add the one spare edge: after edge 2 a repeater register
 placed by the lag trees takes the row and the code window, so the
 broadcast, negation and first compression follow at edge 4, the tree sum at
 edge 5 and the accumulator update at edge 6. The holding bank then loads at
@@ -463,8 +505,12 @@ Resets
 
 Each clock domain has its own active-low reset, asserted asynchronously and
 released through a two-flop synchronizer on its own clock. Both have a
-minimum length of 200 ns, four ``ring_clk`` cycles, which covers the
-synchronizers of both domains.
+minimum length of 200 ns and four rising ``ring_clk`` edges, with both
+clocks running, which covers the synchronizers of both domains. ``ring_clk``
+may stop between commands but not during a reset. A core reset that
+``ring_clk`` does not see leaves the two ends of the ring crossing out of
+step, which stalls the ring or performs a command again until the next ring
+reset.
 
 ``rst_n`` resets every register of the ``clk`` domain except the held ring
 frame and held read data, sets every register of the interface document to
@@ -477,13 +523,32 @@ rising edge of ``clk`` at which the block acts on its inputs is the third
 after ``rst_n`` rises.
 
 ``ring_rst_n`` resets the ring shift register and its flags. Nothing in the
-``clk`` domain but the core end of the ring crossing is affected.
+``clk`` domain but the core end of the ring crossing is affected. The ring
+acts on its inputs from the third rising ``ring_clk`` edge after
+``ring_rst_n`` rises, or the fourth when ``ring_rst_n`` rises within the
+setup time of the first. In the same way the core acts from the fourth
+rising ``clk`` edge when ``rst_n`` rises within the setup time of the
+first.
 
-Either reset clears both ends of the ring crossing, each reset being
-synchronized into the other domain, so a reset of one domain alone can
-neither replay nor invent an access. An access that the reset catches
-before the core has taken it is lost. One that the core has taken is
-completed, even when a ring reset arrives while it waits for the code
-store, and its response is lost with the ring's state.
+Either reset clears both ends of the ring crossing. It reaches the ring
+end through a two-flop synchronizer on ``ring_clk``, and the ring end's
+clear reaches the core end through one on ``clk``, so each end is cleared
+at an edge of its own clock and no register of the domain that keeps
+running sees a signal change between its clock edges. A core reset clears
+the core end's command at once, and its acknowledge with the ring end's
+clear. ``core_reset`` reads 1 in responses loaded from the third rising
+``ring_clk`` edge after ``rst_n`` falls, and ``done``, ``taken``,
+``refused`` and ``data`` read 0 from the fifth, each one edge later when
+``rst_n`` falls close to a ``ring_clk`` edge. Both orders are fixed by the
+design: the core end is cleared a ``ring_clk`` cycle before the cleared
+request can reach it, and the acknowledge changes only after the ring end
+has cleared its flags, so no reset reads as a new command or as the end of
+one. A reset of one
+domain alone can neither replay nor invent an access. An access that the
+reset catches before the core has taken it is lost. One that the core has
+taken is completed, even when a ring reset arrives while it waits for the
+code store, and its response is lost with the ring's state. The core starts
+no new command until that access is completed, so its result never reaches
+a later command.
 
 In ``test_mode`` the reset synchronizers are bypassed by the reset ports.
