@@ -30,7 +30,7 @@ sign-off with ``--record``. A run that writes the record does not compare
 it, so a record run counts one check fewer than the release run. Slow is
 1.08 V and 125 C with maximum RC, fast is 1.32 V and -40 C with minimum RC,
 both with 5% OCV. ``signoff/pending`` is empty: no item of any release is
-open.
+open. Release 1.6 has not had its release run.
 
 Release 1.6
 -----------
@@ -66,11 +66,20 @@ release 1.6 matches release 1.5 at every port in every cycle but the ID
 reads, through the eight testbench runs without a reset (``make
 lockstep-16``).
 
-Status: SIGNOFF PASS in its record run with 30 checks and all its goals,
-with its floorplan check, equivalence, every project check and its
-four-state runs passing (*Hoist-SYNC runs*, release 1.6 repair). The
-release run of all seven configurations on a clean checkout was not made,
-so release 1.6 is not declared.
+Status: SIGNOFF PASS, not declared. Its record run gave SIGNOFF PASS with
+30 checks and all 8 goals. On a clean checkout of 2f7bb30 with an empty
+HOME, release 1.6's own part of ``make signoff`` (release 1.2's layout for
+the frozen table, release 1.6's layout, its feed points, equivalence,
+``signoff run`` with ``--release``, the floorplan check, every project check
+and the twelve four-state runs) passed in 55 minutes: SIGNOFF PASS with 31
+checks and 19 of 19 recorded figures equal, and the final DEF is the
+recorded 77fbb560 (*Hoist-SYNC runs*, release 1.6 repair). The release run
+of all seven configurations was not made, so release 1.6 is not declared. Its views, written with ``make views`` on
+its layout and sign-off run, passed their own checks (the abstract's 885
+checks, a neighbour routed into the notch, timing sessions at +0.271 ns and
+Liberty arcs within every budget). ``make rel16-views``, which also holds the
+abstract to release 1.0's, was not run, because release 1.0's views were not
+built in that checkout. The layout is drawn in ``doc/layout_1.6.png``.
 
 Targets
 ~~~~~~~
@@ -137,6 +146,10 @@ Known weaknesses
 - A core reset that ``ring_clk`` does not see leaves the ends of the ring
   crossing out of step until the next ring reset. The documents require the
   ring clock during a reset, and no check holds a host to it.
+- The probe runs were run at P = 8. At P = 12 ``code_read_sweep_start``,
+  both ``reset_phase`` runs and ``ring_wait`` pass, while
+  ``reset_ring_code_wait`` cannot place its frames in the shorter sweep
+  ("no time left to update"), so the caught read was not run at P = 12.
 - The model's timing corners do not include the delay of up to six cycles
   that a code store read gives a sweep start, so a case that places a read
   near a sweep start needs margin, as ``code_read_sweep_start`` has.

@@ -81,6 +81,9 @@ Date        Commit   Stage reached        WNS (ns)  TNS   Hold      Overflow  DR
 2026-12-26  0bd8bb6  release PASS, 1.3    +0.497    0     +0.104    0.0%      0      765,461         2026-12-26-release-1.5.rst
 2026-12-26  0bd8bb6  release PASS, 1.4    +0.407    0     +0.129    0.1%      0      763,011         2026-12-26-release-1.5.rst
 2026-12-26  0bd8bb6  release PASS, 1.5    +0.246    0     +0.131    -         0      800,822         2026-12-26-release-1.5.rst
+2026-12-26  def82a1  1.6 first layout     +0.265    0     +0.135    -         0      786,820         2026-12-26-repair-1.6.rst
+2026-12-26  def82a1  1.6 sign-off         +0.271    0     +0.117    -         0      795,036         2026-12-26-repair-1.6.rst
+2026-12-26  ba83932  record PASS, 1.6     +0.271    0     +0.117    -         0      795,036         2026-12-26-repair-1.6.rst
 ==========  =======  ===================  ========  ====  ========  ========  =====  ==============  ================================
 
 The records of 049fbba to 17a5908 give no overflow. Their figures were read
@@ -120,3 +123,9 @@ Release 1.5 failed its release run at 71f3722 only on its rows then open in
 views row gives release 1.5's views' own timing. Its record run at 02d4146,
 with the test cases counted for 6.667 ns, passed with every row closed, and
 the release run at 0bd8bb6 declared all six releases.
+
+Release 1.6's first layout carried the first repair, with a third acknowledge
+flop, which a review rejected. Its whole sign-off failed only on two unlisted
+crossings and the missing record. The second row is the whole sign-off of
+the final layout before the record, and the third its record run. All three
+ran on working trees before the commits named.
