@@ -254,6 +254,28 @@ check:
 	$(MAKE) --no-print-directory lockstep-16
 	@echo "check: 18 passed, 0 failed"
 
+# Sign-off steps of a full-layer release whose failing sign-off is kept until its own
+# checks have run. Arguments: prefix, title.
+define kept_release_signoff
+@echo "== release $(2): sources"
+$(MAKE) --no-print-directory $($(1)_NAME)-src
+@echo "== release $(2): layout to GDS"
+$(MAKE) --no-print-directory $($(1)_NAME)-gds
+@echo "== release $(2): supply feed points of the layout against the committed ones"
+python3 scripts/write_feeds.py --results $($(1)_PNR_DIR) --check
+@echo "== release $(2): equivalence of the final netlist with its RTL"
+$(MAKE) --no-print-directory $($(1)_NAME)-equiv
+@echo "== release $(2): sign-off (a failing exit is kept, so that the checks below still run)"
+@rm -f $($(1)_DIR)/signoff.exit
+$(SIGNOFF_TOOL) run $($(1)_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || echo $$? > $($(1)_DIR)/signoff.exit
+@echo "== release $(2): floorplan check"
+$($(1)_FLOORPLAN_CHECK) $($(1)_PNR_DIR)/final.def
+@echo "== release $(2): project checks, spare cells included"
+$(MAKE) --no-print-directory $($(1)_NAME)-ownchecks
+@echo "== release $(2): four-state testbench runs"
+$(MAKE) --no-print-directory $($(1)_NAME)-sim-4state
+endef
+
 # Whole sign-off of release 1.0, then of the 1.1 ECO on its layout, then of release 1.2, of
 # its metal-only revision 1.3, of the power release 1.4, of its 150 MHz grade 1.5 and of
 # the repaired 150 MHz release 1.6
@@ -340,40 +362,8 @@ signoff:
 	$(MAKE) --no-print-directory rel14-ownchecks
 	@echo "== release 1.4: four-state testbench runs"
 	$(MAKE) --no-print-directory rel14-sim-4state
-	@echo "== release 1.5: sources"
-	$(MAKE) --no-print-directory rel15-src
-	@echo "== release 1.5: layout to GDS"
-	$(MAKE) --no-print-directory rel15-gds
-	@echo "== release 1.5: supply feed points of the layout against the committed ones"
-	python3 scripts/write_feeds.py --results $(R15_PNR_DIR) --check
-	@echo "== release 1.5: equivalence of the final netlist with its RTL"
-	$(MAKE) --no-print-directory rel15-equiv
-	@echo "== release 1.5: sign-off (a failing exit is kept, so that the checks below still run)"
-	@rm -f $(R15_DIR)/signoff.exit
-	$(SIGNOFF_TOOL) run $(R15_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || echo $$? > $(R15_DIR)/signoff.exit
-	@echo "== release 1.5: floorplan check"
-	$(R15_FLOORPLAN_CHECK) $(R15_PNR_DIR)/final.def
-	@echo "== release 1.5: project checks, spare cells included"
-	$(MAKE) --no-print-directory rel15-ownchecks
-	@echo "== release 1.5: four-state testbench runs"
-	$(MAKE) --no-print-directory rel15-sim-4state
-	@echo "== release 1.6: sources"
-	$(MAKE) --no-print-directory rel16-src
-	@echo "== release 1.6: layout to GDS"
-	$(MAKE) --no-print-directory rel16-gds
-	@echo "== release 1.6: supply feed points of the layout against the committed ones"
-	python3 scripts/write_feeds.py --results $(R16_PNR_DIR) --check
-	@echo "== release 1.6: equivalence of the final netlist with its RTL"
-	$(MAKE) --no-print-directory rel16-equiv
-	@echo "== release 1.6: sign-off (a failing exit is kept, so that the checks below still run)"
-	@rm -f $(R16_DIR)/signoff.exit
-	$(SIGNOFF_TOOL) run $(R16_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || echo $$? > $(R16_DIR)/signoff.exit
-	@echo "== release 1.6: floorplan check"
-	$(R16_FLOORPLAN_CHECK) $(R16_PNR_DIR)/final.def
-	@echo "== release 1.6: project checks, spare cells included"
-	$(MAKE) --no-print-directory rel16-ownchecks
-	@echo "== release 1.6: four-state testbench runs"
-	$(MAKE) --no-print-directory rel16-sim-4state
+	$(call kept_release_signoff,R15,1.5)
+	$(call kept_release_signoff,R16,1.6)
 	@for release in 15 16; do \
 		if [ -f $(BUILD)/rel$$release/signoff.exit ]; then \
 			echo "signoff: FAIL, the sign-off of release 1.$${release#1} exited $$(cat $(BUILD)/rel$$release/signoff.exit) (its verdict is above)"; \
