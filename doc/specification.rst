@@ -215,10 +215,10 @@ Two banks of 256 words of 48 bits. Word l holds bin l as
 
 An integration takes N swept periods, where N = ``CTRL.int_len + 1`` (1 to
 64) is latched when the first lag result of the integration's first period
-reaches the profile accumulator. At P = 8 that is the 47th rising edge of
-``clk`` after the edge that takes the period's 512th sample, or the 48th
-when a row of the next period is written during the sweep's first 32 row
-reads. A code store read can delay the sweep, and the latch with it, by up
+reaches the profile accumulator. At every P from 8 to 12 that is the 47th
+rising edge of ``clk`` after the edge that takes the period's 512th sample,
+or the 48th when a row of the next period is written during the sweep's
+first 32 row reads. A code store read can delay the sweep, and the latch with it, by up
 to six more cycles (Periods). The latch takes ``CTRL.int_len`` as it stands
 before that edge, so a write performed in the cycle that ends at it applies
 only to later integrations. For the first period
