@@ -71,11 +71,13 @@ include flow/release.mk
 -include rel14/layout.mk
 -include rel15/layout.mk
 -include rel16/layout.mk
+-include rel17/layout.mk
 
 # Releases 1.3 and 1.4, and 1.4 and 1.5 at 150 MHz, compared at the ports through
 # the release testbench runs
 include tests/lockstep/lockstep.mk
 -include rel16/lockstep.mk
+-include rel17/lockstep.mk
 
 # Checks that need only the sources, coverage from RTL freeze on
 CHECK_GROUPS ?= lock,design,bench,mutants,coverage
@@ -92,7 +94,7 @@ help:
 	@echo "  sim-4state   run every testbench run in the four-state simulator"
 	@echo "  prove        run the formal proof of the read pipeline"
 	@echo "  check        the test command: sources, flow through global placement, equivalence, early sign-off"
-	@echo "  signoff      rebuild releases 1.0 to 1.6 (the 1.1 ECO and the 1.3 metal revision included) to GDS, run the whole sign-off and own checks of each; a failing 1.5 or 1.6 sign-off fails the target after its checks"
+	@echo "  signoff      rebuild releases 1.0 to 1.7 (the 1.1 ECO and the 1.3 metal revision included) to GDS, run the whole sign-off and own checks of each; a failing 1.5, 1.6 or 1.7 sign-off fails the target after its checks"
 	@echo "  views        write and check the hand-off views in $(VIEWS_DIR)"
 	@echo "  pin-table    write the pin table of the integration notes from the final layout"
 	@echo "  eco-src      copy the sources to $(ECO_SRC), patch them for release 1.1 and write its test cases"
@@ -130,6 +132,13 @@ help:
 	@echo "               outputs by transaction, their inputs each cycle and each run's testbench verdict"
 	@echo "  lockstep-15-selftest  show that check failing on spoiled traces and logs and on a changed clock gate"
 	@echo "  lockstep-16  run releases 1.5 and 1.6 at 6.667 ns through the release testbench runs without a reset"
+	@echo "               and compare every port in every cycle"
+	@echo "  rel17-src    copy the release 1.6 sources to $(R17_SRC), patch them for release 1.7 and write its cases for 6.667 ns"
+	@echo "  rel17-gds    lay out release 1.7 to the merged GDS"
+	@echo "  rel17-views  write the hand-off views of release 1.7 and hold its abstract to release 1.0's"
+	@echo "  rel17-probes  run release 1.7's testbench with its design probes, the ring reset at an update edge included"
+	@echo "  rel17-probes-selftest  show the run of the ring reset at an update edge failing on release 1.6's RTL"
+	@echo "  lockstep-17  run releases 1.6 and 1.7 at 6.667 ns through the release testbench runs without a reset"
 	@echo "               and compare every port in every cycle"
 
 # Tools on the path
@@ -198,61 +207,67 @@ endif
 
 # Test command
 check:
-	@echo "== check 1/18: $(CHECK_GROUPS) of release 1.0"
+	@echo "== check 1/19: $(CHECK_GROUPS) of release 1.0"
 	$(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG) --only $(CHECK_GROUPS)
-	@echo "== check 2/18: $(CHECK_GROUPS) of release 1.1, on the patched sources"
+	@echo "== check 2/19: $(CHECK_GROUPS) of release 1.1, on the patched sources"
 	$(MAKE) --no-print-directory eco-src
 	$(SIGNOFF_TOOL) run $(ECO_SIGNOFF_CONFIG) --only $(CHECK_GROUPS)
-	@echo "== check 3/18: $(CHECK_GROUPS) of release 1.2, on its sources"
+	@echo "== check 3/19: $(CHECK_GROUPS) of release 1.2, on its sources"
 	$(MAKE) --no-print-directory rel12-src
 	$(SIGNOFF_TOOL) run $(R12_SIGNOFF_CONFIG) --only $(CHECK_GROUPS)
-	@echo "== check 4/18: release 1.0 flow through placement"
+	@echo "== check 4/19: release 1.0 flow through placement"
 	$(MAKE) --no-print-directory place
-	@echo "== check 5/18: release 1.0 equivalence of the placed netlist, early sign-off and floorplan"
+	@echo "== check 5/19: release 1.0 equivalence of the placed netlist, early sign-off and floorplan"
 	$(call equiv_command,$(BUILD)/equiv/placed,$(PNR_PLACED_NETLIST),1)
 	$(SIGNOFF_TOOL) run $(SIGNOFF_CONFIG) --early $(PNR_PLACED_DEF)
 	$(FLOORPLAN_CHECK)
-	@echo "== check 6/18: release 1.2 flow through placement, with the spare cells"
+	@echo "== check 6/19: release 1.2 flow through placement, with the spare cells"
 	$(MAKE) --no-print-directory rel12-place
-	@echo "== check 7/18: release 1.2 equivalence of the placed netlist with its RTL"
+	@echo "== check 7/19: release 1.2 equivalence of the placed netlist with its RTL"
 	$(MAKE) --no-print-directory rel12-placed-equiv
-	@echo "== check 8/18: release 1.2 early sign-off of the placed design"
+	@echo "== check 8/19: release 1.2 early sign-off of the placed design"
 	$(SIGNOFF_TOOL) run $(R12_SIGNOFF_CONFIG) --early $(R12_ROUTE_DIR)/place.def
-	@echo "== check 9/18: release 1.2 floorplan and spare cells of the placed design"
+	@echo "== check 9/19: release 1.2 floorplan and spare cells of the placed design"
 	$(R12_FLOORPLAN_CHECK) $(R12_ROUTE_DIR)/place.def
 	$(R12_SPARE_CHECK) --def $(R12_ROUTE_DIR)/place.def
 	$(MAKE) --no-print-directory rel12-spares-selftest SPARE_DEF=$(R12_ROUTE_DIR)/place.def
-	@echo "== check 10/18: lock, design and bench of release 1.3, on its sources"
+	@echo "== check 10/19: lock, design and bench of release 1.3, on its sources"
 	$(MAKE) --no-print-directory rel13-src
 	$(SIGNOFF_TOOL) run $(R13_SIGNOFF_CONFIG) --only lock,design,bench
-	@echo "== check 11/18: mask list of a metal-only revision against spoiled layouts"
+	@echo "== check 11/19: mask list of a metal-only revision against spoiled layouts"
 	$(MAKE) --no-print-directory rel13-mask-list-selftest
-	@echo "== check 12/18: lock, design and bench of release 1.4, on its sources"
+	@echo "== check 12/19: lock, design and bench of release 1.4, on its sources"
 	$(MAKE) --no-print-directory rel14-src
 	$(SIGNOFF_TOOL) run $(R14_SIGNOFF_CONFIG) --only lock,design,bench
-	@echo "== check 13/18: LOOP written in the commit cycle, on the 1.3 and 1.4 sources, and its self-test"
+	@echo "== check 13/19: LOOP written in the commit cycle, on the 1.3 and 1.4 sources, and its self-test"
 	$(MAKE) --no-print-directory loop-commit
 	$(MAKE) --no-print-directory loop-commit LOOP_SRC=$(R14_SRC) LOOP_DIR=$(BUILD)/loop14
 	$(MAKE) --no-print-directory loop-commit-selftest
-	@echo "== check 14/18: releases 1.3 and 1.4 in lockstep through the release testbench runs, and its self-test"
+	@echo "== check 14/19: releases 1.3 and 1.4 in lockstep through the release testbench runs, and its self-test"
 	$(MAKE) --no-print-directory lockstep
 	$(MAKE) --no-print-directory lockstep-selftest
-	@echo "== check 15/18: $(CHECK_GROUPS) of release 1.5, on its sources with cases counted for 6.667 ns"
+	@echo "== check 15/19: $(CHECK_GROUPS) of release 1.5, on its sources with cases counted for 6.667 ns"
 	$(MAKE) --no-print-directory rel15-src
 	$(SIGNOFF_TOOL) run $(R15_SIGNOFF_CONFIG) --only $(CHECK_GROUPS)
-	@echo "== check 16/18: releases 1.4 and 1.5 in lockstep at 6.667 ns, and its self-test"
+	@echo "== check 16/19: releases 1.4 and 1.5 in lockstep at 6.667 ns, and its self-test"
 	$(MAKE) --no-print-directory lockstep-15
 	$(MAKE) --no-print-directory lockstep-15-selftest
-	@echo "== check 17/18: the ring's timing patch writes the committed cases at 7.5 ns, and the 6.667 ns cases keep every check"
+	@echo "== check 17/19: the ring's timing patch writes the committed cases at 7.5 ns, and the 6.667 ns cases keep every check"
 	$(MAKE) --no-print-directory rel15-cases-check
 	$(MAKE) --no-print-directory rel15-case-table
-	@echo "== check 18/18: $(CHECK_GROUPS) of release 1.6 on its sources, its testbench with the design probes and their self-test, and releases 1.5 and 1.6 in lockstep"
+	@echo "== check 18/19: $(CHECK_GROUPS) of release 1.6 on its sources, its testbench with the design probes and their self-test, and releases 1.5 and 1.6 in lockstep"
 	$(MAKE) --no-print-directory rel16-src
 	$(SIGNOFF_TOOL) run $(R16_SIGNOFF_CONFIG) --only $(CHECK_GROUPS)
 	$(MAKE) --no-print-directory rel16-probes
 	$(MAKE) --no-print-directory rel16-probes-selftest
 	$(MAKE) --no-print-directory lockstep-16
-	@echo "check: 18 passed, 0 failed"
+	@echo "== check 19/19: $(CHECK_GROUPS) of release 1.7 on its sources, its testbench with the design probes and their self-test, and releases 1.6 and 1.7 in lockstep"
+	$(MAKE) --no-print-directory rel17-src
+	$(SIGNOFF_TOOL) run $(R17_SIGNOFF_CONFIG) --only $(CHECK_GROUPS)
+	$(MAKE) --no-print-directory rel17-probes
+	$(MAKE) --no-print-directory rel17-probes-selftest
+	$(MAKE) --no-print-directory lockstep-17
+	@echo "check: 19 passed, 0 failed"
 
 # Sign-off steps of a full-layer release whose failing sign-off is kept until its own
 # checks have run. Arguments: prefix, title.
@@ -278,9 +293,48 @@ endef
 
 # Whole sign-off of release 1.0, then of the 1.1 ECO on its layout, then of release 1.2, of
 # its metal-only revision 1.3, of the power release 1.4, of its 150 MHz grade 1.5 and of
-# the repaired 150 MHz release 1.6
+# the repaired 150 MHz releases 1.6 and 1.7
 # Each configuration has its own name, so each run keeps its own folder in build/signoff.
+# The sources of every release and release 1.0's floorplan and pins, which the other layouts
+# start from, are built first. The releases then run in the order of their layouts' needs,
+# SIGNOFF_JOBS of them side by side, and the steps of each one at a time. A failing 1.5, 1.6
+# or 1.7 sign-off fails the target after the other releases have run.
+SIGNOFF_JOBS ?= 1
+SIGNOFF_RELEASES := 1.0 1.1 1.2 1.3 1.4 1.5 1.6 1.7
+
+.PHONY: signoff-prepare signoff-layout-1.2 $(addprefix signoff-,$(SIGNOFF_RELEASES)) \
+	$(addprefix signoff-steps-,$(SIGNOFF_RELEASES))
+
 signoff:
+	@echo "== sources of every release, and the floorplan and pins of release 1.0"
+	$(MAKE) --no-print-directory -j1 signoff-prepare
+	@echo "== releases $(SIGNOFF_RELEASES), $(SIGNOFF_JOBS) at a time"
+	$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) -Orecurse $(addprefix signoff-,$(SIGNOFF_RELEASES))
+	@for release in 15 16 17; do \
+		if [ -f $(BUILD)/rel$$release/signoff.exit ]; then \
+			echo "signoff: FAIL, the sign-off of release 1.$${release#1} exited $$(cat $(BUILD)/rel$$release/signoff.exit) (its verdict is above)"; \
+			failed=1; \
+		fi; \
+	done; \
+	[ -z "$${failed:-}" ]
+
+signoff-prepare:
+	$(MAKE) --no-print-directory rel17-src
+	$(MAKE) --no-print-directory $(PNR_DIR)/pins.done
+
+# Order of the releases: 1.1 is an ECO on 1.0's layout, 1.3 a metal revision of 1.2's, and
+# the frozen checks of 1.4 to 1.7 start from 1.2's layout
+signoff-1.1: signoff-1.0
+signoff-1.3: signoff-1.2
+signoff-1.2 signoff-1.4 signoff-1.5 signoff-1.6 signoff-1.7: signoff-layout-1.2
+
+signoff-layout-1.2:
+	+$(MAKE) --no-print-directory -j1 rel12-gds
+
+$(addprefix signoff-,$(SIGNOFF_RELEASES)):
+	+$(MAKE) --no-print-directory -j1 signoff-steps-$(@:signoff-%=%)
+
+signoff-steps-1.0:
 	@echo "== layout to GDS"
 	$(MAKE) --no-print-directory gds
 	@echo "== supply feed points of the layout against the committed ones"
@@ -293,6 +347,8 @@ signoff:
 	$(MAKE) --no-print-directory ownchecks
 	@echo "== four-state testbench runs"
 	$(MAKE) --no-print-directory sim-4state
+
+signoff-steps-1.1:
 	@echo "== release 1.1: patched sources"
 	$(MAKE) --no-print-directory eco-src
 	@echo "== release 1.1: ECO layout to GDS"
@@ -312,6 +368,8 @@ signoff:
 	$(MAKE) --no-print-directory eco-ownchecks
 	@echo "== release 1.1: four-state testbench runs"
 	$(MAKE) --no-print-directory sim-4state DESIGN_JSON=$(ECO_DESIGN) SIM4_DIR=$(ECO_DIR)/sim4
+
+signoff-steps-1.2:
 	@echo "== release 1.2: sources"
 	$(MAKE) --no-print-directory rel12-src
 	@echo "== release 1.2: layout to GDS"
@@ -328,6 +386,8 @@ signoff:
 	$(MAKE) --no-print-directory rel12-ownchecks
 	@echo "== release 1.2: four-state testbench runs"
 	$(MAKE) --no-print-directory rel12-sim-4state
+
+signoff-steps-1.3:
 	@echo "== release 1.3: sources"
 	$(MAKE) --no-print-directory rel13-src
 	@echo "== release 1.3: metal-only revision of the release 1.2 layout, to GDS"
@@ -346,6 +406,8 @@ signoff:
 	$(MAKE) --no-print-directory rel13-ownchecks
 	@echo "== release 1.3: four-state testbench runs"
 	$(MAKE) --no-print-directory rel13-sim-4state
+
+signoff-steps-1.4:
 	@echo "== release 1.4: sources"
 	$(MAKE) --no-print-directory rel14-src
 	@echo "== release 1.4: layout to GDS"
@@ -362,15 +424,15 @@ signoff:
 	$(MAKE) --no-print-directory rel14-ownchecks
 	@echo "== release 1.4: four-state testbench runs"
 	$(MAKE) --no-print-directory rel14-sim-4state
+
+signoff-steps-1.5:
 	$(call kept_release_signoff,R15,1.5)
+
+signoff-steps-1.6:
 	$(call kept_release_signoff,R16,1.6)
-	@for release in 15 16; do \
-		if [ -f $(BUILD)/rel$$release/signoff.exit ]; then \
-			echo "signoff: FAIL, the sign-off of release 1.$${release#1} exited $$(cat $(BUILD)/rel$$release/signoff.exit) (its verdict is above)"; \
-			failed=1; \
-		fi; \
-	done; \
-	[ -z "$${failed:-}" ]
+
+signoff-steps-1.7:
+	$(call kept_release_signoff,R17,1.7)
 
 # Patched sources of release 1.1
 # The copy also gets a design.json with paths inside it, so that scripts which

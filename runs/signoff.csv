@@ -118,3 +118,20 @@ hoist_sync-rel16,sweep_margin_cycles,3
 hoist_sync-rel16,synth_cells,39327
 hoist_sync-rel16,timed_endpoints,25934
 hoist_sync-rel16,wire_length_um,2.5264e+06
+hoist_sync-rel17,bench_lag_groups,32
+hoist_sync-rel17,bench_sweep_cycles,1053
+hoist_sync-rel17,bench_sync_update_cycles,94
+hoist_sync-rel17,cell_area_um2,786773
+hoist_sync-rel17,core_area_um2,2.98244e+06
+hoist_sync-rel17,die_area_um2,3.06004e+06
+hoist_sync-rel17,excepted_endpoints,2536
+hoist_sync-rel17,exceptions,12
+hoist_sync-rel17,hold_slack_ns,0.115689
+hoist_sync-rel17,max_delays_ns,6.667
+hoist_sync-rel17,period_ns,6.667
+hoist_sync-rel17,power_mw,27.8188
+hoist_sync-rel17,setup_slack_ns,0.450178
+hoist_sync-rel17,sweep_margin_cycles,3
+hoist_sync-rel17,synth_cells,39368
+hoist_sync-rel17,timed_endpoints,25858
+hoist_sync-rel17,wire_length_um,2.53134e+06

@@ -87,6 +87,11 @@ MUTANTS = {
          "!sweep_issuing && !prime_read && !1'b0;\n"),
     ]),
 
+    "update_stuck": ("hs_ring.sv", [
+        ("  assign update = ring_update & ~ring_shift & ~in_flight;\n",
+         "  assign update = ~ring_shift & ~in_flight;\n"),
+    ]),
+
     # Visible mutations that each proof must reject
     "row_valid_reset": ("hs_sweep_ctrl.sv", [
         ("      row_valid <= 1'b0;\n", ""),
@@ -115,6 +120,10 @@ MUTANTS = {
          "        acknowledge <= request_seen;\n",
          "      if (busy) begin\n"
          "        acknowledge <= request_seen;\n"),
+    ]),
+    "take_in_reset": ("hs_ring.sv", [
+        ("  assign take = update & ring_rst_n;\n",
+         "  assign take = update;\n"),
     ]),
     "gate_short": ("hs_correlator.sv", [
         ("  assign gate_enable = marks_in[VALID] || marks_tree[VALID] || marks_stage[VALID] || marks_sum[VALID] || hold_load || drain_busy;\n",
@@ -185,6 +194,7 @@ RELEASE_1_1 = {
 RENUMBERED = {
     "1.4": {"93": "94", "103": "105"},
     "1.6": {"7": "6", "31": "32", "92": "94", "103": "105"},
+    "1.7": {"7": "6", "26": "update_stuck", "92": "94", "103": "105"},
 }
 
 # Synchronizer whose first stage has lost its reset, for mutant 10 alone

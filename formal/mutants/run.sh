@@ -34,11 +34,23 @@ cd "$repo"
 # Release 1.4 adds clock gates with a scan_en port, and its draw calls mutant 94 of the
 # earlier releases 93 and their mutant 105 103.
 # Release 1.6 gives the ring crossing a ready input and draws the same survivors under
-# other numbers, none of them in the ring.
+# other numbers, none of them in the ring. Release 1.7 draws them again, with mutant 32
+# as 1.6's 31, and one in the ring, 26, which its own ring miter proves.
 marks_mutant=6
 gate_mutant=32
 ring_mutants=1
-if grep -q cmd_ready "$src/rtl/hs_ring.sv"; then
+ring17_mutants=0
+if grep -q so_bit "$src/rtl/hs_ring.sv"; then
+  release=1.7
+  defines="-D CODE_CHANGE -D CLOCK_GATES"
+  mutants=(7 26 32 92 103)
+  visible=(row_valid_reset res_valid_reset short_count gate_short take_in_reset)
+  sweep_tau_mutant=92
+  marks_mutant=7
+  gate_mutant=32
+  ring_mutants=0
+  ring17_mutants=1
+elif grep -q cmd_ready "$src/rtl/hs_ring.sv"; then
   release=1.6
   defines="-D CODE_CHANGE -D CLOCK_GATES"
   mutants=(7 31 92 103)
@@ -85,7 +97,7 @@ elapsed() {
 # Copy the RTL once for each mutant and each visible mutation
 echo "== mutated copies in $build/copies"
 python3 "$here/mutate.py" --rtl "$src/rtl" --out "$build/copies" --release "$release" "${mutants[@]}" "${visible[@]}" \
-  --also "$here/ring_slice.sv" "$here/track_slice.sv" || { echo "0 passed, 1 failed"; exit 1; }
+  --also "$here/ring_slice.sv" "$here/ring_slice_17.sv" "$here/track_slice.sv" || { echo "0 passed, 1 failed"; exit 1; }
 
 # Run one sby task in its own folder
 prove() {
@@ -189,6 +201,25 @@ judge_control acknowledge_early "ring_miter.sv"
 echo "ring crossing miter took $(elapsed "$start")"
 fi
 
+# Ring crossing of release 1.7: mutant 26, and an update taken in the ring reset. The ring
+# reads acknowledge ahead of its declaration, which synthesis takes and the proof's reader
+# is told to take. The proof of mutant 26 takes about 13 minutes, so its time limit is tripled.
+if (( ring17_mutants )); then
+start=$(date +%s)
+echo "== ring crossing miter of release 1.7"
+ring17_files=("$src/rtl/hs_sync_2ff.sv" "$src/rtl/hs_reset_sync.sv" "$src/rtl/hs_ring.sv" "${gate_files[@]}"
+              "$here/ring_slice_17.sv")
+for task in update_stuck take_in_reset; do
+  python3 "$here/registers.py" --top hs_ring_slice17 --defines="$defines --allow-use-before-declare" --ties-only \
+    --json "$build/ring17.json" \
+    --out "$build/ring17_$task.svh" "${ring17_files[@]}"
+done
+time_limit=$(( time_limit * 3 )) prove_all ring17.sby update_stuck take_in_reset
+judge_proof update_stuck "mutant 26"
+judge_control take_in_reset "ring_miter_17.sv"
+echo "ring crossing miter of release 1.7 took $(elapsed "$start")"
+fi
+
 # Sweep, correlator and estimator: mutant 94 (93 of release 1.4) in two steps, and a lost reset on res_valid.
 # Each mutant register reads the original one in the first step, so both copies start from
 # one state, whatever the registers without reset hold.
@@ -200,7 +231,7 @@ mkdir -p "$track"
 # Unmap the enables that the gate folding leaves on the gated registers of release 1.4 on. A first-step
 # tie only changes what a register reads, so an enable flop that is not loaded in the first
 # step would keep its own start value.
-if [[ "$release" == 1.4 || "$release" == 1.6 ]]; then
+if [[ "$release" == 1.4 || "$release" == 1.6 || "$release" == 1.7 ]]; then
   unmap_enables="dffunmap"
 else
   unmap_enables=""
