@@ -30,7 +30,9 @@ cases are F8 to F12. Case F13 was found when release 1.5 was run on the
 testbench at its own clock period. Cases G1 to G3 are faults of release 1.5
 seen at its ports, which release 1.6 repairs. The repair went, with the
 specification, the interface and the RTL change, to a fresh reviewer before
-its layout was final, and its cases are G4 to G7.
+its layout was final, and its cases are G4 to G7. Case G8 is a fault of
+release 1.6 under a ring reset that falls at an update edge, which release
+1.7 repairs. That repair was not given to a reviewer.
 Each row gives the failing case as found, its severity, the fix now in the
 specification or the flow, and the test or run that covers it. Run names are those
 of the top-level testbench (``+test=NAME``).
@@ -767,3 +769,21 @@ of the top-level testbench (``+test=NAME``).
      - Cosmetic
      - The release 1.6 constraints name the reset clears as well.
      - None (text)
+   * - G8
+     - ``ring_rst_n`` falls at an update edge, and the shift register's
+       asynchronous clear reaches one of its 41 flops before the edge and
+       the others after it. The held frame, which has no reset, loads the
+       part-cleared frame and the update is taken, so a THRESHOLD write of
+       1 is performed as a CTRL write of 1. A fall 0.2 ns before the update
+       edge, or before the edge ahead of it, lets the update be taken as a
+       read of address 0x00 while the ring is in reset.
+     - Breaks a rule
+     - The shift register has no asynchronous reset and is cleared while
+       ``ring_live`` is low. The held frame loads at every update without
+       a command in flight, and the ``ring_rst_n`` port gates only the take
+       of the request and its two flags. ``ring_so`` comes from a copy of
+       the last bit, which the synchronized ring reset clears at once.
+     - ``reset_ring_update`` in ``make rel17-probes`` (the fall 0.2 ns after
+       the update edge with the clear split, 0.2 ns before it and before the
+       edge ahead of it), which fails on release 1.6 in ``make
+       rel17-probes-selftest``

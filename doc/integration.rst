@@ -159,6 +159,20 @@ release 1.5 (*Hoist-SYNC interface*, Resets). Its workload power is
 corner is 1.47 ns by the sign-off's figure, and the 9 chains hold one flop more
 than in release 1.5.
 
+Release 1.7
+-----------
+
+Release 1.7 is release 1.6 with a ring reset at an update edge repaired
+(*Hoist-SYNC release notes*, Release 1.7), with ID 0x48530107. Its ports,
+pin shapes, pin order, outline, budgets, clocks and reset rules are release
+1.6's. It is a new layout on all layers, so take its views from ``make
+rel17-views`` (``build/rel17/views``) and its constraints from
+``constraints/hoist_sync_rel17_func.sdc`` and
+``constraints/hoist_sync_rel15_shift.sdc``. Its workload power is
+27.819 mW at the typical corner, the mean latency of ``clk`` at the slow
+corner is 1.57 ns by the sign-off's figure, and the 9 chains hold one flop
+more than in release 1.6 (*Hoist-SYNC runs*, release 1.7 repair).
+
 Placement
 ---------
 
@@ -208,8 +222,8 @@ levels because their drops add. The block's own grid is designed for 1.5%,
 from the crossing points of the chip's TopMetal2 straps down to every cell,
 and the chip's grid must keep its drop up to those crossings within the
 other 1.5%. With the feed points at a 200 um pitch, the sign-off of release
-1.6 measured 0.050% on VDD and 0.041% on VSS on the workload's activity
-(28.066 mW, typical corner, *Hoist-SYNC runs*, release 1.6 repair).
+1.7 measured 0.079% on VDD and 0.037% on VSS on the workload's activity
+(27.819 mW, typical corner, *Hoist-SYNC runs*, release 1.7 repair).
 
 Clocks and resets
 -----------------
@@ -217,13 +231,13 @@ Clocks and resets
 ==============  ============  =============  ===================================
 Port            Frequency     Insertion      Notes
 ==============  ============  =============  ===================================
-``clk``         150 MHz       1.47 ns        drives every SRAM, south pin
-``ring_clk``    up to 20 MHz  0.52 ns        asynchronous to ``clk``, west pin
+``clk``         150 MHz       1.57 ns        drives every SRAM, south pin
+``ring_clk``    up to 20 MHz  0.55 ns        asynchronous to ``clk``, west pin
 ==============  ============  =============  ===================================
 
-The table gives release 1.6. Insertion delay is the mean arrival at the
+The table gives release 1.7. Insertion delay is the mean arrival at the
 registers at the slow corner, and the skew of ``clk`` is within 133 ps
-(99 ps by the sign-off's figure). Each release section above gives the
+(90 ps by the sign-off's figure). Each release section above gives the
 figures that differ. The constraints in the views give each port budget
 against the register nearest that mean, so your timing follows the block's
 tree without an insertion figure of its own.
@@ -241,14 +255,17 @@ clocks running, and either can be asserted alone at any time.
   kept, and every register returns to its reset value.
 - ``ring_rst_n`` resets the ring's shift register and flags, and the core's
   end of the ring crossing. Nothing else in the core changes, so sampling,
-  correlation and the sync word go on.
+  correlation and the sync word go on. In release 1.7 a ring update that
+  the fall of ``ring_rst_n`` meets is performed with its whole frame or not
+  at all, and no update after the fall is taken.
 - Either reset clears both ends of the ring crossing, so a reset of one
   domain alone can neither repeat nor invent a ring access. An access that
   the core has taken is completed, and its response is lost with the ring's
-  state. In release 1.6 each reset reaches the other domain's end through a
-  synchronizer on that domain's clock, so the domain that keeps running
-  sees no signal change between its clock edges. In releases 1.0 to 1.5 it
-  clears that end asynchronously, so assert the two resets together there.
+  state. In releases 1.6 and 1.7 each reset reaches the other domain's end
+  through a synchronizer on that domain's clock, so the domain that keeps
+  running sees no signal change between its clock edges. In releases 1.0
+  to 1.5 it clears that end asynchronously, so assert the two resets
+  together there.
 
 Test
 ----
@@ -266,10 +283,10 @@ Chain      Clock         Flops   Ports
 =========  ============  ======  ============================
 0 to 2     ``clk``       685     ``scan_in[N]``, ``scan_out[N]``
 3 to 7     ``clk``       684     ``scan_in[N]``, ``scan_out[N]``
-8          ``ring_clk``  94      ``scan_in[8]``, ``scan_out[8]``
+8          ``ring_clk``  95      ``scan_in[8]``, ``scan_out[8]``
 =========  ============  ======  ============================
 
-The lengths are those of release 1.6. Release 1.0 has 649 (chains 0 to 4),
+The lengths are those of release 1.7. Release 1.0 has 649 (chains 0 to 4),
 648 and 91 flops, and the release sections above give the others.
 
 Each chain is stitched by location, never mixes clocks, and never ends on a

@@ -12,7 +12,7 @@ Ports
 ========================  ===  =====  ============  ==========================================
 Port                      Dir  Width  Clock         Function
 ========================  ===  =====  ============  ==========================================
-``clk``                   in   1                    core clock, 133.3 MHz (150 MHz in 1.5, 1.6)
+``clk``                   in   1                    core clock, 133.3 MHz (150 MHz from 1.5)
 ``rst_n``                 in   1      async         core reset, active low
 ``smp_i``                 in   10     ``clk``       sample I, signed
 ``smp_q``                 in   10     ``clk``       sample Q, signed
@@ -81,9 +81,9 @@ Bits    Field       Meaning
                     read, else 0
 ======  ==========  ==================================================
 
-An update is taken when no earlier command is still in flight and the core
-is not in reset. Otherwise it performs no access and ``taken`` reads 0: send
-the frame again. Register accesses are made within the four-cycle wait, so
+An update is taken when no earlier command is still in flight, the core is
+not in reset and ``ring_rst_n`` is high at the update edge. Otherwise it
+performs no access and ``taken`` reads 0: send the frame again. Register accesses are made within the four-cycle wait, so
 the next response shows ``done = 1``. A code store write during a sweep
 waits for a free cycle of the code store, and a code store read waits for
 the end of the sweep's row reads, up to about 8 us (7 us at 150 MHz), so
@@ -144,9 +144,10 @@ Release  ID        Layers      Change
 1.5      48530105  all         release 1.4's function at 150 MHz
 1.6      48530106  all         ring crossing resets and a code store read at a
                                sweep start repaired
+1.7      48530107  all         a ring reset at an update edge repaired
 =======  ========  ==========  ================================================
 
-Releases 1.5 and 1.6 run the core clock at 150 MHz and have one more
+Releases 1.5 to 1.7 run the core clock at 150 MHz and have one more
 register stage ahead of the lag trees, which their holding bank takes back
 (*Hoist-SYNC specification*, Throughput and latency). For the same inputs
 every output of release 1.5 comes in the same ``clk`` cycle and with the
@@ -166,6 +167,13 @@ other domain's end of the ring crossing through a synchronizer on that
 domain's clock (Resets). A core reset therefore shows in the response two
 to four ``ring_clk`` edges later than in release 1.5, and ``ring_clk`` must
 run during a reset.
+
+Release 1.7 differs from release 1.6 only where a ring reset meets an
+update. An update at the edge that the fall of ``ring_rst_n`` meets is
+taken with its whole frame or not at all, and an update after the fall is
+not taken (specification, Resets). Outside resets every port of release 1.7 matches
+release 1.6 in every cycle but the ID reads (*Hoist-SYNC runs*, release 1.7
+repair).
 
 The revision byte numbers every release in order, metal-only revisions
 included, and from release 1.2 on it is set by tie cells that a metal-only
@@ -209,6 +217,8 @@ Estimator finishing after the strobe of p+2    its words apply from the first pe
 Tracked bin at the edge of the 256 bins        a peak at bin 0 or 255 never starts tracking; a
                                                tracked bin is always within 1 to 254
 Ring access while the core is in reset         not taken; ``core_reset`` = 1 in the response
+``ring_rst_n`` falling at a ring update edge   in release 1.7 the command is performed whole or
+                                               not at all, and no update after the fall is taken
 Sample valid in the strobe's cycle             first sample of the new period
 Strobe and ring write to CTRL in one cycle     the strobe latches the CTRL value from before the write
 Profile read-out and a new integration         free of each other: the read-out uses the other bank

@@ -6,7 +6,7 @@ Its outline is an L: the die is the bounding box, and its upper-right
 corner is a notch that holds a neighbouring block. The notch is 0.45 W wide
 and 0.5 H tall, and it holds no shape of this block: no rows, cells, wires,
 pins or supply straps. The core clock ``clk`` runs at 7.5 ns at the slow
-corner (1.08 V, 125 C), or 6.667 ns in releases 1.5 and 1.6 (Release 1.5
+corner (1.08 V, 125 C), or 6.667 ns in releases 1.5 to 1.7 (Release 1.5
 at 150 MHz), and hold is also met at the fast corner.
 
 You build the layout with ``make place`` (through placement, scan and
@@ -571,8 +571,9 @@ Release 1.5 at 150 MHz
 
 Release 1.5 runs release 1.4's function on a 6.667 ns core clock (150 MHz)
 in the same outline, pins, floorplan, grid and spare plan. Release 1.6
-repairs three faults of its register ring and code store and is laid out
-with this plan, its stages and settings unchanged. The sweep of
+repairs three faults of its register ring and code store, and release 1.7
+one more of the ring's reset. Both are laid out with this plan, its stages
+and settings unchanged. The sweep of
 1,053 cycles then takes 7.0 us of each 10.24 us period at 50 MS/s. The ring
 clock, the scan clocks and the port budgets keep their values in
 nanoseconds, because the neighbours' timing does not scale with this

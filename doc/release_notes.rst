@@ -19,6 +19,8 @@ ID              Release  Change
 ``0x48530106``  1.6      1.5 with the ring crossing's resets, a caught
                          code store access and a code store read at a sweep
                          start repaired, on all layers
+``0x48530107``  1.7      1.6 with a ring reset at an update edge repaired,
+                         on all layers
 ==============  =======  ==================================================
 
 Every release has its own sign-off configuration, and only SIGNOFF PASS
@@ -30,7 +32,113 @@ sign-off with ``--record``. A run that writes the record does not compare
 it, so a record run counts one check fewer than the release run. Slow is
 1.08 V and 125 C with maximum RC, fast is 1.32 V and -40 C with minimum RC,
 both with 5% OCV. ``signoff/pending`` is empty: no item of any release is
-open. Release 1.6 has not had its release run.
+open.
+
+Release 1.7
+-----------
+
+Release 1.7 repairs one fault of release 1.6 and keeps everything else: the
+150 MHz grade, the outline, pins, pin order, floorplan, spare plan, stages
+and settings. ID reads 0x48530107. Its patches are in rel17/, its
+functional constraints are ``constraints/hoist_sync_rel17_func.sdc`` and
+its sign-off configuration is ``signoff/hoist_sync_rel17.toml`` (name
+``hoist_sync-rel17``), which includes the 150 MHz limits of release 1.5.
+
+The fault (*Hoist-SYNC design review*, G8): in release 1.6 the ring's shift
+register kept its asynchronous clear while the held frame and the flags that
+take an update see the ring reset only through a synchronizer. When
+``ring_rst_n`` falls at an update edge and the clear reaches some of the 41
+flops before the edge, the core performs a frame with only some of its
+one-bits, such as a THRESHOLD write performed as a CTRL write. An update in
+the first two edges of a ring reset is taken as well, as a read of address
+0x00. Release 1.7 takes such an update whole or not at all, and takes none
+after the fall (specification, Resets). Outside resets it matches release
+1.6 at every port in every cycle but the ID reads, through the eight
+testbench runs without a reset (``make lockstep-17``).
+
+Status: signed off. Its record run gave SIGNOFF PASS with 30 checks and all
+8 goals. The release run of all eight configurations on a clean checkout of
+55a6f7e gave SIGNOFF PASS with 31 checks and 19 of 19 recorded figures equal,
+every project check and the twelve four-state runs, and the final DEF is the
+recorded 7cbbee93 (*Hoist-SYNC runs*, releases 1.6 and 1.7 declared).
+``make rel17-views`` ran on that checkout after its sign-off and passed: the
+abstract's 885 checks, its pins and outline equal to release 1.0's, a
+neighbour routed into the notch, timing sessions on the views alone at
++0.450 ns and Liberty arcs within every budget.
+The layout is drawn in ``doc/layout_1.7.png``.
+
+Targets
+~~~~~~~
+
+Figures come from the record run (*Hoist-SYNC runs*, release 1.7 repair).
+
+=====================================  ==================  ============================
+Target (release 1.7)                   Limit               Measured
+=====================================  ==================  ============================
+Core clock, slow corner, OCV, both     6.667 ns            setup +0.450 ns, hold
+modes, every corner                                        +0.116 ns
+Port budgets                           absolute values     met, port skew 40 ps
+Sweep at P = 8                         1,056 cycles        1,053 cycles, margin 3
+Read latency, proved                   6 cycles            6 edges (latency proof)
+Sync update                            250 cycles          94 cycles
+Per-lag accumulation                   1 cycle             1 cycle
+Workload power at 150 MHz              at most 32.35 mW    27.819 mW (typical corner,
+                                                           56 MS/s)
+Standard-cell area                     at most 801,000     786,773 um2
+Ports, pins, pin order, outline        equal to 1.2        equal (frozen check)
+Spare plan                             as 1.4              41 groups, each with a
+                                                           diode, 188.2 um at most
+Clock skew (2% of the period)          at most 0.133 ns    0.090 ns (sign-off),
+                                                           0.098 ns (clock report)
+Data slew (0.85 ns, physical plan)     met                 0 pins over at sign-off
+IR drop                                3% a rail           0.079% VDD, 0.037% VSS
+Layers, scan, DRC, LVS                 as 1.5              Metal1 to Metal5, 9 chains,
+                                                           DRC and LVS clean
+=====================================  ==================  ============================
+
+Changed in this release
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``hs_ring``: the shift register has no asynchronous reset and is cleared
+  while ``ring_live`` (two flops of ``ring_rst_n`` on ``ring_clk``) is low.
+  The held frame loads at every update without a command in flight, and the
+  ``ring_rst_n`` port gates the take, so that only the request and its two
+  flags see the fall at the update edge. ``ring_so`` comes from a copy of
+  the shift register's last bit, which the synchronized ring reset clears at
+  once, so it still reads 0 from the fall.
+- The sign-off lists ``ring_rst_n`` into the three flags as a crossing of
+  its own (scheme other, taken on its reason), ahead of the reset entry.
+- The probe bench has a run ``reset_ring_update``. It lets ``ring_rst_n``
+  fall 0.2 ns after an update edge, with the shift register's clear given
+  early to one bit where the ring reset clears it between edges, then 0.2 ns
+  before an update edge and before the edge ahead of it. It requires CTRL
+  unchanged, THRESHOLD either its old value or the frame's, and no other
+  command at the core while the ring is in reset. It passes in ``make
+  rel17-probes`` and fails on release 1.6's RTL in ``make
+  rel17-probes-selftest``. The crossing monitor no longer excuses a change of
+  the ring's response while the ring is in reset, because its reader has no
+  reset now.
+- The draw of mutants gives one new survivor, 26 (``ring_update`` stuck at 1
+  in the held frame's load), which no run can catch, since the held frame is
+  read only while a command is in flight. A ring miter of release 1.7 proves
+  it equal at the ring's outputs under the documented resets, and rejects an
+  update taken in the ring reset. The other survivors are 1.6's, 32 in place
+  of 31.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- ``reset_ring_update`` models the skew of the clear by forcing one bit, and
+  checks three placements of the fall. A fall within the setup time of the
+  request flop was not simulated; zero-delay simulation cannot show which way
+  it resolves, and the design takes it whole or not at all by structure.
+- The ring miter of mutant 26 compares the command only while ``cmd_valid``
+  is 1, because the command registers also load, unused, at a start that the
+  ring end's clear cancels.
+- The flow's final timing reads the worst path 66 ps below the sign-off
+  (+0.384 against +0.450 ns), over the target of 50 ps. The gap was not
+  split for this layout.
+- The other weaknesses of release 1.6 stand, but for its fault.
 
 Release 1.6
 -----------
@@ -66,15 +174,13 @@ release 1.6 matches release 1.5 at every port in every cycle but the ID
 reads, through the eight testbench runs without a reset (``make
 lockstep-16``).
 
-Status: SIGNOFF PASS, not declared. Its record run gave SIGNOFF PASS with
-30 checks and all 8 goals. On a clean checkout of 2f7bb30 with an empty
-HOME, release 1.6's own part of ``make signoff`` (release 1.2's layout for
-the frozen table, release 1.6's layout, its feed points, equivalence,
-``signoff run`` with ``--release``, the floorplan check, every project check
-and the twelve four-state runs) passed in 55 minutes: SIGNOFF PASS with 31
-checks and 19 of 19 recorded figures equal, and the final DEF is the
-recorded 77fbb560 (*Hoist-SYNC runs*, release 1.6 repair). The release run
-of all seven configurations was not made, so release 1.6 is not declared. Its views, written with ``make views`` on
+Status: signed off, with a fault that release 1.7 repairs (*Hoist-SYNC
+design review*, G8). Use release 1.7 in its place. Its record run gave
+SIGNOFF PASS with 30 checks and all 8 goals, and the release run of all
+eight configurations at 55a6f7e gave SIGNOFF PASS with 31 checks and 19 of
+19 recorded figures equal, every project check and the twelve four-state
+runs, with the recorded final DEF 77fbb560 (*Hoist-SYNC runs*, releases 1.6
+and 1.7 declared). Its views, written with ``make views`` on
 its layout and sign-off run, passed their own checks (the abstract's 885
 checks, a neighbour routed into the notch, timing sessions at +0.271 ns and
 Liberty arcs within every budget). ``make rel16-views``, which also holds the

@@ -7,7 +7,7 @@ one foreign PMCW transmitter: it correlates the received samples of each
 range profile of 256 bins, and closes a loop that steers the node's NCO and
 fractional delay once per period. The block is one flat level,
 ``hoist_sync``, in IHP SG13G2. It runs on the core clock ``clk`` at
-133.3 MHz (7.5 ns), or 150 MHz (6.667 ns) in releases 1.5 and 1.6, and on
+133.3 MHz (7.5 ns), or 150 MHz (6.667 ns) in releases 1.5 to 1.7, and on
 the register-ring clock ``ring_clk`` at up to 20 MHz, asynchronous to
 ``clk``.
 
@@ -414,7 +414,7 @@ edge. ``UPDATE_CYCLES`` counts the cycles from the last lag accumulator
 update of the sweep to that edge, for every period whether or not words
 load. The target is at most 250 cycles. The update has a fixed schedule,
 independent of the data, which depends on P. Releases 1.0 to 1.4 take 95 cycles at P = 8.
-Releases 1.5 and 1.6 take one cycle fewer at P = 8 (Throughput and latency),
+Releases 1.5 to 1.7 take one cycle fewer at P = 8 (Throughput and latency),
 and the workload run of release 1.6 gives:
 
 =====  ==========  =================
@@ -446,8 +446,8 @@ The ID register (*Hoist-SYNC interface*, Registers) tells software which
 block and release it talks to. Bits 31:16 read ``0x4853`` and bits 15:8 the
 major release (``0x01``). Bits 7:0 are the revision byte, which numbers
 every release of the block in order, whether it changes all layers or only
-the metal layers, so no two releases share a value. Releases 1.0 to 1.6
-read ``0x48530100`` to ``0x48530106`` in order. In release 1.2 and later the revision byte comes from tie
+the metal layers, so no two releases share a value. Releases 1.0 to 1.7
+read ``0x48530100`` to ``0x48530107`` in order. In release 1.2 and later the revision byte comes from tie
 cells, one pair per bit, so a metal-only revision can set its own value
 without a change to the base layers. Release 1.3 is such a revision. The
 release notes list every value and what it changes.
@@ -484,7 +484,7 @@ Edge  Stage
 The target is at most 6. A formal property of the buffer, sweep and
 correlator units proves it (``make prove``).
 
-Releases 1.5 and 1.6 add the one spare edge: after edge 2 a repeater register
+Releases 1.5 to 1.7 add the one spare edge: after edge 2 a repeater register
 placed by the lag trees takes the row and the code window, so the
 broadcast, negation and first compression follow at edge 4, the tree sum at
 edge 5 and the accumulator update at edge 6. The holding bank then loads at
@@ -523,10 +523,18 @@ rising edge of ``clk`` at which the block acts on its inputs is the third
 after ``rst_n`` rises.
 
 ``ring_rst_n`` resets the ring shift register and its flags. Nothing in the
-``clk`` domain but the core end of the ring crossing is affected. The ring
-acts on its inputs from the third rising ``ring_clk`` edge after
-``ring_rst_n`` rises, or the fourth when ``ring_rst_n`` rises within the
-setup time of the first. In the same way the core acts from the fourth
+``clk`` domain but the core end of the ring crossing is affected.
+``ring_so`` reads 0 from the fall of ``ring_rst_n``. In release 1.7 an
+update at any rising ``ring_clk`` edge after the fall is not taken, and an
+update at the edge that the fall meets within its setup time is taken with
+its whole frame or not at all. The held frame loads from the shift
+register, which no reset clears between edges, and only the request and its
+flags see ``ring_rst_n`` at that edge. Release 1.6 can take an update in
+the first two edges of a ring reset, and a part of a frame at the edge that
+the fall meets (*Hoist-SYNC release notes*, Release 1.7). The ring acts on
+its inputs from the third rising ``ring_clk`` edge after ``ring_rst_n``
+rises, or the fourth when ``ring_rst_n`` rises within the setup time of the
+first. In the same way the core acts from the fourth
 rising ``clk`` edge when ``rst_n`` rises within the setup time of the
 first.
 

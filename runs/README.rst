@@ -84,6 +84,15 @@ Date        Commit   Stage reached        WNS (ns)  TNS   Hold      Overflow  DR
 2026-12-26  def82a1  1.6 first layout     +0.265    0     +0.135    -         0      786,820         2026-12-26-repair-1.6.rst
 2026-12-26  def82a1  1.6 sign-off         +0.271    0     +0.117    -         0      795,036         2026-12-26-repair-1.6.rst
 2026-12-26  ba83932  record PASS, 1.6     +0.271    0     +0.117    -         0      795,036         2026-12-26-repair-1.6.rst
+2026-12-26  55a6f7e  record PASS, 1.7     +0.450    0     +0.116    -         0      786,773         2026-12-26-repair-1.7.rst
+2026-12-26  55a6f7e  release PASS, 1.0    +0.778    0     +0.119    0.0%      0      748,538         2026-12-26-release-1.7.rst
+2026-12-26  55a6f7e  release PASS, 1.1    +0.772    0     +0.119    0.0%      0      749,600         2026-12-26-release-1.7.rst
+2026-12-26  55a6f7e  release PASS, 1.2    +0.497    0     +0.104    0.1%      0      765,461         2026-12-26-release-1.7.rst
+2026-12-26  55a6f7e  release PASS, 1.3    +0.497    0     +0.104    0.0%      0      765,461         2026-12-26-release-1.7.rst
+2026-12-26  55a6f7e  release PASS, 1.4    +0.407    0     +0.129    0.1%      0      763,011         2026-12-26-release-1.7.rst
+2026-12-26  55a6f7e  release PASS, 1.5    +0.246    0     +0.131    -         0      800,822         2026-12-26-release-1.7.rst
+2026-12-26  55a6f7e  release PASS, 1.6    +0.271    0     +0.117    -         0      795,036         2026-12-26-release-1.7.rst
+2026-12-26  55a6f7e  release PASS, 1.7    +0.450    0     +0.116    -         0      786,773         2026-12-26-release-1.7.rst
 ==========  =======  ===================  ========  ====  ========  ========  =====  ==============  ================================
 
 The records of 049fbba to 17a5908 give no overflow. Their figures were read
@@ -129,3 +138,10 @@ flop, which a review rejected. Its whole sign-off failed only on two unlisted
 crossings and the missing record. The second row is the whole sign-off of
 the final layout before the record, and the third its record run. All three
 ran on working trees before the commits named.
+
+Release 1.7's record run ran on a working tree before 55a6f7e whose RTL,
+testbench, constraints and layout are those of the commit. The release run
+at 55a6f7e declared releases 1.6 and 1.7 and signed off the six before them
+again. Its overflow figures are those of the earlier runs of the same
+layouts, whose final DEFs are byte for byte equal. They were not read again
+from this run's logs.
